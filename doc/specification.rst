@@ -1,0 +1,518 @@
+Kerava-SRT specification
+========================
+
+Kerava-SRT tracks the uplink sounding reference signal (SRS) of up to four
+user equipments (UEs), the onboard relays of a high-speed train. Each UE
+sounds every 250 us on four beam ports. For every UE the block estimates the
+arrival time of the first path, the peak, the noise floor and the Doppler
+shift, keeps a track of them, and sends a report on an AXI4-Stream port.
+
+The block is one flat level, ``kerava_srt``, in ASAP7 with a 1.41 GHz core
+clock and 43 SRAM macros at the built lane count. The SoC carries six copies,
+one per carrier. This document is the specification. ``doc/interface.rst``
+gives what is seen at the ports, and ``doc/design_review.rst`` the faults
+found in the plan and their fixes.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - range
+     - built value
+     - meaning
+   * - ``LANES`` (G)
+     - 1 to 4
+     - 3
+     - Doppler lanes, each with two complex multipliers and one phasor bank
+   * - ``SCAN_CHAINS``
+     - fixed
+     - 8
+     - scan chains, 7 on clk_core and 1 on clk_ingress
+
+Number formats
+--------------
+
+All samples are two's complement. A complex value is written (I, Q). A
+resource element (RE) is 16-bit I and 16-bit Q, packed as ``{Q, I}`` in 32
+bits. ``x >> n`` on a signed value is the arithmetic shift (floor). ``sat16``
+and ``sat8`` clamp to the signed 16-bit and 8-bit range.
+
+Angles are fractions of a turn. A sine table holds one quadrant at 1,024
+points per turn: entry ``e`` (0 to 255) is ``{S[31:16], C[15:0]}`` with C and S
+the 16-bit cosine and sine of ``2 pi e / 1024``, as written by the host. A
+10-bit angle index ``i`` is looked up with the quadrant ``q = i[9:8]`` and the
+entry ``e = i[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - (c, s)
+   * - 0
+     - (C, S)
+   * - 1
+     - (-S, C)
+   * - 2
+     - (-C, -S)
+   * - 3
+     - (S, -C)
+
+The negations are exact (17 bits), so the result is defined for every
+table content.
+
+A power value ``P`` (unsigned) is packed into 21 bits as a 5-bit exponent and
+a 16-bit mantissa, written ``f21(P)``. If ``P < 2^16`` the exponent is 0 and the
+mantissa is P. Otherwise the exponent is ``msb(P) - 15`` and the mantissa is
+``P >> exponent`` (truncated). Every power that the block forms is below
+``2^47``. The linear value of a packed power is ``lin(x) = mantissa << exponent``.
+Packed powers compare as 21-bit unsigned numbers, which is the same order as
+their linear values.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ingress_port
+     - clk_ingress
+     - AXI4-Stream slave with a skid register, packet tracking, write side of the FIFO
+   * - ingress_fifo
+     - both
+     - 8-entry asynchronous FIFO of 65-bit beats (tdata and tlast), Gray-coded pointers
+   * - packet_parser
+     - clk_core
+     - splits blocks from configuration packets, applies table and register writes
+   * - despreader
+     - clk_core
+     - removes the Zadoff-Chu sequence and applies the delay ramp, one RE per cycle
+   * - idft
+     - clk_core
+     - 512-point inverse DFT across REs, 64 bins around the predicted arrival
+   * - symbol_store
+     - clk_core
+     - 32 macros holding 16 occasions per UE and port, 2,048-bit operand bus
+   * - doppler_array
+     - clk_core
+     - operand selector, G lanes, maximum over hypotheses, profile writes
+   * - doppler_lane
+     - clk_core
+     - two complex multipliers, carry-save accumulation, power over ports
+   * - phasor_builder
+     - clk_core
+     - writes every lane's phasor bank from the ingress sine table
+   * - detector
+     - clk_core
+     - scans a profile for peak, noise floor, first path and Doppler
+   * - track_controller
+     - clk_core
+     - occasions, valid bits, update scheduling, track update, registers
+   * - report_port
+     - clk_core
+     - report queue and AXI4-Stream master
+
+Data enters on the west edge, flows east and leaves on the east edge. The
+despreader takes one RE per core cycle (1.41 GRE/s), above the 983 MRE/s peak
+of the 64-bit stream at 491.52 MHz, so it never throttles the stream.
+
+Ingress stream and packets
+--------------------------
+
+Every packet starts with a header beat, and ``s_axis_tlast`` marks its last
+beat. The header's type is ``tdata[63:60]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - packet
+     - payload
+   * - 1
+     - SRS block
+     - M/2 beats of two REs each
+   * - 2
+     - register write
+     - 1 to 8 beats, one register write each
+   * - 3
+     - ingress sine table load
+     - 128 beats of two table entries each
+   * - 4
+     - IDFT sine table load
+     - 128 beats of two table entries each
+
+A block header holds the UE (``[57:56]``), the port (``[55:54]``), the occasion
+number (``[53:38]``, 16 bits) and the RE count M (``[37:28]``). M is even, from 8
+to 512; M = 0 stands for 512. Payload beat ``j`` carries RE ``2j`` in ``[31:0]``
+and RE ``2j+1`` in ``[63:32]``. A register write beat holds the address in
+``[47:40]`` and the data in ``[31:0]``. A table beat ``j`` holds entry ``2j`` in
+``[31:0]`` and entry ``2j+1`` in ``[63:32]``. Header bits not named are ignored.
+
+A packet is dropped, and counted in the dropped counter, when its type is
+unknown, when its length does not match its header (tlast early or late),
+when it is a block of a disabled UE, when it is a block that arrives while
+either sine table is not valid, or when it is a block of an occasion that is
+older than, or equal to a closed, current occasion of its UE (a late block).
+A dropped packet is read to its last beat and changes nothing, except that a
+table load of the wrong length leaves its table not valid.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+Register writes are held in the parser and applied together at the
+packet's last beat, so a cut packet changes nothing. A table load clears the
+table's valid bit when its header is taken, writes the entries as they
+arrive, and sets the valid bit at its last beat if the packet has exactly 128
+payload beats.
+
+A configuration packet (types 2, 3 and 4) closes every open occasion (see
+below) and then waits at the parser until the pipeline is idle: no block in
+the despreader, the RE buffers or the IDFT, no pending or running update, no
+phasor build and no detector scan. Only then is it taken. This is stricter
+than the rule that a packet waits for the work it affects, and it cannot
+deadlock, because an idle pipeline needs nothing from the stream.
+
+After the ingress sine table is loaded, the phasor builder rewrites every
+lane's bank (512 x G cycles). Blocks wait at the parser while it runs, and
+updates wait until it ends.
+
+Registers
+~~~~~~~~~
+
+Every register clears with rst_core_n. An address that is not listed is
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - meaning
+   * - 0x00
+     - IDFT_SHIFT
+     - [3:0]
+     - IDFT output shift, see the IDFT section
+   * - 0x01
+     - TRACK_GAIN
+     - [3:0] alpha, [7:4] beta
+     - track gains as right shifts
+   * - 0x02
+     - DETECT
+     - [3:0] fp, [7:4] det
+     - first-path and detection thresholds as shifts
+   * - 0x03
+     - RECENTRE
+     - [8:0]
+     - re-centring threshold in whole bins
+   * - 0x10 + 16u
+     - UE_ENABLE
+     - [0]
+     - UE u is tracked; blocks of a disabled UE are dropped
+   * - 0x11 + 16u
+     - UE_ZC_STEP
+     - [24:0]
+     - Zadoff-Chu phase step of UE u, in 2^-25 turn
+   * - 0x12 + 16u
+     - UE_ARRIVAL
+     - [24:0]
+     - arrival, in 2^-16 bin modulo 512 bins; a write starts the track again
+   * - 0x13 + 16u
+     - UE_RATE
+     - [23:0]
+     - signed arrival drift per occasion, in 2^-16 bin; a write starts the track again
+
+Occasions and valid bits
+------------------------
+
+The track controller keeps, for each UE, the current occasion number, whether
+the UE has a current occasion, and whether the current occasion is closed.
+A block whose header reaches the parser is classed by ``d``, the difference
+between its occasion number and the UE's current one as a signed 16-bit value:
+
+- With no current occasion, the block starts one. All 16 slots of the UE
+  become not valid.
+- ``d > 0`` starts a new occasion. The current one is closed if it is open.
+  The slots of the new occasion and of every occasion skipped since the
+  current one (all 16 if ``d`` is 16 or more) become not valid.
+- ``d = 0`` belongs to the current occasion, unless it is closed, in which
+  case the block is late and dropped.
+- ``d < 0`` is late and dropped.
+
+The timestamp at the ``timestamp`` port is latched in the cycle that the
+header of an occasion's first block is taken. The slot of occasion ``n`` is
+``n mod 16``. Each slot has one valid bit per port, set only when that port's
+whole block has been written to the store. An occasion closes when all four
+ports of it are valid, when its UE's next occasion starts, or when a
+configuration packet reaches the parser. A closed occasion with at least one
+valid port is queued for an update. A block of a port that is already valid
+in the current occasion overwrites it.
+
+The delay ramp
+~~~~~~~~~~~~~~
+
+Each UE has a ramp base ``B``, a ramp drift ``D`` and a base occasion ``n0``. The
+ramp of occasion ``n`` is latched at its first block:
+``R(n) = B + D * (n - n0)`` modulo 2^25, with ``n - n0`` taken modulo 2^16 as an
+unsigned number. B, D and n0 change only when the track starts again or is
+re-centred, so every stored slot of a UE was taken with the same alignment.
+
+A write of UE_ARRIVAL or UE_RATE starts the track again: ``B`` and the arrival
+become UE_ARRIVAL, ``D`` and the rate become UE_RATE, the UE has no current
+occasion, and all its slots become not valid. ``n0`` and the track's occasion
+are set to the number of the UE's next first block.
+
+Blocks, despreading and the IDFT
+--------------------------------
+
+The despreader multiplies RE ``k`` (k = 0 to M-1) by ``exp(+j 2 pi theta(k))``,
+where ``theta(k) = Z * k * (k+1) + R * k`` modulo 2^25, Z is UE_ZC_STEP and R is
+the occasion's ramp, both in 2^-25 turn. The angle index is ``theta(k)[24:15]``.
+With (c, s) from the ingress sine table and the RE (a, b):
+
+- ``yI = sat16((a*c - b*s + 2^14) >> 15)``
+- ``yQ = sat16((a*s + b*c + 2^14) >> 15)``
+
+The ZC term removes the UE's sequence ``exp(-j pi u k (k+1) / N)`` when the host
+sets Z to ``u / (2 N)`` turn. The ramp term moves a path at arrival R to bin 0.
+
+The despreader writes the block into one half of the RE buffers. The four
+128x64 buffers form two halves of 512 REs. RE ``k`` of half ``h`` lies in buffer
+``2h + k[8]``, word ``k[7:1]``, bits ``[32 k[0] +: 32]``, written with the bit
+mask. A half is handed to the IDFT when its block is complete, and back when
+the IDFT has written its last bin, so the despreader fills one half while the
+IDFT reads the other. A block that is cut or dropped is never handed over.
+
+The IDFT computes 64 bins ``b = -32 .. 31``:
+``Y(b) = sum over k of y(k) * W(k, b)``. For b from 1 to 31 the twiddle of
+``+b`` is ``(c + j s)`` and that of ``-b`` is ``(c - j s)``, with (c, s) from the IDFT
+sine table at angle index ``(2 k b) mod 1024``. Bin -32 uses the conjugate of
+the twiddle at index ``(64 k) mod 1024``. Bin 0 uses exactly 1, so its term is
+``(a << 15, b << 15)``. The sums are exact. Each output is
+``sat16((Y + 2^(t-1)) >> t)`` for I and Q, with ``t = 15 + IDFT_SHIFT``.
+
+The IDFT runs 32 passes of M cycles. Pass ``p`` from 0 to 30 computes bins
+``p+1`` and ``-(p+1)`` from one table read a cycle; pass 31 computes bins -32 and
+0. Each bin is written to the store as soon as its pass ends.
+
+Symbol store
+------------
+
+Slot ``s`` uses macro ``2s`` for ports 0 and 1 and macro ``2s+1`` for ports 2 and 3.
+The address is ``{UE[1:0], w[5:0]}``, with the window index ``w = b + 32``. A word
+holds port ``2m`` in ``[31:0]`` and port ``2m+1`` in ``[63:32]`` of macro ``2s+m``. The
+macros have no write mask, so a bin write is a read-modify-write of one
+word. An operand load and a write can meet on one macro: the load goes
+first and the write follows.
+
+A full operand load applies one address to all 32 macros and returns one bin
+of one UE for 4 ports and 16 slots on a 2,048-bit bus. The bus has two
+pipeline stages between the macros and the operand register, so the operand
+register holds the bin four cycles after the address is applied. Loads are
+issued on the update's fixed schedule and never wait.
+
+Writes of a UE's blocks to the store wait while an update of that UE is
+queued or running, because the update reads all 16 of its slots.
+
+Updates
+-------
+
+An update of occasion ``n`` of UE ``u`` computes, for each of the 64 window bins
+and each hypothesis ``h`` = 0 to 95, the power over the four ports of the
+coherent sum over the 16 slots. Hypothesis ``h`` is ``(h - 48) x 31.25 Hz``.
+The valid bits of the UE are captured when the occasion closes. A sample
+whose slot and port are not valid counts as zero. Age ``a`` is
+``(n - slot) mod 16``, so age 0 is the newest occasion.
+
+The phasor of hypothesis h and age a is ``exp(+j 2 pi (h - 48) a / 128)``. It
+is read from the ingress sine table at angle index ``8 * (((h - 48) * a) mod 128)``
+and rounded to 8 bits: ``pI = sat8((c + 128) >> 8)``, ``pQ = sat8((s + 128) >> 8)``.
+
+For each port ``p`` the sum is ``Y = sum over a of x(a) * phi(h, a)`` in exact
+complex arithmetic, with ``x(a)`` the 16-bit sample. Then ``Yr = Y >> 8`` for I
+and Q, and the power is ``P(h) = sum over p of (YrI^2 + YrQ^2)``. The profile
+entry of a bin is the smallest h whose ``f21(P(h))`` is largest, with that
+packed power.
+
+Lanes and passes
+~~~~~~~~~~~~~~~~
+
+The update runs in ``Q`` hypothesis passes with ``H`` hypotheses a lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - G
+     - Q
+     - H
+     - MAC cycles
+   * - 1
+     - 3
+     - 32
+     - 196,608
+   * - 2
+     - 2
+     - 24
+     - 98,304
+   * - 3
+     - 1
+     - 32
+     - 65,536
+   * - 4
+     - 1
+     - 24
+     - 49,152
+
+In pass q, lane l holds hypotheses ``q G H + l H`` to ``q G H + l H + H - 1``.
+For each bin the lanes step through their hypotheses, and for each hypothesis
+through the four ports, eight cycles a port. Multiplier A takes age ``2i`` and
+multiplier B age ``2i+1`` in cycle i. Both products and the accumulator meet in
+a carry-save adder, so the accumulate loop closes in one cycle, and one
+carry-propagate add ends each eight-cycle sum.
+
+A phasor bank word holds four phasors ``{Q8, I8}`` of one hypothesis, ages
+``4j`` to ``4j+3`` from the low bits up, at address ``4 hl + j`` for the lane's
+hypothesis ``hl``. The lane reads its bank in every cycle of an update, and
+the read data reaches the multiplier input register through a half-select
+in the read cycle. No lane relies on a held read output.
+
+At G below 3 the phasor builder rewrites the banks before each pass, and a
+pass compares its result with the entry of the earlier pass by
+read-modify-write of the profile: the new entry replaces the old only if its
+packed power is larger.
+
+The array writes the profile of update ``k`` into profile macro ``k mod 2`` and
+the detector scans it while the next update writes the other one. The array
+waits if the scan is not done.
+
+Detector
+~~~~~~~~
+
+The detector reads the 64 entries ``E(w)`` of a profile twice. The first scan
+finds the peak ``wp``, the smallest w whose packed power is largest, and the
+noise floor ``N = (sum over w of lin(E(w))) >> 6``. The detection holds if
+``lin(E(wp)) >= N << DETECT.det``. The second scan finds the first path ``wf``,
+the smallest w with ``lin(E(w)) >= lin(E(wp)) >> DETECT.fp``. The Doppler is the
+hypothesis of the peak entry.
+
+Track update
+~~~~~~~~~~~~
+
+Each UE keeps the arrival ``A`` (25 bits, 2^-16 bin, modulo 512 bins), the rate
+``V`` (24-bit signed) and the track's occasion ``nA``. For the update of
+occasion n with ramp ``R(n)``:
+
+- the prediction is ``P = A + V * ((n - nA) mod 2^16)`` modulo 2^25
+- the measurement is ``Mz = R(n) + ((wf - 32) << 16)`` modulo 2^25
+- the residual ``r`` is ``Mz - P`` as a signed 25-bit value
+- if detected: ``A = P + (r >> alpha)`` and ``V = sat24(V + (r >> beta))``
+- if not detected: ``A = P``, and V is unchanged
+- ``nA = n``
+
+The track is re-centred when the arrival leaves the window's centre: if
+``|A - R(n)|`` as a signed 25-bit value exceeds ``RECENTRE << 16``, then
+``B = A``, ``D = V``, ``n0 = n``, and every slot of the UE becomes not valid. If
+the UE's next occasion has already started, its remaining blocks are
+processed but set no valid bit. The report marks the re-centring.
+
+Reports
+-------
+
+Each update gives one report of five beats on the report stream, after the
+detector's second scan and the track update. Reports wait in a queue of four;
+when the queue is full the next update's result waits. The report carries the
+cycles from the update's start to the detector's result, which the workload
+run records as ``update_cycles``. The formats are in ``doc/interface.rst``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - setup / hold uncertainty
+   * - clk_core
+     - 709.2 ps
+     - 10 ns
+     - 21 ps / 8 ps
+   * - clk_ingress
+     - 2,034.5 ps
+     - 10 ns
+     - 60 ps / 8 ps
+
+The modes are ``func`` and ``shift``. In func, scan_en and test_mode are 0.
+test_mode forces every clock gate open and takes every reset synchronizer
+from its reset pin.
+
+Both reset pins are asynchronous and active low. Each is synchronized into
+both domains by two flops, for assertion and release alike, so no register
+sees a reset change within a cycle. Each domain's synchronized reset also
+opens every clock gate of that domain.
+
+Either reset stops both sides of the FIFO. A stopped side neither writes nor
+reads, and clears its own pointer only after it sees the other side stopped.
+A side starts again when neither reset is asserted, the other side is no
+longer stopped, and both pointer copies are zero. ``s_axis_tready`` is low while
+the ingress side is stopped, and ``m_axis_tvalid`` is low while the core is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what survives
+   * - rst_ingress_n
+     - ingress port, packet tracking, both FIFO sides; the parser drops the packet in progress and counts it as cut
+     - configuration, tables, tracks, valid bits, counters, the store and reports
+   * - rst_core_n
+     - every core register, both FIFO sides, both table valid bits
+     - the ingress packet tracking; SRAM contents (not valid until reloaded)
+
+``rst_ingress_n`` is the stream's own reset, so after it the stream starts at a
+packet boundary. After ``rst_core_n`` alone the ingress side keeps its place in
+the packet and discards the rest of a cut packet up to its last beat. The
+sine tables must be loaded again after every core reset.
+
+Each reset must be held low for at least 16 clk_ingress cycles (32.6 ns).
+This covers three cycles of synchronization into the slower domain, three for
+the other side to see the stop, and the pointer clear, with margin.
+
+Clock gates
+-----------
+
+Registers that load on an enable sit behind clock gates of their own, in
+particular the operand register, the bus stages, the lane registers and the
+report queue.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider east-west, at 63% starting utilization of
+cells and macros over the core. The west region holds the ingress logic, the
+ingress sine table, the four RE buffers and the IDFT with its sine table. The
+symbol store sits in a north and a south tier of 16 macros, each tier four
+column pairs two macros high, with the left column mirrored so that both
+columns' pins face a shared channel. The band between the tiers holds the
+last bus stage, the operand register and the selector. The east region holds
+the lanes beside their phasor banks, the profile macros, the detector, the
+track controller and the report port.
+
+Clock tree
+----------
+
+clk_core enters at the middle of the north edge. A trunk on M5 and above
+reaches the centre of the band and branches to the tiers and the regions.
+Every flop and macro clock pin sees at most 380 ps of insertion delay at SS,
+within a 60 ps window. The macro clock pins are sinks of the register tree
+from the start, with a target 20 to 40 ps before the register mean, to give
+the SRAM inputs their 50 ps of hold and the read paths time. Clock buffers
+are LVT. clk_ingress has its own small tree from the west edge.
