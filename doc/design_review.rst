@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+by working concrete cases through it. A second reading of the plan added
+cases S1 to S6. Each row gives the failing case, its severity, the fix now
+in the specification, and the testbench run (``+test=NAME``) or flow run that
+covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A UE at +500 Hz. With the phasor ``exp(-j 2 pi (h-48) a / 128)`` the rotation doubles instead of cancelling, so every Doppler is reported with the wrong sign and +1,500 Hz has no hypothesis.
+     - high
+     - The phasor is ``exp(+j 2 pi (h-48) a / 128)`` and age 0 is the newest slot.
+     - ``doppler``: +500 Hz reports hypothesis 64, -1,000 Hz reports 16.
+   * - R2
+     - rst_core_n at beat 100 of a 256-beat block. Holding tready low until a packet boundary stops the stream for good, because the source cannot reach the boundary.
+     - high
+     - tready is low only while a FIFO side is stopped. After rst_core_n alone the ingress side discards the rest of the cut packet.
+     - ``reset_ingress``, ``reset_core``, ``reset_both``: each reset in mid-packet at the minimum length, then a packet accepted in the first cycle that tready is high.
+   * - R3
+     - rst_ingress_n alone with both pointers at 13. The write pointer returns to 0 while the core still holds 13 and reads stale beats.
+     - high
+     - Either reset stops both FIFO sides. A side clears its pointer only after it sees the other side stopped, and starts again only with both pointer copies at zero.
+     - ``crossing``: a reset in each cycle of a beat's crossing, then a checked block and report.
+   * - R4
+     - Blocks sent port by port across UEs complete each UE's occasion late, and with a rebuild in every update the backlog grows.
+     - high
+     - UE-by-UE order is the interface rule for full throughput. Other orders are processed correctly with backpressure. The phasor rebuild is off the update path.
+     - ``interleaved``: port-by-port order, nothing lost; ``workload`` meets the update budget.
+   * - R5
+     - A bank rebuild of 512 x G cycles in each update puts the update above 196,608/G cycles.
+     - medium
+     - Banks depend only on the lane's hypotheses and are written after each ingress table load, and before each pass only at G below 3. The update goal is 66,000 cycles.
+     - ``workload`` prints ``FIGURE update_cycles``, held by the goal of the sign-off limits.
+   * - R6
+     - Port 3 of one occasion is lost. The slot still looks valid, so 16 updates sum an old port 3 sample with the wrong phasor.
+     - medium
+     - One valid bit per slot and port, set only when the port's whole block is written. Invalid samples are zeroed at the selector, and skipped occasions clear their slots.
+     - ``missing``: a dropped port block and a whole missed occasion.
+   * - R7
+     - Configuration and valid bits behind clock gates whose enables come from logic in reset never see a clock edge and survive the reset.
+     - medium
+     - Each domain's synchronized reset opens every clock gate of that domain.
+     - Reset runs from a random start state in gate-level simulation; the four-state simulation after reset.
+   * - R8
+     - rst_ingress_n at beat 40 of a sine-table load leaves most of the table stale with nothing marking it.
+     - medium
+     - Register packets commit at their last beat. Each table has a valid bit, cleared at a load's header and set at a well-formed last beat.
+     - ``reset_table``: a reset during a table load and during a register packet, then checked reports after the reload.
+   * - R9
+     - A packet that starts UE 1's track again is applied while UE 1's earlier blocks are still in the IDFT, and the following update overwrites the new track.
+     - medium
+     - A configuration packet waits at the parser until the pipeline is idle.
+     - ``reinit``: a track start packet right after a UE's blocks.
+   * - R10
+     - The profile macros have two owners in the plan.
+     - medium
+     - The array writes the profile, and reads it at G below 3. The detector reads the other macro of the ping-pong pair.
+     - Every run that checks reports.
+   * - R11
+     - The band between the store tiers, about 26 um high, cannot hold a phasor bank and the lane logic at a placeable density.
+     - high
+     - Only the last bus stage, the operand register and the selector stay in the band. Lanes, banks, profile macros, detector and controller go east.
+     - Flow run to placement: density by region, congestion and the layout picture in ``runs/``.
+   * - R12
+     - A load parked in the last bus stage reaches the operand register about 1,020 cycles after its address and can miss a later store write.
+     - medium
+     - Loads are issued on the update's fixed schedule and never wait on the bus.
+     - An assertion in the array checks that every load reaches the operand register four cycles after its address, in every run.
+   * - R13
+     - Macro clock pins joined to a built tree delay everything below the joint by about 45 ps, so the macros cannot be early and the skew window breaks.
+     - medium
+     - Macro clock pins are sinks of the register tree from the start, with their load counted and a target 20 to 40 ps early.
+     - Clock-tree run: the project's own script measures insertion and skew at every flop and macro clock pin at each corner.
+   * - R14
+     - scan_en and test_mode at half the period must reach about 9,000 pins over 340 um in func mode.
+     - medium
+     - Both are held at 0 by case analysis in func, and keep the half-period budget in shift.
+     - Sign-off timing in both modes; the scan shift simulation through every chain.
+   * - S1
+     - The ramp moved at every track update. After a path step of 10 bins the old slots keep the old alignment, and the measured arrival runs away by 5 bins an update until the path leaves the window.
+     - high
+     - The ramp follows a base, a drift and a base occasion that change only when the track starts or is re-centred. A re-centring invalidates the UE's older slots.
+     - ``recentre``: a step of the path, checked against the model.
+   * - S2
+     - A block waits for a sine table that is not valid, and the reload packet behind it on the same stream never arrives.
+     - high
+     - Blocks are dropped and counted while either table is not valid. rst_core_n clears both valid bits, and the tables are loaded again after every core reset.
+     - ``bad_packets`` (a block before the tables) and ``reset_table``.
+   * - S3
+     - Occasions found by arrival time split one occasion in two when the block's own backpressure delays its last port by more than half a period.
+     - high
+     - Every block header carries a 16-bit occasion number, which alone decides new, current, skipped and late occasions.
+     - ``interleaved`` and ``missing``.
+   * - S4
+     - An asynchronously asserted reset copy drops tready in mid-cycle, so the source and the packet tracker disagree about the last beat.
+     - high
+     - Both reset pins are synchronized for assertion as well as release, in both domains, and the minimum reset length counts those cycles.
+     - ``crossing``, ``reset_core``.
+   * - S5
+     - Three ports of a UE, then a configuration packet, then port 3. Nothing says when the occasion closes, and the packet can wait for an update that needs port 3.
+     - medium
+     - An occasion closes at four valid ports, at its UE's next occasion or when a configuration packet reaches the parser. A partial occasion is updated and reported.
+     - ``reinit`` and ``missing``.
+   * - S6
+     - At G = 1 or 2 store writes wait behind updates, and the block accepts an occasion only every 282 to 564 us.
+     - medium
+     - None in the built design, which has G = 3, where four updates take 187 us of every 250 us. At G below 3 it is listed as open in the README.
+     - Not covered: no run builds G below 3.
+
+Checked and sound
+-----------------
+
+The same reading found these parts of the plan sound: the despreader's rate
+against the stream's peak, the FIFO depth against the pointer round trip, the
+RE buffer halves, the IDFT time per occasion, the store word layout and its
+read-modify-write, the four-cycle operand load with two bus stages, the MAC
+count, the bank capacity of 32 hypotheses by 16 ages, the macro area and
+power, the SRAM read paths at SS, the hold-buffer share and the IR-drop budget.
