@@ -148,7 +148,7 @@ beat. The header's type is ``tdata[63:60]``.
 
 A block header holds the UE (``[57:56]``), the port (``[55:54]``), the occasion
 number (``[53:38]``, 16 bits) and the RE count M (``[37:28]``). M is even, from 8
-to 512; M = 0 stands for 512. Payload beat ``j`` carries RE ``2j`` in ``[31:0]``
+to 512, and M = 0 also stands for 512. A block with another M is dropped. Payload beat ``j`` carries RE ``2j`` in ``[31:0]``
 and RE ``2j+1`` in ``[63:32]``. A register write beat holds the address in
 ``[47:40]`` and the data in ``[31:0]``. A table beat ``j`` holds entry ``2j`` in
 ``[31:0]`` and entry ``2j+1`` in ``[63:32]``. Header bits not named are ignored.
@@ -249,9 +249,17 @@ header of an occasion's first block is taken. The slot of occasion ``n`` is
 ``n mod 16``. Each slot has one valid bit per port, set only when that port's
 whole block has been written to the store. An occasion closes when all four
 ports of it are valid, when its UE's next occasion starts, or when a
-configuration packet reaches the parser. A closed occasion with at least one
-valid port is queued for an update. A block of a port that is already valid
-in the current occasion overwrites it.
+configuration packet reaches the parser. A closed occasion is queued for an
+update once every block of it that reached the parser earlier has been
+written or dropped, and only if at least one of its ports is valid. A block
+of a port that is already valid in the current occasion overwrites it.
+
+A header takes effect when it is read, before the rest of its packet: a
+block header that starts an occasion clears the slots and latches the
+timestamp and ramp even if the block later proves too short or is cut, and a
+configuration header closes the open occasions even if its packet is
+dropped later. Occasions closed together by one configuration packet are
+queued in UE order. Updates run in the order their occasions were queued.
 
 The delay ramp
 ~~~~~~~~~~~~~~
