@@ -467,8 +467,9 @@ opens every clock gate of that domain.
 
 Either reset stops both sides of the FIFO. A stopped side neither writes nor
 reads, and clears its own pointer only after it sees the other side stopped.
-A side starts again when neither reset is asserted, the other side is no
-longer stopped, and both pointer copies are zero. ``s_axis_tready`` is low while
+A side starts again when neither reset is asserted, its own pointer is zero,
+and it has seen the other side either cleared with a zero pointer copy or
+already running again. ``s_axis_tready`` is low while
 the ingress side is stopped, and ``m_axis_tvalid`` is low while the core is in
 reset.
 
