@@ -178,8 +178,11 @@ than the rule that a packet waits for the work it affects, and it cannot
 deadlock, because an idle pipeline needs nothing from the stream.
 
 After the ingress sine table is loaded, the phasor builder rewrites every
-lane's bank (512 x G cycles). Blocks wait at the parser while it runs, and
-updates wait until it ends.
+lane's bank, one phasor a cycle, 16 x H x G cycles in all (H in the table of
+passes below). At G below 3 it instead copies the 32 table entries that
+phasors use into registers of its own, so that the rebuilds before each
+pass never need the table while the despreader runs. Blocks wait at the
+parser while the builder reads the table, and updates wait until it ends.
 
 Registers
 ~~~~~~~~~
