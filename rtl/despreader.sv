@@ -1,0 +1,314 @@
+// Despreader
+
+module despreader (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+  input  logic        blk_start,
+  input  logic [1:0]  blk_ue,
+  input  logic [1:0]  blk_port,
+  input  logic [3:0]  blk_slot,
+  input  logic [9:0]  blk_count,
+  input  logic [24:0] blk_ramp,
+  input  logic [24:0] blk_zc,
+  input  logic        blk_stale,
+  input  logic        blk_end,
+  input  logic        blk_abort,
+  input  logic        re_valid,
+  input  logic [31:0] re_data,
+  output logic        re_ready,
+  output logic        desp_ready_block,
+  output logic        front_idle,
+  input  logic        itbl_wr_en,
+  input  logic [7:0]  itbl_wr_addr,
+  input  logic [31:0] itbl_wr_data,
+  input  logic        pb_rd_en,
+  input  logic [7:0]  pb_rd_addr,
+  output logic [31:0] pb_rd_data,
+  output logic        rebuf_wr_en,
+  output logic [1:0]  rebuf_wr_buffer,
+  output logic [6:0]  rebuf_wr_word,
+  output logic        rebuf_wr_high,
+  output logic [31:0] rebuf_wr_data,
+  input  logic [1:0]  half_busy,
+  output logic        hand_valid,
+  output logic        hand_half,
+  output logic [1:0]  hand_ue,
+  output logic [1:0]  hand_port,
+  output logic [3:0]  hand_slot,
+  output logic [9:0]  hand_count,
+  output logic        hand_stale
+);
+
+  // Block state
+  logic        active;
+  logic        ended;
+  logic        aborted;
+  logic        half;
+  logic [9:0]  index;
+  logic [24:0] theta;
+  logic [24:0] delta;
+  logic [24:0] zc_step;
+  logic        accept;
+  logic        take;
+  logic        pipe_empty;
+  logic        finish;
+  logic        block_gclk;
+  logic        phase_gclk;
+
+  // Table port
+  logic        table_ce;
+  logic        table_we;
+  logic [7:0]  table_addr;
+  logic [31:0] table_data;
+
+  // Pipeline
+  logic        read_valid;
+  logic [15:0] read_i;
+  logic [15:0] read_q;
+  logic [1:0]  read_quadrant;
+  logic [8:0]  read_index;
+  logic        operand_valid;
+  logic signed [15:0] operand_a;
+  logic signed [15:0] operand_b;
+  logic signed [16:0] operand_c;
+  logic signed [16:0] operand_s;
+  logic [8:0]  operand_index;
+  logic signed [16:0] table_cos;
+  logic signed [16:0] table_sin;
+  logic signed [16:0] fold_c;
+  logic signed [16:0] fold_s;
+  logic        product_valid;
+  logic signed [8:0]  operand_c_high;
+  logic signed [8:0]  operand_c_low;
+  logic signed [8:0]  operand_s_high;
+  logic signed [8:0]  operand_s_low;
+  logic signed [24:0] product_high [4];
+  logic signed [24:0] product_low [4];
+  logic signed [33:0] product [4];
+  logic [8:0]  product_index;
+  logic        sum_valid;
+  logic signed [18:0] sum_i;
+  logic signed [18:0] sum_q;
+  logic [8:0]  sum_index;
+  logic [15:0] result_i;
+  logic [15:0] result_q;
+
+  assign re_ready = active & ~aborted;
+  assign accept = re_valid & re_ready;
+  assign take = accept & (index != hand_count);
+  assign pipe_empty = ~(read_valid | operand_valid | product_valid | sum_valid | rebuf_wr_en);
+  assign finish = active & pipe_empty & (aborted | (ended & (index == hand_count)));
+  assign hand_valid = finish & ~aborted;
+  assign hand_half = half;
+  assign desp_ready_block = ~active & ~half_busy[half];
+  assign front_idle = ~active & (half_busy == 2'b00);
+
+  // Follow the block from start to hand-over
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      ended <= 1'b0;
+      aborted <= 1'b0;
+      half <= 1'b0;
+    end else if (blk_start) begin
+      active <= 1'b1;
+      ended <= 1'b0;
+      aborted <= 1'b0;
+    end else begin
+      if (blk_end) begin
+        ended <= 1'b1;
+      end
+      if (blk_abort) begin
+        aborted <= 1'b1;
+      end
+      if (finish) begin
+        active <= 1'b0;
+      end
+      if (hand_valid) begin
+        half <= ~half;
+      end
+    end
+  end
+
+  // Latch the block parameters
+  clock_gate u_block_gate (
+    .clk      (clk),
+    .enable   (blk_start | rst),
+    .test_mode(test_mode),
+    .gclk     (block_gclk)
+  );
+
+  always_ff @(posedge block_gclk) begin
+    hand_ue <= blk_ue;
+    hand_port <= blk_port;
+    hand_slot <= blk_slot;
+    hand_count <= blk_count;
+    hand_stale <= blk_stale;
+    zc_step <= 25'(blk_zc << 1);
+  end
+
+  // Step theta by delta and delta by 2Z
+  clock_gate u_phase_gate (
+    .clk      (clk),
+    .enable   (blk_start | take | rst),
+    .test_mode(test_mode),
+    .gclk     (phase_gclk)
+  );
+
+  always_ff @(posedge phase_gclk) begin
+    if (blk_start) begin
+      index <= 10'd0;
+      theta <= 25'd0;
+      delta <= 25'(blk_zc << 1) + blk_ramp;
+    end else begin
+      index <= index + 10'd1;
+      theta <= theta + delta;
+      delta <= delta + zc_step;
+    end
+  end
+
+  // Share the table with the loader and the phasor builder
+  assign table_ce = pb_rd_en | itbl_wr_en | take;
+  assign table_we = itbl_wr_en & ~pb_rd_en;
+  assign table_addr = pb_rd_en ? pb_rd_addr : (itbl_wr_en ? itbl_wr_addr : theta[22:15]);
+
+  sram_256x32 u_sine (
+    .clk  (clk),
+    .ce   (table_ce),
+    .we   (table_we),
+    .addr (table_addr),
+    .wdata(itbl_wr_data),
+    .rdata(table_data)
+  );
+
+  assign pb_rd_data = table_data;
+
+  // Register the RE beside its table read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= take;
+    end
+    read_i <= re_data[15:0];
+    read_q <= re_data[31:16];
+    read_quadrant <= theta[24:23];
+    read_index <= index[8:0];
+  end
+
+  // Fold the quadrant
+  assign table_cos = 17'(signed'(table_data[15:0]));
+  assign table_sin = 17'(signed'(table_data[31:16]));
+
+  always_comb begin
+    case (read_quadrant)
+      2'd0: begin
+        fold_c = table_cos;
+        fold_s = table_sin;
+      end
+      2'd1: begin
+        fold_c = -table_sin;
+        fold_s = table_cos;
+      end
+      2'd2: begin
+        fold_c = -table_cos;
+        fold_s = -table_sin;
+      end
+      default: begin
+        fold_c = table_sin;
+        fold_s = -table_cos;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= read_valid;
+    end
+    operand_a <= read_i;
+    operand_b <= read_q;
+    operand_c <= fold_c;
+    operand_s <= fold_s;
+    operand_index <= read_index;
+  end
+
+  // Multiply by the high and low bytes of the twiddle to keep the stage short
+  assign operand_c_high = operand_c[16:8];
+  assign operand_c_low = {1'b0, operand_c[7:0]};
+  assign operand_s_high = operand_s[16:8];
+  assign operand_s_low = {1'b0, operand_s[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+    end
+    product_high[0] <= operand_a * operand_c_high;
+    product_low[0] <= operand_a * operand_c_low;
+    product_high[1] <= operand_b * operand_s_high;
+    product_low[1] <= operand_b * operand_s_low;
+    product_high[2] <= operand_a * operand_s_high;
+    product_low[2] <= operand_a * operand_s_low;
+    product_high[3] <= operand_b * operand_c_high;
+    product_low[3] <= operand_b * operand_c_low;
+    product_index <= operand_index;
+  end
+
+  // Join the halves of ac, bs, as and bc
+  for (genvar j = 0; j < 4; j++) begin : g_product
+    assign product[j] = (34'(product_high[j]) <<< 8) + 34'(product_low[j]);
+  end
+
+  // Add the products, round and shift by 15
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+    sum_i <= 19'((product[0] - product[1] + 34'sd16384) >>> 15);
+    sum_q <= 19'((product[2] + product[3] + 34'sd16384) >>> 15);
+    sum_index <= product_index;
+  end
+
+  // Saturate
+  always_comb begin
+    if (sum_i > 19'sd32767) begin
+      result_i = 16'h7fff;
+    end else if (sum_i < -19'sd32768) begin
+      result_i = 16'h8000;
+    end else begin
+      result_i = sum_i[15:0];
+    end
+    if (sum_q > 19'sd32767) begin
+      result_q = 16'h7fff;
+    end else if (sum_q < -19'sd32768) begin
+      result_q = 16'h8000;
+    end else begin
+      result_q = sum_q[15:0];
+    end
+  end
+
+  // Write RE k to buffer 2h + k[8], word k[7:1], half k[0]
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rebuf_wr_en <= 1'b0;
+    end else begin
+      rebuf_wr_en <= sum_valid;
+    end
+    rebuf_wr_buffer <= {half, sum_index[8]};
+    rebuf_wr_word <= sum_index[7:1];
+    rebuf_wr_high <= sum_index[0];
+    rebuf_wr_data <= {result_q, result_i};
+  end
+
+  // The builder reads only while the parser holds blocks.
+  builder_read_alone: assert property (@(posedge clk) disable iff (rst) !(pb_rd_en && take));
+
+  table_write_alone: assert property (@(posedge clk) disable iff (rst) !(itbl_wr_en && (active || take)));
+
+endmodule

@@ -1,0 +1,485 @@
+// Inverse DFT across the REs of a block
+
+module idft (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+  input  logic [3:0]  cfg_idft_shift,
+  input  logic        dtbl_wr_en,
+  input  logic [7:0]  dtbl_wr_addr,
+  input  logic [31:0] dtbl_wr_data,
+  input  logic        rebuf_wr_en,
+  input  logic [1:0]  rebuf_wr_buffer,
+  input  logic [6:0]  rebuf_wr_word,
+  input  logic        rebuf_wr_high,
+  input  logic [31:0] rebuf_wr_data,
+  input  logic        hand_valid,
+  input  logic        hand_half,
+  input  logic [1:0]  hand_ue,
+  input  logic [1:0]  hand_port,
+  input  logic [3:0]  hand_slot,
+  input  logic [9:0]  hand_count,
+  input  logic        hand_stale,
+  output logic [1:0]  half_busy,
+  output logic        st_wr_valid,
+  output logic [1:0]  st_wr_ue,
+  output logic [1:0]  st_wr_port,
+  output logic [3:0]  st_wr_slot,
+  output logic [5:0]  st_wr_w,
+  output logic [31:0] st_wr_data,
+  input  logic        st_wr_ready,
+  output logic        blk_done,
+  output logic [1:0]  done_ue,
+  output logic [1:0]  done_port,
+  output logic [3:0]  done_slot,
+  output logic        done_stale
+);
+
+  // Block tag {half, stale, slot, port, ue}
+  localparam int TAG = 10;
+
+  // Halves and their blocks
+  logic [TAG-1:0] half_tag [2];
+  logic [9:0]     half_count [2];
+
+  // Pass sequencer
+  logic           run;
+  logic           half;
+  logic [4:0]     pass;
+  logic [9:0]     index;
+  logic [9:0]     angle;
+  logic [9:0]     count;
+  logic [TAG-1:0] tag;
+  logic [1:0]     waiting;
+  logic           issue;
+  logic           issue_last;
+  logic [TAG-1:0] pass_tag;
+  logic [4:0]     pass_number;
+  logic           written;
+
+  // RE buffers and table
+  logic [63:0]    rebuf_rdata [4];
+  logic [63:0]    rebuf_wmask;
+  logic           table_ce;
+  logic [7:0]     table_addr;
+  logic [31:0]    table_data;
+
+  // Datapath pipeline
+  logic           read_valid;
+  logic           read_first;
+  logic           read_last;
+  logic           read_bin0;
+  logic [1:0]     read_buffer;
+  logic           read_high;
+  logic [1:0]     read_quadrant;
+  logic [31:0]    read_re;
+  logic signed [16:0] table_cos;
+  logic signed [16:0] table_sin;
+  logic signed [16:0] fold_c;
+  logic signed [16:0] fold_s;
+  logic           operand_valid;
+  logic           operand_first;
+  logic           operand_last;
+  logic           operand_bin0;
+  logic signed [15:0] operand_a;
+  logic signed [15:0] operand_b;
+  logic signed [16:0] operand_c;
+  logic signed [16:0] operand_s;
+  logic           product_valid;
+  logic           product_first;
+  logic           product_last;
+  logic           product_bin0;
+  logic signed [15:0] product_a;
+  logic signed [15:0] product_b;
+  logic signed [8:0]  operand_c_high;
+  logic signed [8:0]  operand_c_low;
+  logic signed [8:0]  operand_s_high;
+  logic signed [8:0]  operand_s_low;
+  logic signed [24:0] product_high [4];
+  logic signed [24:0] product_low [4];
+  logic signed [33:0] product [4];
+  logic           term_valid;
+  logic           term_first;
+  logic           term_last;
+  logic signed [33:0] term [4];
+  logic signed [41:0] sum [4];
+  logic           sum_last;
+  logic           sum_gclk;
+
+  // Output stages
+  logic           scaled_valid;
+  logic signed [27:0] scaled [4];
+  logic [TAG-1:0] scaled_tag;
+  logic [4:0]     scaled_pass;
+  logic           scaled_gclk;
+  logic           out_valid;
+  logic           out_second;
+  logic [15:0]    out_value [4];
+  logic [TAG-1:0] out_tag;
+  logic [4:0]     out_pass;
+  logic           out_move;
+  logic           out_gclk;
+  logic signed [28:0] rounded [4];
+  logic [15:0]    saturated [4];
+  logic           half_gclk [2];
+  logic           tag_gclk;
+
+  // Keep each half's block until its last bin is written
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   ((hand_valid & (hand_half == 1'(h))) | rst),
+      .test_mode(test_mode),
+      .gclk     (half_gclk[h])
+    );
+
+    logic [TAG-1:0] block_tag;
+    logic [9:0]     block_count;
+
+    always_ff @(posedge half_gclk[h]) begin
+      block_tag <= {hand_half, hand_stale, hand_slot, hand_port, hand_ue};
+      block_count <= hand_count;
+    end
+
+    assign half_tag[h] = block_tag;
+    assign half_count[h] = block_count;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        half_busy[h] <= 1'b0;
+      end else if (hand_valid & (hand_half == 1'(h))) begin
+        half_busy[h] <= 1'b1;
+      end else if (written & (out_tag[TAG-1] == 1'(h)) & (out_pass == 5'd31)) begin
+        half_busy[h] <= 1'b0;
+      end
+    end
+  end
+
+  // Issue a pass only when the output side can take it, so a stalled store
+  // holds at most two passes of results and no stage has to stop.
+  assign issue = run & ((index != 10'd0) | ~waiting[1]);
+  assign issue_last = issue & (index == count - 10'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run <= 1'b0;
+      half <= 1'b0;
+    end else if (~run) begin
+      run <= half_busy[half];
+    end else if (issue_last & (pass == 5'd31)) begin
+      run <= 1'b0;
+      half <= ~half;
+    end
+  end
+
+  // Step k and the twiddle index 2kb mod 1024, with b = pass + 1
+  always_ff @(posedge clk) begin
+    if (~run) begin
+      pass <= 5'd0;
+      index <= 10'd0;
+      angle <= 10'd0;
+      count <= half_count[half];
+      tag <= half_tag[half];
+    end else if (issue_last) begin
+      pass <= pass + 5'd1;
+      index <= 10'd0;
+      angle <= 10'd0;
+    end else if (issue) begin
+      index <= index + 10'd1;
+      angle <= angle + {3'd0, {1'b0, pass} + 6'd1, 1'b0};
+    end
+  end
+
+  // Count passes read but not yet written
+  assign written = out_valid & out_second & st_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 2'd0;
+    end else if (issue_last & ~written) begin
+      waiting <= waiting + 2'd1;
+    end else if (~issue_last & written) begin
+      waiting <= waiting - 2'd1;
+    end
+  end
+
+  clock_gate u_tag_gate (
+    .clk      (clk),
+    .enable   (issue_last | rst),
+    .test_mode(test_mode),
+    .gclk     (tag_gclk)
+  );
+
+  always_ff @(posedge tag_gclk) begin
+    pass_tag <= tag;
+    pass_number <= pass;
+  end
+
+  // RE buffers, two halves of two
+  assign rebuf_wmask = rebuf_wr_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  for (genvar i = 0; i < 4; i++) begin : g_rebuf
+    regfile_128x64 u_rebuf (
+      .clk  (clk),
+      .wen  (rebuf_wr_en & (rebuf_wr_buffer == i)),
+      .waddr(rebuf_wr_word),
+      .wmask(rebuf_wmask),
+      .wdata({rebuf_wr_data, rebuf_wr_data}),
+      .ren  (issue & ({half, index[8]} == i)),
+      .raddr(index[7:1]),
+      .rdata(rebuf_rdata[i])
+    );
+  end
+
+  // Twiddle table
+  assign table_ce = issue | dtbl_wr_en;
+  assign table_addr = dtbl_wr_en ? dtbl_wr_addr : angle[7:0];
+
+  sram_256x32 u_sine (
+    .clk  (clk),
+    .ce   (table_ce),
+    .we   (dtbl_wr_en),
+    .addr (table_addr),
+    .wdata(dtbl_wr_data),
+    .rdata(table_data)
+  );
+
+  // Carry the position and quadrant of the read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+    end
+    read_first <= index == 10'd0;
+    read_last <= issue_last;
+    read_bin0 <= pass == 5'd31;
+    read_buffer <= {half, index[8]};
+    read_high <= index[0];
+    read_quadrant <= angle[9:8];
+  end
+
+  // Select the RE and fold the quadrant
+  assign read_re = read_high ? rebuf_rdata[read_buffer][63:32] : rebuf_rdata[read_buffer][31:0];
+  assign table_cos = 17'(signed'(table_data[15:0]));
+  assign table_sin = 17'(signed'(table_data[31:16]));
+
+  always_comb begin
+    case (read_quadrant)
+      2'd0: begin
+        fold_c = table_cos;
+        fold_s = table_sin;
+      end
+      2'd1: begin
+        fold_c = -table_sin;
+        fold_s = table_cos;
+      end
+      2'd2: begin
+        fold_c = -table_cos;
+        fold_s = -table_sin;
+      end
+      default: begin
+        fold_c = table_sin;
+        fold_s = -table_cos;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= read_valid;
+    end
+    operand_first <= read_first;
+    operand_last <= read_last;
+    operand_bin0 <= read_bin0;
+    operand_a <= read_re[15:0];
+    operand_b <= read_re[31:16];
+    operand_c <= fold_c;
+    operand_s <= fold_s;
+  end
+
+  // Multiply by the high and low bytes of the twiddle to keep the stage short
+  assign operand_c_high = operand_c[16:8];
+  assign operand_c_low = {1'b0, operand_c[7:0]};
+  assign operand_s_high = operand_s[16:8];
+  assign operand_s_low = {1'b0, operand_s[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+    end
+    product_first <= operand_first;
+    product_last <= operand_last;
+    product_bin0 <= operand_bin0;
+    product_a <= operand_a;
+    product_b <= operand_b;
+    product_high[0] <= operand_a * operand_c_high;
+    product_low[0] <= operand_a * operand_c_low;
+    product_high[1] <= operand_b * operand_s_high;
+    product_low[1] <= operand_b * operand_s_low;
+    product_high[2] <= operand_a * operand_s_high;
+    product_low[2] <= operand_a * operand_s_low;
+    product_high[3] <= operand_b * operand_c_high;
+    product_low[3] <= operand_b * operand_c_low;
+  end
+
+  // Join the halves of ac, bs, as and bc
+  for (genvar j = 0; j < 4; j++) begin : g_product
+    assign product[j] = (34'(product_high[j]) <<< 8) + 34'(product_low[j]);
+  end
+
+  // Form the terms of +b and -b, with bin 0 in place of +32 in the last pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= product_valid;
+    end
+    term_first <= product_first;
+    term_last <= product_last;
+    if (product_bin0) begin
+      term[0] <= 34'(product_a) <<< 15;
+      term[1] <= 34'(product_b) <<< 15;
+    end else begin
+      term[0] <= product[0] - product[1];
+      term[1] <= product[2] + product[3];
+    end
+    term[2] <= product[0] + product[1];
+    term[3] <= product[3] - product[2];
+  end
+
+  // Accumulate exactly
+  clock_gate u_sum_gate (
+    .clk      (clk),
+    .enable   (term_valid | rst),
+    .test_mode(test_mode),
+    .gclk     (sum_gclk)
+  );
+
+  always_ff @(posedge sum_gclk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (term_first) begin
+        sum[j] <= 42'(term[j]);
+      end else begin
+        sum[j] <= sum[j] + 42'(term[j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_last <= 1'b0;
+    end else begin
+      sum_last <= term_valid & term_last;
+    end
+  end
+
+  // Scale by 2^-(14 + shift) ahead of the final rounding step
+  clock_gate u_scaled_gate (
+    .clk      (clk),
+    .enable   (sum_last | rst),
+    .test_mode(test_mode),
+    .gclk     (scaled_gclk)
+  );
+
+  always_ff @(posedge scaled_gclk) begin
+    for (int j = 0; j < 4; j++) begin
+      scaled[j] <= 28'(sum[j] >>> (5'd14 + 5'(cfg_idft_shift)));
+    end
+    scaled_tag <= pass_tag;
+    scaled_pass <= pass_number;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scaled_valid <= 1'b0;
+    end else if (sum_last) begin
+      scaled_valid <= 1'b1;
+    end else if (out_move) begin
+      scaled_valid <= 1'b0;
+    end
+  end
+
+  // Round by ((Y >> (t-1)) + 1) >> 1, which equals (Y + 2^(t-1)) >> t
+  for (genvar j = 0; j < 4; j++) begin : g_round
+    assign rounded[j] = (29'(scaled[j]) + 29'sd1) >>> 1;
+    assign saturated[j] = (rounded[j] > 29'sd32767) ? 16'h7fff :
+                          (rounded[j] < -29'sd32768) ? 16'h8000 : rounded[j][15:0];
+  end
+
+  assign out_move = scaled_valid & (~out_valid | written);
+
+  clock_gate u_out_gate (
+    .clk      (clk),
+    .enable   (out_move | rst),
+    .test_mode(test_mode),
+    .gclk     (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    for (int j = 0; j < 4; j++) begin
+      out_value[j] <= saturated[j];
+    end
+    out_tag <= scaled_tag;
+    out_pass <= scaled_pass;
+  end
+
+  // Write +b, then -b
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_second <= 1'b0;
+    end else if (out_move) begin
+      out_valid <= 1'b1;
+      out_second <= 1'b0;
+    end else if (written) begin
+      out_valid <= 1'b0;
+      out_second <= 1'b0;
+    end else if (out_valid & st_wr_ready) begin
+      out_second <= 1'b1;
+    end
+  end
+
+  assign st_wr_valid = out_valid;
+  assign st_wr_ue = out_tag[1:0];
+  assign st_wr_port = out_tag[3:2];
+  assign st_wr_slot = out_tag[7:4];
+  assign st_wr_data = out_second ? {out_value[3], out_value[2]} : {out_value[1], out_value[0]};
+
+  // Map bin b to w = b + 32, with bin 0 and bin -32 in the last pass
+  always_comb begin
+    if (out_second) begin
+      st_wr_w = 6'd31 - {1'b0, out_pass};
+    end else if (out_pass == 5'd31) begin
+      st_wr_w = 6'd32;
+    end else begin
+      st_wr_w = 6'd33 + {1'b0, out_pass};
+    end
+  end
+
+  // Report the block once its last bin is written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blk_done <= 1'b0;
+    end else begin
+      blk_done <= written & (out_pass == 5'd31);
+    end
+    done_ue <= out_tag[1:0];
+    done_port <= out_tag[3:2];
+    done_slot <= out_tag[7:4];
+    done_stale <= out_tag[8];
+  end
+
+  block_length: assert property (@(posedge clk) disable iff (rst) !(hand_valid && hand_count < 10'd8));
+
+  rebuf_owner: assert property (@(posedge clk) disable iff (rst) !(rebuf_wr_en && half_busy[rebuf_wr_buffer[1]]));
+
+  table_write_alone: assert property (@(posedge clk) disable iff (rst) !(dtbl_wr_en && issue));
+
+  scaled_free: assert property (@(posedge clk) disable iff (rst) !(sum_last && scaled_valid && !out_move));
+
+endmodule
