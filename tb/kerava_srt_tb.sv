@@ -1,0 +1,708 @@
+// Kerava-SRT top-level testbench
+`timescale 1ns/1ps
+
+module kerava_srt_tb;
+
+  localparam real INGRESS_PERIOD_NS = 2.0345;
+  localparam real INGRESS_PHASE_NS = 0.3711;
+  localparam int RESET_CYCLES = 16;
+  localparam int READY_AFTER_RESET = 24;
+  localparam int STIM_DEPTH = 65536;
+  localparam int PACKET_DEPTH = 8192;
+  localparam int REPORT_DEPTH = 1024;
+  localparam int UPDATE_CYCLES_GOAL = 66000;
+  localparam int CROSSING_OFFSETS = 14;
+  localparam int STALL_LIMIT = 150000;
+  localparam int REPORT_LIMIT = 300000;
+  localparam logic [31:0] TIMESTAMP_STEP = 32'd352500;
+  localparam logic [71:0] STIM_EMPTY = '1;
+  localparam logic [63:0] REPORT_EMPTY = '1;
+  localparam logic [63:0] MASK_EMPTY = 64'hdead_0bad_0bad_beef;
+
+  // Stimulus flags, one byte ahead of each beat
+  localparam int FLAG_LAST = 0;
+  localparam int FLAG_FIRST_BLOCK = 1;
+  localparam int FLAG_WAIT_IDLE = 2;
+  localparam int FLAG_RESET_INGRESS = 3;
+  localparam int FLAG_RESET_CORE = 4;
+  localparam int FLAG_END = 5;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        clk_ingress = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_ingress_n = 1'b0;
+  logic [31:0] timestamp = '0;
+  logic [63:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tlast = 1'b0;
+  wire         s_axis_tready;
+  wire  [63:0] m_axis_tdata;
+  wire         m_axis_tvalid;
+  wire         m_axis_tlast;
+  logic        m_axis_tready = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  kerava_srt dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .timestamp     (timestamp),
+    .clk_ingress   (clk_ingress),
+    .rst_ingress_n (rst_ingress_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string       test_name = "";
+  string       case_name = "";
+  int unsigned seed = 0;
+  bit          backpressure = 1'b0;
+  int          idle_cycles = 140000;
+  int          watchdog_us = 5000;
+
+  // case data
+  logic [71:0] stim [STIM_DEPTH];
+  logic [63:0] expected [REPORT_DEPTH * 5];
+  logic [63:0] compare_mask [REPORT_DEPTH * 5];
+  int          stim_count = 0;
+  int          report_count = 0;
+  int          drain_cycles = 0;
+
+  // packets of the stimulus, for the reports due at each wait
+  int          packet_count = 0;
+  int          packet_start [PACKET_DEPTH];
+  logic [3:0]  packet_type [PACKET_DEPTH];
+  logic [1:0]  packet_ue [PACKET_DEPTH];
+  logic [1:0]  packet_port [PACKET_DEPTH];
+  logic [15:0] packet_occasion [PACKET_DEPTH];
+  bit          packet_whole [PACKET_DEPTH];
+
+  // progress and state
+  longint      core_cycle = 0;
+  longint      ingress_cycle = 0;
+  longint      last_activity = 0;
+  longint      first_beat_cycle = 0;
+  longint      last_report_cycle = 0;
+  int          errors = 0;
+  int          beats_received = 0;
+  int          beats_accepted = 0;
+  int          core_reset_edges = 0;
+  int          ingress_reset_edges = 0;
+  bit          core_started = 1'b0;
+  bit          ingress_started = 1'b0;
+  bit          ready_pending = 1'b0;
+  int          ready_wait = 0;
+  int          resets_pulsed = 0;
+  int          taken_at_release = 0;
+  bit          reset_busy = 1'b0;
+  int          cut_slack = 0;
+  int          max_update_cycles = 0;
+  logic [31:0] timestamp_next = '0;
+  logic [63:0] report_beat [5];
+  int unsigned ingress_state = 32'h1;
+  int unsigned core_state = 32'h1;
+  int          report_stall = 0;
+
+  function automatic real period_from_plusargs();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.7092;
+    return period;
+  endfunction
+
+  function automatic int unsigned xorshift(input int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int unsigned ingress_random();
+    ingress_state = xorshift(ingress_state);
+    return ingress_state;
+  endfunction
+
+  function automatic int unsigned core_random();
+    core_state = xorshift(core_state);
+    return core_state;
+  endfunction
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL: %s", message);
+    $error("%s", message);
+  endtask
+
+  // Edges are placed on absolute times, so the 1 ps rounding of each delay never accumulates.
+  initial begin : core_clock
+    real period;
+    real edge_time;
+    period = period_from_plusargs();
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + period / 2.0;
+      #(edge_time - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : ingress_clock
+    real edge_time;
+    edge_time = INGRESS_PHASE_NS;
+    forever begin
+      #(edge_time - $realtime);
+      clk_ingress = ~clk_ingress;
+      edge_time = edge_time + INGRESS_PERIOD_NS / 2.0;
+    end
+  end
+
+  // Core-side inputs change a quarter period after the edge, clear of the design's sampling.
+  initial begin : core_inputs
+    real delay;
+    delay = period_from_plusargs() / 4.0;
+    forever begin
+      @(posedge clk_core);
+      #(delay);
+      timestamp = timestamp_next;
+      m_axis_tready = report_ready();
+    end
+  end
+
+  function automatic logic report_ready();
+    int unsigned draw;
+    if (!core_started || rst_core_n !== 1'b1)
+      return 1'b0;
+    if (!backpressure)
+      return 1'b1;
+    if (report_stall > 0) begin
+      report_stall = report_stall - 1;
+      return 1'b0;
+    end
+    draw = core_random();
+    if (draw % 4096 == 0)
+      report_stall = 200 + core_random() % 2000;
+    return draw % 3 != 0;
+  endfunction
+
+  // check both streams
+  axis_monitor #(.NAME("s_axis")) u_ingress_monitor (
+    .clk    (clk_ingress),
+    .enable (ingress_started && rst_ingress_n === 1'b1),
+    .valid  (s_axis_tvalid),
+    .ready  (s_axis_tready),
+    .data   (s_axis_tdata),
+    .last   (s_axis_tlast)
+  );
+
+  axis_monitor #(.NAME("m_axis")) u_report_monitor (
+    .clk    (clk_core),
+    .enable (core_started && rst_core_n === 1'b1),
+    .valid  (m_axis_tvalid),
+    .ready  (m_axis_tready),
+    .data   (m_axis_tdata),
+    .last   (m_axis_tlast)
+  );
+
+  // check the ingress side around resets
+  always @(posedge clk_ingress) begin
+    ingress_cycle = ingress_cycle + 1;
+    if (rst_ingress_n !== 1'b1 || rst_core_n !== 1'b1) begin
+      ingress_reset_edges = ingress_reset_edges + 1;
+      if (ingress_reset_edges >= 4) begin
+        ingress_started = 1'b1;
+        if (s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready is %b %0d clk_ingress cycles into a reset", s_axis_tready, ingress_reset_edges - 1));
+      end
+      ready_pending = 1'b1;
+      ready_wait = 0;
+    end else begin
+      ingress_reset_edges = 0;
+      if (ready_pending) begin
+        ready_wait = ready_wait + 1;
+        if (s_axis_tready === 1'b1) begin
+          ready_pending = 1'b0;
+          if (s_axis_tvalid === 1'b1) begin
+            taken_at_release = taken_at_release + 1;
+            $display("[tb] s_axis_tready rose %0d clk_ingress cycles after the reset and took the waiting beat", ready_wait - 1);
+          end else begin
+            $display("[tb] s_axis_tready rose %0d clk_ingress cycles after the reset", ready_wait - 1);
+          end
+        end else if (ready_wait > READY_AFTER_RESET) begin
+          fail($sformatf("s_axis_tready still low %0d clk_ingress cycles after the reset", READY_AFTER_RESET));
+          ready_pending = 1'b0;
+        end
+      end
+      if (ingress_started && $isunknown(s_axis_tready))
+        fail("s_axis_tready is unknown");
+    end
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      beats_accepted = beats_accepted + 1;
+      last_activity = core_cycle;
+    end
+  end
+
+  // check resets and report beats on the core side
+  always @(posedge clk_core) begin
+    core_cycle = core_cycle + 1;
+    if (rst_core_n !== 1'b1) begin
+      core_reset_edges = core_reset_edges + 1;
+      if (core_reset_edges >= 4) begin
+        core_started = 1'b1;
+        if (m_axis_tvalid !== 1'b0)
+          fail($sformatf("m_axis_tvalid is %b %0d clk_core cycles into a core reset", m_axis_tvalid, core_reset_edges - 1));
+      end
+    end else begin
+      core_reset_edges = 0;
+      if (core_started && $isunknown({m_axis_tvalid, m_axis_tlast}))
+        fail("m_axis_tvalid or m_axis_tlast is unknown");
+    end
+    if (core_started && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+      take_report_beat();
+  end
+
+  task automatic take_report_beat();
+    int index;
+    int position;
+    logic [63:0] mask;
+    logic [63:0] difference;
+    index = beats_received;
+    position = index % 5;
+    beats_received = beats_received + 1;
+    last_activity = core_cycle;
+    if (index >= report_count * 5) begin
+      fail($sformatf("unexpected report beat %h after all %0d expected reports", m_axis_tdata, report_count));
+      return;
+    end
+
+    // compare under the mask
+    mask = compare_mask[index];
+    if (position == 4 && cut_slack > 0)
+      mask[31:16] = '0;
+    difference = (m_axis_tdata ^ expected[index]) & mask;
+    if (difference !== 64'd0)
+      fail($sformatf("report %0d beat %0d is %h, expected %h under mask %h (differs in %h)",
+                     index / 5, position, m_axis_tdata, expected[index], mask, difference));
+    if (m_axis_tlast !== (position == 4))
+      fail($sformatf("report %0d beat %0d has tlast %b", index / 5, position, m_axis_tlast));
+    report_beat[position] = m_axis_tdata;
+    if (position == 4)
+      close_report(index / 5);
+  endtask
+
+  task automatic close_report(input int number);
+    int cycles;
+    int cut;
+    int cut_expected;
+    cycles = int'(report_beat[3][59:42]);
+    if (cycles > max_update_cycles)
+      max_update_cycles = cycles;
+    last_report_cycle = core_cycle;
+
+    // The crossing run leaves some cut packets of its own in the counter.
+    cut = int'(report_beat[4][31:16]);
+    cut_expected = int'(expected[number * 5 + 4][31:16]);
+    if (cut_slack > 0 && (cut < cut_expected || cut > cut_expected + cut_slack))
+      fail($sformatf("report %0d counts %0d cut packets, expected %0d to %0d", number, cut, cut_expected, cut_expected + cut_slack));
+
+    $display("[tb] report %0d: ue %0d occasion %0d ports %b detected %b recentred %b doppler %0d peak %0d first %0d cycles %0d cut %0d dropped %0d",
+             number, report_beat[0][59:58], report_beat[0][51:36], report_beat[0][57:54], report_beat[0][53],
+             report_beat[0][52], report_beat[2][62:56], report_beat[2][53:48], report_beat[2][45:40], cycles,
+             cut, report_beat[4][15:0]);
+  endtask
+
+  // Ingress driver steps, each a quarter period after the edge
+  task automatic ingress_step();
+    @(posedge clk_ingress);
+    #(INGRESS_PERIOD_NS / 4.0);
+  endtask
+
+  task automatic send_beat(input logic [63:0] data, input logic last, input bit may_gap);
+    bit taken;
+    int waited;
+
+    // leave a random gap
+    if (may_gap && backpressure && ingress_random() % 4 == 0)
+      repeat (1 + ingress_random() % 3)
+        ingress_step();
+
+    // present and wait for the handshake
+    s_axis_tdata = data;
+    s_axis_tlast = last;
+    s_axis_tvalid = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge clk_ingress);
+      taken = s_axis_tready === 1'b1;
+      #(INGRESS_PERIOD_NS / 4.0);
+      if (taken)
+        break;
+      waited = waited + 1;
+      if (waited == STALL_LIMIT) begin
+        fail($sformatf("beat %h not taken in %0d clk_ingress cycles", data, STALL_LIMIT));
+        $finish;
+      end
+    end
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic pulse_reset(input bit ingress, input bit core);
+    wait (!reset_busy);
+    reset_busy = 1'b1;
+    if (ingress)
+      rst_ingress_n = 1'b0;
+    if (core)
+      rst_core_n = 1'b0;
+    resets_pulsed = resets_pulsed + 1;
+    #(RESET_CYCLES * INGRESS_PERIOD_NS);
+    rst_ingress_n = 1'b1;
+    rst_core_n = 1'b1;
+    last_activity = core_cycle;
+    reset_busy = 1'b0;
+  endtask
+
+  function automatic string reset_label(input bit core);
+    if (core)
+      return "rst_ingress_n and rst_core_n";
+    return "rst_ingress_n";
+  endfunction
+
+  // A report is counted as due before a line only if its occasion could have closed ahead of the line, by a newer
+  // occasion of its UE, a configuration packet or four whole port blocks. This never undercounts, and quiet time
+  // alone ends the wait where it overcounts.
+  function automatic int reports_due(input int line);
+    int due;
+    int first;
+    bit closed;
+    bit [3:0] ports;
+    logic [1:0] ue;
+    logic [15:0] occasion;
+    for (due = 0; due < report_count; due++) begin
+      ue = expected[due * 5][59:58];
+      occasion = expected[due * 5][51:36];
+      first = -1;
+      closed = 1'b0;
+      ports = '0;
+      for (int p = 0; p < packet_count && packet_start[p] < line; p++) begin
+        if (packet_type[p] == 4'd1 && packet_ue[p] == ue) begin
+          if (packet_occasion[p] == occasion) begin
+            if (first < 0)
+              first = p;
+            if (packet_whole[p])
+              ports[packet_port[p]] = 1'b1;
+          end else if ($signed(packet_occasion[p] - occasion) > 0) begin
+            closed = 1'b1;
+          end
+        end
+        if (first >= 0 && packet_type[p] >= 4'd2 && packet_type[p] <= 4'd4)
+          closed = 1'b1;
+      end
+      if (first < 0 || !(closed || ports == 4'hf))
+        break;
+    end
+    return due;
+  endfunction
+
+  task automatic wait_idle(input int line);
+    int due;
+    due = reports_due(line);
+    $display("[tb] waiting for %0d reports and an idle block, %0d in", due, beats_received / 5);
+    wait (!reset_busy);
+    while (core_cycle - last_activity < idle_cycles
+           && !(beats_received >= due * 5 && core_cycle - last_activity >= drain_cycles)
+           || beats_received % 5 != 0)
+      ingress_step();
+    $display("[tb] idle at core cycle %0d", core_cycle);
+  endtask
+
+  // Case files
+  task automatic load_case(input string name);
+    string base;
+    bit ended;
+    logic [71:0] word;
+    int largest;
+    int size;
+    int beats;
+    bit cut;
+    base = {"tests/cases/", name};
+    for (int i = 0; i < STIM_DEPTH; i++)
+      stim[i] = STIM_EMPTY;
+    for (int i = 0; i < REPORT_DEPTH * 5; i++) begin
+      expected[i] = REPORT_EMPTY;
+      compare_mask[i] = MASK_EMPTY;
+    end
+    $readmemh({base, ".stim.hex"}, stim);
+    $readmemh({base, ".rpt.hex"}, expected);
+    $readmemh({base, ".mask.hex"}, compare_mask);
+
+    // count beats up to the end flag
+    stim_count = 0;
+    ended = 1'b0;
+    while (stim_count < STIM_DEPTH && stim[stim_count] !== STIM_EMPTY && !ended) begin
+      ended = stim[stim_count][64 + FLAG_END];
+      stim_count = stim_count + 1;
+    end
+    if (!ended)
+      fail($sformatf("%s.stim.hex has no beat with the end flag", base));
+
+    // list the packets and find the largest block
+    packet_count = 0;
+    largest = 8;
+    for (int line = 0; line < stim_count; line++) begin
+      word = stim[line];
+      if (line == 0 || stim[line - 1][64 + FLAG_LAST]) begin
+        if (packet_count == PACKET_DEPTH) begin
+          fail($sformatf("%s.stim.hex has over %0d packets", base, PACKET_DEPTH));
+          break;
+        end
+        packet_start[packet_count] = line;
+        packet_type[packet_count] = word[63:60];
+        packet_ue[packet_count] = word[57:56];
+        packet_port[packet_count] = word[55:54];
+        packet_occasion[packet_count] = word[53:38];
+        size = word[37:28] == 10'd0 ? 512 : int'(word[37:28]);
+        packet_whole[packet_count] = 1'b1;
+        cut = 1'b0;
+        beats = 0;
+        if (word[63:60] == 4'd1 && size > largest)
+          largest = size;
+        packet_count = packet_count + 1;
+      end else begin
+        beats = beats + 1;
+      end
+      if ((word[64 + FLAG_RESET_INGRESS] || word[64 + FLAG_RESET_CORE]) && !word[64 + FLAG_LAST])
+        cut = 1'b1;
+      if (word[64 + FLAG_LAST] || line == stim_count - 1)
+        packet_whole[packet_count - 1] = !cut && word[64 + FLAG_LAST] && beats == size / 2;
+    end
+
+    // Allow four blocks through the IDFT, 32 passes of M + 16 cycles each, and a phasor build.
+    drain_cycles = 4 * 32 * (largest + 16) + 4096;
+
+    // count whole reports and match the mask to them
+    report_count = 0;
+    while (report_count < REPORT_DEPTH && expected[report_count * 5] !== REPORT_EMPTY)
+      report_count = report_count + 1;
+    if (report_count > 0)
+      for (int i = 1; i < 5; i++)
+        if (expected[report_count * 5 - 5 + i] === REPORT_EMPTY)
+          fail($sformatf("%s.rpt.hex does not hold whole reports of five beats", base));
+    if (report_count > 0 && compare_mask[report_count * 5 - 1] === MASK_EMPTY)
+      fail($sformatf("%s.mask.hex has fewer lines than the reports", base));
+    if (compare_mask[report_count * 5] !== MASK_EMPTY)
+      fail($sformatf("%s.mask.hex has more lines than the reports", base));
+    $display("[tb] case %s: %0d beats in %0d packets, %0d reports expected", name, stim_count, packet_count, report_count);
+  endtask
+
+  task automatic run_case();
+    logic [71:0] word;
+    logic [7:0] flags;
+    bit skipping;
+    bit after_reset;
+    skipping = 1'b0;
+    after_reset = 1'b1;
+    first_beat_cycle = core_cycle;
+    $display("[tb] sending the stimulus");
+    for (int line = 0; line < stim_count; line++) begin
+      word = stim[line];
+      flags = word[71:64];
+
+      // drop the rest of a packet cut by an ingress reset
+      if (skipping) begin
+        skipping = !flags[FLAG_LAST];
+        continue;
+      end
+
+      if (flags[FLAG_WAIT_IDLE])
+        wait_idle(line);
+      if (flags[FLAG_FIRST_BLOCK])
+        timestamp_next = 32'(word[53:38]) * TIMESTAMP_STEP;
+      send_beat(word[63:0], flags[FLAG_LAST], !after_reset);
+      after_reset = 1'b0;
+      if (line > 0 && line % 2048 == 0)
+        $display("[tb] %0d of %0d beats sent, %0d reports in", line, stim_count, beats_received / 5);
+
+      // The source shares rst_ingress_n, so it keeps valid low and starts again at a packet boundary.
+      if (flags[FLAG_RESET_INGRESS]) begin
+        $display("[tb] beat %0d taken, pulsing %s", line, reset_label(flags[FLAG_RESET_CORE]));
+        pulse_reset(1'b1, flags[FLAG_RESET_CORE]);
+        ingress_step();
+        skipping = !flags[FLAG_LAST];
+        after_reset = 1'b1;
+      end else if (flags[FLAG_RESET_CORE]) begin
+        $display("[tb] beat %0d taken, pulsing rst_core_n", line);
+        fork
+          pulse_reset(1'b0, 1'b1);
+        join_none
+        after_reset = 1'b1;
+      end
+    end
+    wait (!reset_busy);
+  endtask
+
+  task automatic finish_case();
+    longint since;
+    int seen;
+    int watch;
+    $display("[tb] stimulus done, %0d of %0d reports in", beats_received / 5, report_count);
+    since = core_cycle;
+    seen = beats_received;
+    while (beats_received < report_count * 5) begin
+      ingress_step();
+      if (beats_received != seen) begin
+        seen = beats_received;
+        since = core_cycle;
+      end
+      if (core_cycle - since > REPORT_LIMIT) begin
+        fail($sformatf("only %0d of %0d reports arrived", beats_received / 5, report_count));
+        return;
+      end
+    end
+    // An extra update may start just after the last expected report, so watch for one more update and a drain.
+    watch = (max_update_cycles > UPDATE_CYCLES_GOAL ? max_update_cycles : UPDATE_CYCLES_GOAL) + drain_cycles;
+    $display("[tb] every report in, watching %0d cycles for extra reports", watch);
+    while (core_cycle - last_activity < watch)
+      ingress_step();
+  endtask
+
+  // Reset at each core cycle of a beat's crossing
+  task automatic crossing_pass(input bit ingress, input bit core, input string label);
+    logic [63:0] header;
+    real quarter;
+    header = {4'h2, 60'h0};
+    quarter = period_from_plusargs() / 4.0;
+    $display("[tb] crossing: %s in core cycles 0 to %0d after a beat's handshake", label, CROSSING_OFFSETS - 1);
+    for (int offset = 0; offset < CROSSING_OFFSETS; offset++) begin
+
+      // After an ingress reset the next header waits on tready, otherwise let the discarded rest drain.
+      if (offset == 0 || !ingress)
+        repeat (32)
+          ingress_step();
+
+      // send the header and two writes to an unused address
+      send_beat(header, 1'b0, 1'b0);
+      for (int beat = 1; beat <= 2; beat++)
+        send_beat({16'h0, 8'hff, 8'h0, 32'(beat)}, 1'b0, 1'b0);
+
+      // reset while the second write crosses
+      repeat (offset)
+        @(posedge clk_core);
+      #(quarter);
+      if (ingress) begin
+        pulse_reset(1'b1, core);
+        ingress_step();
+      end else begin
+        fork
+          pulse_reset(1'b0, 1'b1);
+        join_none
+        ingress_step();
+        for (int beat = 3; beat <= 8; beat++)
+          send_beat({16'h0, 8'hff, 8'h0, 32'(beat)}, beat == 8, 1'b0);
+        wait (!reset_busy);
+      end
+    end
+    repeat (64)
+      ingress_step();
+  endtask
+
+  // stop a hung run
+  initial begin : watchdog
+    int limit;
+    if (!$value$plusargs("watchdog_us=%d", limit))
+      limit = watchdog_us;
+    #(limit * 1000.0);
+    fail($sformatf("watchdog: the run is still going after %0d us", limit));
+    $finish;
+  end
+
+  // Main sequence
+  initial begin : main
+    longint span;
+
+    // Assertions in the design judge nothing until the first reset has acted.
+    $assertoff;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      backpressure = 1'b1;
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    ingress_state = xorshift(seed * 32'h9e37_79b9 + 32'h1234_5677) | 32'h1;
+    core_state = xorshift(seed * 32'h85eb_ca6b + 32'h7f4a_7c15) | 32'h1;
+    case (test_name)
+      "workload", "doppler", "reset_ingress", "reset_core", "reset_both", "reset_table",
+      "interleaved", "missing", "reinit", "bad_packets":
+        case_name = test_name;
+      "crossing":
+        case_name = "reset_ingress";
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("[tb] test %s, case %s, %s", test_name, case_name,
+             backpressure ? $sformatf("gaps and backpressure from seed %0d", seed) : "no gaps");
+
+    // load the case
+    load_case(case_name);
+
+    // reset both domains
+    $display("[tb] reset of both domains for %0d clk_ingress cycles", RESET_CYCLES);
+    reset_busy = 1'b1;
+    #(RESET_CYCLES * INGRESS_PERIOD_NS);
+    rst_ingress_n = 1'b1;
+    rst_core_n = 1'b1;
+    reset_busy = 1'b0;
+    $asserton;
+    ingress_step();
+
+    // run the reset loops first in the crossing test
+    if (test_name == "crossing") begin
+      crossing_pass(1'b0, 1'b1, "rst_core_n");
+      crossing_pass(1'b1, 1'b1, "both resets");
+      crossing_pass(1'b1, 1'b0, "rst_ingress_n");
+      if (beats_received != 0)
+        fail("a report came out of the reset loops");
+      cut_slack = CROSSING_OFFSETS;
+      $display("[tb] crossing: %0d resets done, %0d first beats taken as tready rose", resets_pulsed, taken_at_release);
+    end
+
+    // drive the case and check its reports
+    run_case();
+    finish_case();
+
+    // measure the workload
+    if (test_name == "workload") begin
+      span = last_report_cycle - first_beat_cycle;
+      $display("[tb] workload: %0d reports in %0d core cycles, %0d core cycles a report", report_count, span,
+               report_count > 0 ? span / report_count : 0);
+      $display("FIGURE update_cycles %0d", max_update_cycles);
+      if (report_count == 0)
+        fail("the workload expects no reports");
+      if (max_update_cycles > UPDATE_CYCLES_GOAL)
+        fail($sformatf("an update took %0d cycles, over the goal of %0d", max_update_cycles, UPDATE_CYCLES_GOAL));
+    end
+
+    $display("[tb] %0d beats taken, %0d reports checked, %0d resets, %0d core cycles", beats_accepted,
+             beats_received / 5, resets_pulsed, core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
