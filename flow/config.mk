@@ -1,0 +1,58 @@
+# Kerava-SRT layout settings
+
+export DESIGN_NAME = kerava_srt
+export DESIGN_NICKNAME = kerava_srt
+export PLATFORM = asap7
+
+export FLOW_DIR = $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_DIR = $(abspath $(FLOW_DIR)/..)
+
+# Netlist and constraints
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Libraries: all three thresholds, slow and fast corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file, so ours overrides it. DFFHQx4 has no scan twin.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export CORE_UTILIZATION_TARGET = 0.63
+export CORE_MARGIN_UM = 2.16
+export STORE_PIN_CHANNEL_UM = 8.0
+export MACRO_HALO_UM = 1.0
+export REPORT_REGION_UM = 60
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PIN_SPAN_UM = 40
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+export GDS_ALLOW_EMPTY = fake.*
+export NUM_CORES = 8
