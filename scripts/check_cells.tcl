@@ -1,0 +1,125 @@
+# Kerava-SRT cell targets
+
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+# Read one layout into a database of its own
+proc open_layout {path} {
+  set db [odb::dbDatabase_create]
+  if {[file extension $path] eq ".odb"} {
+    odb::read_db $db $path
+  } else {
+    set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+    odb::read_lef $db $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+      odb::read_lef $db $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach lef [lsort [glob $platform/lef/fake*.lef]] {
+      odb::read_lef $db $lef
+    }
+    if {[odb::read_def [$db getTech] $path] eq "NULL"} {
+      error "cannot read $path"
+    }
+  }
+  set block [[$db getChip] getBlock]
+  puts "cells: read $path, [llength [$block getInsts]] instances"
+  return $block
+}
+
+# Leave taps, fill and decap out of every figure
+proc logic_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock]
+                && [$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+                && ![string match ENDCAP* [$master getType]]
+                && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+proc area {inst block} {
+  set master [$inst getMaster]
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+foreach name {DESIGN FLOORPLAN} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "FAIL: give the repaired layout as DESIGN=FILE and the floorplan as FLOORPLAN=FILE (.odb or .def)"
+    exit 1
+  }
+}
+
+# Measure hold buffers and thresholds after repair
+# Hold buffers are found by name. Hold repair names each one hold followed by a number, and no other
+# step of the flow uses that name.
+set block [open_layout $::env(DESIGN)]
+set cells 0
+set cell_area 0.0
+set hold_buffers 0
+set hold_area 0.0
+set slvt 0
+foreach inst [$block getInsts] {
+  if {![logic_cell $inst]} continue
+  incr cells
+  set cell_area [expr {$cell_area + [area $inst $block]}]
+  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + [area $inst $block]}]
+  }
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+if {!$cells} {
+  puts "FAIL: $::env(DESIGN) holds no cells"
+  exit 1
+}
+
+set hold_share [expr {100 * $hold_area / $cell_area}]
+puts [format "cells: %d hold buffers, %.1f um2, %.2f%% of %.1f um2 of cells (limit 7%%)" \
+  $hold_buffers $hold_area $hold_share $cell_area]
+if {$hold_share >= 7.0} {
+  fail [format "hold buffers take %.2f%% of the cell area" $hold_share]
+}
+
+set slvt_share [expr {100.0 * $slvt / $cells}]
+puts [format "cells: %d of %d cells SLVT, %.2f%% (limit 25%%)" $slvt $cells $slvt_share]
+if {$slvt_share > 25.0} {
+  fail [format "SLVT cells are %.2f%% of the cells" $slvt_share]
+}
+
+# Measure the starting utilization
+# The floorplan sizes the core to 63% of cells and macros, and rounds it to whole sites and rows.
+set block [open_layout $::env(FLOORPLAN)]
+set area 0.0
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [logic_cell $inst]} {
+    set area [expr {$area + [area $inst $block]}]
+    if {[logic_cell $inst] && [$inst isPlaced]} {
+      incr placed
+    }
+  }
+}
+if {$placed} {
+  fail "$::env(FLOORPLAN) has $placed placed cells, so it is no floorplan"
+}
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100 * $area / $core_area}]
+puts [format "cells: starting utilization %.2f%% (%.0f um2 over a core of %.0f um2, target 63%%)" \
+  $utilization $area $core_area]
+if {abs($utilization - 63.0) > 0.5} {
+  fail [format "the starting utilization is %.2f%%, not 63%% within 0.5 points" $utilization]
+}
+
+if {$failures} {
+  puts "check_cells: $failures failures"
+  exit 1
+}
+puts "check_cells: pass"
