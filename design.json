@@ -38,20 +38,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 170,
+    "seconds": 95,
     "plusargs": [
       "+test=workload",
       "+test=doppler",
       "+test=reset_ingress",
       "+test=reset_core",
-      "+test=reset_both",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_table",
       "+test=interleaved",
       "+test=missing",
       "+test=reinit",
       "+test=bad_packets +seed=3",
       "+test=crossing",
-      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=recentre"
     ]
   },
   "spec": "doc/specification.rst",

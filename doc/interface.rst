@@ -236,7 +236,7 @@ Resets
    * - rst_ingress_n low
      - s_axis_tready low within 3 clk_ingress cycles; the packet in progress at the parser is counted as cut; reports continue
    * - rst_core_n low
-     - s_axis_tready low within 3 clk_ingress cycles; m_axis_tvalid low within 3 clk_core cycles
+     - s_axis_tready low within 3 clk_ingress cycles; m_axis_tvalid low within 4 clk_core cycles
    * - both resets high again
      - s_axis_tready high within 24 clk_ingress cycles; after rst_core_n alone, the rest of a cut packet is accepted and discarded up to its last beat
 

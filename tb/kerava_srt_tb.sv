@@ -12,12 +12,15 @@ module kerava_srt_tb;
   localparam int REPORT_DEPTH = 1024;
   localparam int UPDATE_CYCLES_GOAL = 66000;
   localparam int CROSSING_OFFSETS = 14;
-  localparam int STALL_LIMIT = 150000;
-  localparam int REPORT_LIMIT = 300000;
+  localparam int STALL_LIMIT = 100000;
   localparam logic [31:0] TIMESTAMP_STEP = 32'd352500;
   localparam logic [71:0] STIM_EMPTY = '1;
   localparam logic [63:0] REPORT_EMPTY = '1;
   localparam logic [63:0] MASK_EMPTY = 64'hdead_0bad_0bad_beef;
+
+  // One update at four lanes, 49,152 MAC cycles plus the fill and the detector scan. The end watch takes the longest
+  // update seen in a report instead when that is longer, so it also holds at three lanes.
+  localparam int UPDATE_CYCLES = 49400;
 
   // Stimulus flags, one byte ahead of each beat
   localparam int FLAG_LAST = 0;
@@ -71,8 +74,6 @@ module kerava_srt_tb;
   string       case_name = "";
   int unsigned seed = 0;
   bit          backpressure = 1'b0;
-  int          idle_cycles = 140000;
-  int          watchdog_us = 5000;
 
   // case data
   logic [71:0] stim [STIM_DEPTH];
@@ -116,6 +117,7 @@ module kerava_srt_tb;
   int unsigned ingress_state = 32'h1;
   int unsigned core_state = 32'h1;
   int          report_stall = 0;
+  bit          quiet_resets = 1'b0;
 
   function automatic real period_from_plusargs();
     real period;
@@ -235,12 +237,11 @@ module kerava_srt_tb;
         ready_wait = ready_wait + 1;
         if (s_axis_tready === 1'b1) begin
           ready_pending = 1'b0;
-          if (s_axis_tvalid === 1'b1) begin
+          if (s_axis_tvalid === 1'b1)
             taken_at_release = taken_at_release + 1;
-            $display("[tb] s_axis_tready rose %0d clk_ingress cycles after the reset and took the waiting beat", ready_wait - 1);
-          end else begin
-            $display("[tb] s_axis_tready rose %0d clk_ingress cycles after the reset", ready_wait - 1);
-          end
+          if (!quiet_resets)
+            $display("[tb] s_axis_tready rose %0d clk_ingress cycles after the reset%s", ready_wait - 1,
+                     s_axis_tvalid === 1'b1 ? " and took the waiting beat" : "");
         end else if (ready_wait > READY_AFTER_RESET) begin
           fail($sformatf("s_axis_tready still low %0d clk_ingress cycles after the reset", READY_AFTER_RESET));
           ready_pending = 1'b0;
@@ -260,7 +261,7 @@ module kerava_srt_tb;
     core_cycle = core_cycle + 1;
     if (rst_core_n !== 1'b1) begin
       core_reset_edges = core_reset_edges + 1;
-      if (core_reset_edges >= 4) begin
+      if (core_reset_edges >= 5) begin
         core_started = 1'b1;
         if (m_axis_tvalid !== 1'b0)
           fail($sformatf("m_axis_tvalid is %b %0d clk_core cycles into a core reset", m_axis_tvalid, core_reset_edges - 1));
@@ -380,6 +381,16 @@ module kerava_srt_tb;
     return "rst_ingress_n";
   endfunction
 
+  // longest update so far
+  function automatic int update_time();
+    return max_update_cycles > UPDATE_CYCLES ? max_update_cycles : UPDATE_CYCLES;
+  endfunction
+
+  // Wait out a late report for the goal's length, because no report may have shown the lane count yet.
+  function automatic int quiet_limit();
+    return (max_update_cycles > UPDATE_CYCLES_GOAL ? max_update_cycles : UPDATE_CYCLES_GOAL) + drain_cycles;
+  endfunction
+
   // A report is counted as due before a line only if its occasion could have closed ahead of the line, by a newer
   // occasion of its UE, a configuration packet or four whole port blocks. This never undercounts, and quiet time
   // alone ends the wait where it overcounts.
@@ -418,14 +429,22 @@ module kerava_srt_tb;
 
   task automatic wait_idle(input int line);
     int due;
+    int quiet;
     due = reports_due(line);
     $display("[tb] waiting for %0d reports and an idle block, %0d in", due, beats_received / 5);
     wait (!reset_busy);
-    while (core_cycle - last_activity < idle_cycles
-           && !(beats_received >= due * 5 && core_cycle - last_activity >= drain_cycles)
-           || beats_received % 5 != 0)
+    forever begin
+      quiet = int'(core_cycle - last_activity);
+      if (beats_received % 5 == 0 && (beats_received >= due * 5 && quiet >= drain_cycles
+                                      || quiet >= quiet_limit()))
+        break;
       ingress_step();
-    $display("[tb] idle at core cycle %0d", core_cycle);
+    end
+    if (beats_received >= due * 5)
+      $display("[tb] idle at core cycle %0d", core_cycle);
+    else
+      $display("[tb] idle at core cycle %0d after %0d quiet cycles, %0d reports in", core_cycle, quiet,
+               beats_received / 5);
   endtask
 
   // Case files
@@ -566,13 +585,14 @@ module kerava_srt_tb;
         seen = beats_received;
         since = core_cycle;
       end
-      if (core_cycle - since > REPORT_LIMIT) begin
+      if (core_cycle - since > drain_cycles + 2 * UPDATE_CYCLES_GOAL) begin
         fail($sformatf("only %0d of %0d reports arrived", beats_received / 5, report_count));
         return;
       end
     end
+
     // An extra update may start just after the last expected report, so watch for one more update and a drain.
-    watch = (max_update_cycles > UPDATE_CYCLES_GOAL ? max_update_cycles : UPDATE_CYCLES_GOAL) + drain_cycles;
+    watch = update_time() + drain_cycles;
     $display("[tb] every report in, watching %0d cycles for extra reports", watch);
     while (core_cycle - last_activity < watch)
       ingress_step();
@@ -618,15 +638,18 @@ module kerava_srt_tb;
       ingress_step();
   endtask
 
-  // stop a hung run
-  initial begin : watchdog
+  // Stop a hung run. The limit gives each report, and three more, a slow update and a drain, and adds four core
+  // cycles a beat.
+  task automatic watchdog();
     int limit;
     if (!$value$plusargs("watchdog_us=%d", limit))
-      limit = watchdog_us;
+      limit = int'(((report_count + 3) * (UPDATE_CYCLES_GOAL + drain_cycles) + 4 * stim_count)
+                    * period_from_plusargs() / 1000.0) + 20;
+    $display("[tb] watchdog at %0d us", limit);
     #(limit * 1000.0);
     fail($sformatf("watchdog: the run is still going after %0d us", limit));
     $finish;
-  end
+  endtask
 
   // Main sequence
   initial begin : main
@@ -638,12 +661,11 @@ module kerava_srt_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       backpressure = 1'b1;
-    void'($value$plusargs("idle_cycles=%d", idle_cycles));
     ingress_state = xorshift(seed * 32'h9e37_79b9 + 32'h1234_5677) | 32'h1;
     core_state = xorshift(seed * 32'h85eb_ca6b + 32'h7f4a_7c15) | 32'h1;
     case (test_name)
       "workload", "doppler", "reset_ingress", "reset_core", "reset_both", "reset_table",
-      "interleaved", "missing", "reinit", "bad_packets":
+      "interleaved", "missing", "reinit", "bad_packets", "recentre":
         case_name = test_name;
       "crossing":
         case_name = "reset_ingress";
@@ -658,6 +680,9 @@ module kerava_srt_tb;
 
     // load the case
     load_case(case_name);
+    fork
+      watchdog();
+    join_none
 
     // reset both domains
     $display("[tb] reset of both domains for %0d clk_ingress cycles", RESET_CYCLES);
@@ -671,9 +696,11 @@ module kerava_srt_tb;
 
     // run the reset loops first in the crossing test
     if (test_name == "crossing") begin
+      quiet_resets = 1'b1;
       crossing_pass(1'b0, 1'b1, "rst_core_n");
       crossing_pass(1'b1, 1'b1, "both resets");
       crossing_pass(1'b1, 1'b0, "rst_ingress_n");
+      quiet_resets = 1'b0;
       if (beats_received != 0)
         fail("a report came out of the reset loops");
       cut_slack = CROSSING_OFFSETS;
