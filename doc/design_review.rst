@@ -117,7 +117,7 @@ Findings
    * - S6
      - At G = 1 or 2 store writes wait behind updates, and the block accepts an occasion only every 282 to 564 us.
      - medium
-     - None in the built design, which has G = 3, where four updates take 187 us of every 250 us. At G below 3 it is listed as open in the README.
+     - None in the built design, which has G = 4, where four updates take 140 us of every 250 us. At G below 3 it is listed as open in the README.
      - Not covered: no run builds G below 3.
 
 Checked and sound

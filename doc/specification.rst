@@ -8,7 +8,7 @@ arrival time of the first path, the peak, the noise floor and the Doppler
 shift, keeps a track of them, and sends a report on an AXI4-Stream port.
 
 The block is one flat level, ``kerava_srt``, in ASAP7 with a 1.41 GHz core
-clock and 43 SRAM macros at the built lane count. The SoC carries six copies,
+clock and 44 SRAM macros at the built lane count of four. The SoC carries six copies,
 one per carrier. This document is the specification. ``doc/interface.rst``
 gives what is seen at the ports, and ``doc/design_review.rst`` the faults
 found in the plan and their fixes.
@@ -25,7 +25,7 @@ Parameters
      - meaning
    * - ``LANES`` (G)
      - 1 to 4
-     - 3
+     - 4
      - Doppler lanes, each with two complex multipliers and one phasor bank
    * - ``SCAN_CHAINS``
      - fixed
@@ -440,6 +440,51 @@ when the queue is full the next update's result waits. The report carries the
 cycles from the update's start to the detector's result, which the workload
 run records as ``update_cycles``. The formats are in ``doc/interface.rst``.
 
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - figure
+     - derivation
+   * - core clock period
+     - 709.2 ps
+     - 1.41 GHz at SS, 0.63 V, 100 C
+   * - ingress clock period
+     - 2,034.5 ps
+     - 491.52 MHz
+   * - stream peak against the despreader
+     - 983 against 1,410 MRE/s
+     - two REs a beat at 491.52 MHz, one RE a core cycle
+   * - IDFT time per block of 512 REs
+     - 16,400 cycles
+     - 32 passes of 512 cycles and the pipeline fill
+   * - IDFT time per occasion
+     - 262,400 cycles, 186 us of 250 us
+     - 16 blocks
+   * - MAC cycles per update
+     - 49,152 at G = 4
+     - 64 bins x 96 hypotheses x 4 ports x 8 cycles / G
+   * - update, start to detector result
+     - at most 66,000 cycles (46.8 us)
+     - MAC cycles, pipeline fill and the two detector scans
+   * - array time per occasion
+     - 4 x 49,315 cycles, 140 us
+     - four UEs at G = 4
+   * - operand load latency
+     - 4 cycles
+     - address, macro, two bus stages, operand register
+   * - minimum reset length
+     - 16 clk_ingress cycles
+     - see below
+
+The lane count was set from the first synthesis of the whole design. Three
+lanes gave 58,983 cells and four gave 64,445 (``runs/lanes.rst``). Four come
+nearest the planned size of about 82,000 cells as placed, and also give the
+update the most margin against its goal.
+
 Clocks, resets and modes
 ------------------------
 
@@ -523,7 +568,8 @@ Clock tree
 
 clk_core enters at the middle of the north edge. A trunk on M5 and above
 reaches the centre of the band and branches to the tiers and the regions.
-Every flop and macro clock pin sees at most 380 ps of insertion delay at SS,
+The tree has 48 macro clock pins at G = 4 (both ports of each RE
+buffer count). Every flop and macro clock pin sees at most 380 ps of insertion delay at SS,
 within a 60 ps window. The macro clock pins are sinks of the register tree
 from the start, with a target 20 to 40 ps before the register mean, to give
 the SRAM inputs their 50 ps of hold and the read paths time. Clock buffers
