@@ -2,7 +2,7 @@
 
 module despreader (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_in,
   input  logic        test_mode,
   input  logic        blk_start,
   input  logic [1:0]  blk_ue,
@@ -40,6 +40,52 @@ module despreader (
   output logic        hand_stale
 );
 
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
+
+  // Full adders across a row, carry shifted up
+  function automatic logic [49:0] add3(logic [24:0] a, logic [24:0] b, logic [24:0] c);
+    return {25'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
+  endfunction
+
+  // Radix-4 Booth digits of a 9-bit twiddle part, each as negative, two, one
+  function automatic logic [14:0] booth_digits(logic [8:0] y);
+    logic [10:0] bits;
+    logic [14:0] digits;
+    bits = {y[8], y, 1'b0};
+    for (int k = 0; k < 5; k++) begin
+      digits[3 * k] = bits[2 * k + 1] ^ bits[2 * k];
+      digits[3 * k + 1] = (bits[2 * k + 2] & ~bits[2 * k + 1] & ~bits[2 * k])
+                        | (~bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+      digits[3 * k + 2] = bits[2 * k + 2];
+    end
+    return digits;
+  endfunction
+
+  // Booth rows of a 16-bit sample, reduced to a carry row and a sum row whose
+  // total is the product modulo 2^25
+  function automatic logic [49:0] booth_product(logic [15:0] x, logic [14:0] digits);
+    logic [24:0] rows [14];
+    logic [16:0] wide;
+    logic [16:0] multiple;
+    wide = {x[15], x};
+    rows[5] = '0;
+    for (int k = 0; k < 5; k++) begin
+      multiple = ({17{digits[3 * k]}} & wide) | ({17{digits[3 * k + 1]}} & {wide[15:0], 1'b0});
+      rows[k] = 25'(signed'(multiple ^ {17{digits[3 * k + 2]}})) << (2 * k);
+      rows[5][2 * k] = digits[3 * k + 2];
+    end
+    {rows[7], rows[6]} = add3(rows[0], rows[1], rows[2]);
+    {rows[9], rows[8]} = add3(rows[3], rows[4], rows[5]);
+    {rows[11], rows[10]} = add3(rows[6], rows[7], rows[8]);
+    {rows[13], rows[12]} = add3(rows[9], rows[10], rows[11]);
+    return {rows[13], rows[12]};
+  endfunction
+
   // Block state
   logic        active;
   logic        ended;
@@ -55,6 +101,8 @@ module despreader (
   logic        finish;
   logic        block_gclk;
   logic        phase_gclk;
+  logic        builder_read;
+  logic        builder_gclk;
 
   // Table port
   logic        table_ce;
@@ -69,24 +117,27 @@ module despreader (
   logic [1:0]  read_quadrant;
   logic [8:0]  read_index;
   logic        operand_valid;
-  logic signed [15:0] operand_a;
-  logic signed [15:0] operand_b;
-  logic signed [16:0] operand_c;
-  logic signed [16:0] operand_s;
+  logic signed [15:0] operand_sample [4];
+  logic [14:0]        operand_high_digits [4];
+  logic [14:0]        operand_low_digits [4];
   logic [8:0]  operand_index;
   logic signed [16:0] table_cos;
   logic signed [16:0] table_sin;
   logic signed [16:0] fold_c;
   logic signed [16:0] fold_s;
+  logic        rows_valid;
+  logic [8:0]  rows_index;
+  logic [24:0] high_sum [4];
+  logic [24:0] high_carry [4];
+  logic [24:0] low_sum [4];
+  logic [24:0] low_carry [4];
   logic        product_valid;
-  logic signed [8:0]  operand_c_high;
-  logic signed [8:0]  operand_c_low;
-  logic signed [8:0]  operand_s_high;
-  logic signed [8:0]  operand_s_low;
   logic signed [24:0] product_high [4];
   logic signed [24:0] product_low [4];
-  logic signed [33:0] product [4];
   logic [8:0]  product_index;
+  logic        joined_valid;
+  logic signed [33:0] joined [4];
+  logic [8:0]  joined_index;
   logic        sum_valid;
   logic signed [18:0] sum_i;
   logic signed [18:0] sum_q;
@@ -97,7 +148,8 @@ module despreader (
   assign re_ready = active & ~aborted;
   assign accept = re_valid & re_ready;
   assign take = accept & (index != hand_count);
-  assign pipe_empty = ~(read_valid | operand_valid | product_valid | sum_valid | rebuf_wr_en);
+  assign pipe_empty = ~(read_valid | operand_valid | rows_valid | product_valid | joined_valid | sum_valid
+                        | rebuf_wr_en);
   assign finish = active & pipe_empty & (aborted | (ended & (index == hand_count)));
   assign hand_valid = finish & ~aborted;
   assign hand_half = half;
@@ -182,7 +234,26 @@ module despreader (
     .rdata(table_data)
   );
 
-  assign pb_rd_data = table_data;
+  // Register the builder's reads beside the table, since the builder sits
+  // across the die
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      builder_read <= 1'b0;
+    end else begin
+      builder_read <= pb_rd_en;
+    end
+  end
+
+  clock_gate u_builder_gate (
+    .clk      (clk),
+    .enable   (builder_read | rst),
+    .test_mode(test_mode),
+    .gclk     (builder_gclk)
+  );
+
+  always_ff @(posedge builder_gclk) begin
+    pb_rd_data <= table_data;
+  end
 
   // Register the RE beside its table read
   always_ff @(posedge clk) begin
@@ -228,39 +299,63 @@ module despreader (
     end else begin
       operand_valid <= read_valid;
     end
-    operand_a <= read_i;
-    operand_b <= read_q;
-    operand_c <= fold_c;
-    operand_s <= fold_s;
     operand_index <= read_index;
   end
 
-  // Multiply by the high and low bytes of the twiddle to keep the stage short
-  assign operand_c_high = operand_c[16:8];
-  assign operand_c_low = {1'b0, operand_c[7:0]};
-  assign operand_s_high = operand_s[16:8];
-  assign operand_s_low = {1'b0, operand_s[7:0]};
+  // Give each product its own copy of its operands, the twiddle recoded, to keep
+  // the fan-out low. Products 0 to 3 are ac, bs, as and bc.
+  for (genvar j = 0; j < 4; j++) begin : g_operand
+    logic [16:0] twiddle;
 
+    assign twiddle = (j == 0 || j == 3) ? fold_c : fold_s;
+
+    always_ff @(posedge clk) begin
+      operand_sample[j] <= (j == 0 || j == 2) ? read_i : read_q;
+      operand_high_digits[j] <= booth_digits(twiddle[16:8]);
+      operand_low_digits[j] <= booth_digits({1'b0, twiddle[7:0]});
+    end
+  end
+
+  // Multiply by the high and low bytes of the twiddle, leaving each product
+  // as a sum and a carry row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_valid <= 1'b0;
+    end else begin
+      rows_valid <= operand_valid;
+    end
+    rows_index <= operand_index;
+    for (int j = 0; j < 4; j++) begin
+      {high_carry[j], high_sum[j]} <= booth_product(operand_sample[j], operand_high_digits[j]);
+      {low_carry[j], low_sum[j]} <= booth_product(operand_sample[j], operand_low_digits[j]);
+    end
+  end
+
+  // Add the rows of each half
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= operand_valid;
+      product_valid <= rows_valid;
     end
-    product_high[0] <= operand_a * operand_c_high;
-    product_low[0] <= operand_a * operand_c_low;
-    product_high[1] <= operand_b * operand_s_high;
-    product_low[1] <= operand_b * operand_s_low;
-    product_high[2] <= operand_a * operand_s_high;
-    product_low[2] <= operand_a * operand_s_low;
-    product_high[3] <= operand_b * operand_c_high;
-    product_low[3] <= operand_b * operand_c_low;
-    product_index <= operand_index;
+    product_index <= rows_index;
+    for (int j = 0; j < 4; j++) begin
+      product_high[j] <= high_sum[j] + high_carry[j];
+      product_low[j] <= low_sum[j] + low_carry[j];
+    end
   end
 
-  // Join the halves of ac, bs, as and bc
-  for (genvar j = 0; j < 4; j++) begin : g_product
-    assign product[j] = (34'(product_high[j]) <<< 8) + 34'(product_low[j]);
+  // Join the halves of each product
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      joined_valid <= 1'b0;
+    end else begin
+      joined_valid <= product_valid;
+    end
+    joined_index <= product_index;
+    for (int j = 0; j < 4; j++) begin
+      joined[j] <= (34'(product_high[j]) <<< 8) + 34'(product_low[j]);
+    end
   end
 
   // Add the products, round and shift by 15
@@ -268,11 +363,11 @@ module despreader (
     if (rst) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
+      sum_valid <= joined_valid;
     end
-    sum_i <= 19'((product[0] - product[1] + 34'sd16384) >>> 15);
-    sum_q <= 19'((product[2] + product[3] + 34'sd16384) >>> 15);
-    sum_index <= product_index;
+    sum_i <= 19'((joined[0] - joined[1] + 34'sd16384) >>> 15);
+    sum_q <= 19'((joined[2] + joined[3] + 34'sd16384) >>> 15);
+    sum_index <= joined_index;
   end
 
   // Saturate
@@ -307,8 +402,8 @@ module despreader (
   end
 
   // The builder reads only while the parser holds blocks.
-  builder_read_alone: assert property (@(posedge clk) disable iff (rst) !(pb_rd_en && take));
+  builder_read_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pb_rd_en && take));
 
-  table_write_alone: assert property (@(posedge clk) disable iff (rst) !(itbl_wr_en && (active || take)));
+  table_write_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(itbl_wr_en && (active || take)));
 
 endmodule

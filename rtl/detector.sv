@@ -2,7 +2,7 @@
 
 module detector (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_in,
   input  logic        test_mode,
 
   input  logic        scan_start,
@@ -26,6 +26,13 @@ module detector (
   output logic [17:0] det_cycles
 );
 
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
+
   localparam int LINEAR_WIDTH = 47;
   localparam int SUM_WIDTH = 53;
 
@@ -45,18 +52,16 @@ module detector (
     return LINEAR_WIDTH'(packed_power[15:0]) << packed_power[20:16];
   endfunction
 
-  // Pack a linear power as exponent and mantissa
-  function automatic logic [20:0] pack_power(logic [LINEAR_WIDTH-1:0] power);
-    logic [4:0]  exponent;
-    logic [15:0] mantissa;
+  // Exponent of a linear power when packed
+  function automatic logic [4:0] power_exponent(logic [LINEAR_WIDTH-1:0] power);
+    logic [4:0] exponent;
     exponent = '0;
     for (int b = 16; b < LINEAR_WIDTH; b++) begin
       if (power[b]) begin
         exponent = 5'(b - 15);
       end
     end
-    mantissa = 16'(power >> exponent);
-    return {exponent, mantissa};
+    return exponent;
   endfunction
 
   // Read the profile, once for each scan
@@ -75,6 +80,7 @@ module detector (
   logic [27:0] entry;
   logic        linear_valid;
   logic        linear_second;
+  logic        linear_first;
   logic [5:0]  linear_w;
   logic [27:0] linear_entry;
   logic [LINEAR_WIDTH-1:0] linear_value;
@@ -159,6 +165,7 @@ module detector (
       entry_w <= '0;
       linear_valid <= 1'b0;
       linear_second <= 1'b0;
+      linear_first <= 1'b0;
       linear_w <= '0;
     end else begin
       read_pending <= read_valid;
@@ -169,6 +176,7 @@ module detector (
       entry_w <= read_pending_addr;
       linear_valid <= entry_valid;
       linear_second <= entry_second;
+      linear_first <= entry_w == 6'd0;
       linear_w <= entry_w;
     end
   end
@@ -201,11 +209,13 @@ module detector (
   logic [5:0]              peak_w;
   logic [27:0]             peak_entry;
   logic [LINEAR_WIDTH-1:0] peak_linear;
-  logic [SUM_WIDTH-1:0]    floor_sum;
+  logic [SUM_WIDTH-1:0]    floor_bits;
+  logic [SUM_WIDTH-1:0]    floor_carries;
+  logic [SUM_WIDTH-1:0]    floor_term;
   logic                    peak_clock;
   logic                    sum_clock;
 
-  assign peak_load = linear_valid && !linear_second && (linear_w == 6'd0 || linear_entry[20:0] > peak_entry[20:0]);
+  assign peak_load = linear_valid && !linear_second && (linear_first || linear_entry[20:0] > peak_entry[20:0]);
 
   clock_gate u_peak_gate (
     .clk      (clk),
@@ -227,18 +237,32 @@ module detector (
     .gclk     (sum_clock)
   );
 
+  // Sum in carry-save form, resolved once the scan ends
+  assign floor_term = SUM_WIDTH'(linear_value);
+
   always_ff @(posedge sum_clock) begin
-    floor_sum <= ((linear_w == 6'd0) ? '0 : floor_sum) + SUM_WIDTH'(linear_value);
+    if (linear_first) begin
+      floor_bits <= floor_term;
+      floor_carries <= '0;
+    end else begin
+      floor_bits <= floor_bits ^ floor_carries ^ floor_term;
+      floor_carries <= ((floor_bits & floor_carries) | (floor_bits & floor_term)
+                        | (floor_carries & floor_term)) << 1;
+    end
   end
 
   // Noise floor, detection and the first-path threshold
   logic [LINEAR_WIDTH-1:0]    noise_linear;
   logic [LINEAR_WIDTH+14:0]   noise_scaled;
   logic [LINEAR_WIDTH-1:0]    threshold;
+  logic [4:0]                 noise_exponent;
   logic [20:0]                noise_packed;
+  logic [3:0]                 det_shift;
+  logic [3:0]                 fp_shift;
   logic                       detected;
   logic                       floor_clock;
   logic                       threshold_clock;
+  logic                       pack_clock;
 
   clock_gate u_floor_gate (
     .clk      (clk),
@@ -248,7 +272,14 @@ module detector (
   );
 
   always_ff @(posedge floor_clock) begin
-    noise_linear <= floor_sum[SUM_WIDTH-1:6];
+    noise_linear <= LINEAR_WIDTH'((floor_bits + floor_carries) >> 6);
+  end
+
+  // Copy the shift settings beside their shifters. A setting changes only
+  // while the pipeline is idle, so the cycle of delay is never seen.
+  always_ff @(posedge clk) begin
+    det_shift <= cfg_det_shift;
+    fp_shift <= cfg_fp_shift;
   end
 
   clock_gate u_threshold_gate (
@@ -259,9 +290,21 @@ module detector (
   );
 
   always_ff @(posedge threshold_clock) begin
-    noise_scaled <= (LINEAR_WIDTH + 15)'(noise_linear) << cfg_det_shift;
-    threshold <= peak_linear >> cfg_fp_shift;
-    noise_packed <= pack_power(noise_linear);
+    noise_scaled <= (LINEAR_WIDTH + 15)'(noise_linear) << det_shift;
+    threshold <= peak_linear >> fp_shift;
+    noise_exponent <= power_exponent(noise_linear);
+  end
+
+  // Pack the noise floor during the second scan
+  clock_gate u_pack_gate (
+    .clk      (clk),
+    .enable   ((state == DETECT_FIRST) | rst),
+    .test_mode(test_mode),
+    .gclk     (pack_clock)
+  );
+
+  always_ff @(posedge pack_clock) begin
+    noise_packed <= {noise_exponent, 16'(noise_linear >> noise_exponent)};
   end
 
   always_ff @(posedge clk) begin
@@ -331,10 +374,10 @@ module detector (
   end
 
 `ifndef SYNTHESIS
-  start_when_free : assert property (@(posedge clk) disable iff (rst)
+  start_when_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     scan_start |-> !scan_busy);
 
-  first_path_found : assert property (@(posedge clk) disable iff (rst)
+  first_path_found : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     state == DETECT_REPORT |-> first_found);
 `endif
 

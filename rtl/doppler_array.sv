@@ -1,10 +1,10 @@
 // Doppler array
 
 module doppler_array #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic             clk,
-  input  logic             rst,
+  input  logic             rst_in,
   input  logic             test_mode,
 
   input  logic             upd_start,
@@ -36,6 +36,13 @@ module doppler_array #(
   input  logic [5:0]       profile_rd_addr,
   output logic [27:0]      profile_rd_data
 );
+
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
 
   localparam int HYPOTHESES = (LANES == 2 || LANES == 4) ? 24 : 32;
   localparam int PASSES = (LANES == 1) ? 3 : (LANES == 2) ? 2 : 1;
@@ -417,7 +424,7 @@ module doppler_array #(
         .HYPOTHESES(HYPOTHESES)
       ) u_lane (
         .clk         (clk),
-        .rst         (rst),
+        .rst_in      (rst_in),
         .test_mode   (test_mode),
         .mac_valid   (lane_valid),
         .mac_step    (lane_step),
@@ -435,10 +442,10 @@ module doppler_array #(
 
 `ifndef SYNTHESIS
       // Every multiplier input comes from a bank read of the cycle before
-      bank_read_fresh : assert property (@(posedge clk) disable iff (rst)
+      bank_read_fresh : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         lane_valid |-> $past(bank_ce && !bank_we) && $past(bank_addr) == {lane_hyp, lane_step[2:1]});
 
-      bank_write_apart : assert property (@(posedge clk) disable iff (rst)
+      bank_write_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(bank_wr_en[l] && bank_read));
 `endif
     end else begin : g_unused
@@ -549,7 +556,7 @@ module doppler_array #(
   logic [5:0]    load_bin [3];
   logic [5:0]    operand_bin;
   logic [5:0]    index_bin;
-  logic [2047:0] operand_flat;
+  logic [2047:0] bus_captured;
 
   always_ff @(posedge clk) begin
     load_bin[0] <= ld_w;
@@ -557,36 +564,36 @@ module doppler_array #(
     load_bin[2] <= load_bin[1];
     if (bus_valid) begin
       operand_bin <= load_bin[2];
+      bus_captured <= bus_data;
     end
     index_bin <= seq_bin;
   end
 
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      operand_flat[128 * k +: 128] = operand[k];
-    end
-  end
-
   // Every load reaches the operand register four cycles after its address
-  load_reaches_operand : assert property (@(posedge clk) disable iff (rst)
+  load_reaches_operand : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(ld_valid, 3) |-> bus_valid);
 
-  load_not_parked : assert property (@(posedge clk) disable iff (rst)
+  load_not_parked : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     bus_valid |-> $past(ld_valid, 3));
 
-  operand_captured : assert property (@(posedge clk) disable iff (rst)
-    $past(bus_valid) |-> operand_flat == $past(bus_data));
+  // A store word that was never written is unknown in four-state simulation,
+  // so the capture is compared with ===. The bus is copied only when it is
+  // valid, to keep the check cheap.
+  for (genvar k = 0; k < 16; k++) begin : g_operand_check
+    operand_captured : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $past(bus_valid) |-> operand[k] === bus_captured[128 * k +: 128]);
+  end
 
-  operand_in_time : assert property (@(posedge clk) disable iff (rst)
+  operand_in_time : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     index_valid |-> operand_bin == index_bin);
 
-  lanes_in_step : assert property (@(posedge clk) disable iff (rst)
+  lanes_in_step : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     lane_result == {LANES{lane_result[0]}});
 
-  start_when_ready : assert property (@(posedge clk) disable iff (rst)
+  start_when_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     upd_start |-> array_ready);
 
-  profile_free : assert property (@(posedge clk) disable iff (rst)
+  profile_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     scan_start |-> !scan_busy);
 `endif
 

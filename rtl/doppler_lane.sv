@@ -4,7 +4,7 @@ module doppler_lane #(
   parameter int HYPOTHESES = 32
 ) (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_in,
   input  logic        test_mode,
 
   input  logic        mac_valid,
@@ -19,43 +19,25 @@ module doppler_lane #(
   output logic [4:0]  result_hyp
 );
 
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
+
   localparam int SUM_WIDTH = 29;
   localparam int POWER_WIDTH = 42;
-  localparam int TREE_ROWS = 11;
-  localparam int QUEUE_ROWS = 3 * TREE_ROWS - 4;
 
   typedef logic [POWER_WIDTH-1:0] row_t;
   typedef logic [1:0][POWER_WIDTH-1:0] row_pair_t;
   typedef logic [2:0][POWER_WIDTH-1:0] row_triple_t;
-  typedef logic [4:0][POWER_WIDTH-1:0] booth_rows_t;
-  typedef logic [TREE_ROWS-1:0][POWER_WIDTH-1:0] tree_rows_t;
 
   // Full adders across a row, carry shifted up
   function automatic row_pair_t add3(row_t a, row_t b, row_t c);
     row_pair_t result;
     result[0] = a ^ b ^ c;
     result[1] = ((a & b) | (a & c) | (b & c)) << 1;
-    return result;
-  endfunction
-
-  // Reduce rows three at a time, oldest first, until some are left
-  function automatic row_triple_t compress(tree_rows_t rows, int count, int left);
-    logic [QUEUE_ROWS-1:0][POWER_WIDTH-1:0] queue;
-    row_triple_t result;
-    queue = '0;
-    queue[TREE_ROWS-1:0] = rows;
-    for (int k = 0; k < TREE_ROWS - 2; k++) begin
-      if (k < count - left) begin
-        {queue[count + 2 * k + 1], queue[count + 2 * k]} =
-          add3(queue[3 * k], queue[3 * k + 1], queue[3 * k + 2]);
-      end
-    end
-    result = '0;
-    for (int m = 0; m < 3; m++) begin
-      if (m < left) begin
-        result[m] = queue[3 * (count - left) + m];
-      end
-    end
     return result;
   endfunction
 
@@ -78,27 +60,14 @@ module doppler_lane #(
     return digits;
   endfunction
 
-  // Booth rows of a 16-bit sample, maybe negated
-  // Each digit's negation bit is placed in the free low end of the next row.
-  // The last one is returned in row 4, and a constant covers the sign extension.
-  function automatic booth_rows_t booth_rows(logic [15:0] x, logic [11:0] digits, logic negate);
-    booth_rows_t rows;
+  // One Booth row of a 16-bit sample at bit 2k, selected by two and one
+  function automatic row_t booth_row(logic [15:0] x, logic [1:0] select, logic negative, int k);
     logic [16:0] wide_x;
     logic [16:0] multiple;
-    logic [3:0]  negative;
-    rows = '0;
     wide_x = {x[15], x};
-    for (int k = 0; k < 4; k++) begin
-      negative[k] = digits[3 * k + 2] ^ negate;
-      multiple = ({17{digits[3 * k]}} & wide_x) | ({17{digits[3 * k + 1]}} & {wide_x[15:0], 1'b0});
-      multiple = multiple ^ {17{negative[k]}};
-      rows[k][2 * k +: 17] = {~multiple[16], multiple[15:0]};
-      if (k > 0) begin
-        rows[k][2 * k - 2] = negative[k - 1];
-      end
-    end
-    rows[4][6] = negative[3];
-    return rows;
+    multiple = ({17{select[0]}} & wide_x) | ({17{select[1]}} & {wide_x[15:0], 1'b0});
+    multiple = multiple ^ {17{negative}};
+    return row_t'({~multiple[16], multiple[15:0]}) << (2 * k);
   endfunction
 
   // Sign extension of the eight Booth rows of two products
@@ -111,44 +80,66 @@ module doppler_lane #(
     return total;
   endfunction
 
-  // Rows of one complex component, a product plus another, maybe negated
-  function automatic tree_rows_t component_rows(logic [15:0] first_x, logic [11:0] first_digits,
-                                               logic [15:0] second_x, logic [11:0] second_digits,
-                                               logic negate);
-    tree_rows_t  rows;
-    booth_rows_t first;
-    booth_rows_t second;
-    first = booth_rows(first_x, first_digits, 1'b0);
-    second = booth_rows(second_x, second_digits, negate);
-    rows = '0;
-    rows[3:0] = first[3:0];
-    rows[7:4] = second[3:0];
-    rows[8] = booth_constant();
-    rows[8][6] = first[4][6] ^ second[4][6];
-    rows[8][7] = first[4][6] & second[4][6];
-    return rows;
+  // Carry-save pair of one complex component, a product plus another, maybe
+  // negated, carry row high. Each digit's negation bit is placed in the free low
+  // end of the next row, and the last two in the constant row, which also covers
+  // the sign extension. The nine rows are reduced three at a time, oldest first.
+  function automatic logic [2*SUM_WIDTH-1:0] component_pair(logic [15:0] first_x, logic [11:0] first_digits,
+                                                             logic [15:0] second_x, logic [11:0] second_digits,
+                                                             logic negate);
+    row_t       queue [23];
+    logic [3:0] first_negative;
+    logic [3:0] second_negative;
+    for (int k = 0; k < 4; k++) begin
+      first_negative[k] = first_digits[3 * k + 2];
+      second_negative[k] = second_digits[3 * k + 2] ^ negate;
+      queue[k] = booth_row(first_x, first_digits[3 * k +: 2], first_negative[k], k);
+      queue[k + 4] = booth_row(second_x, second_digits[3 * k +: 2], second_negative[k], k);
+    end
+    for (int k = 1; k < 4; k++) begin
+      queue[k] = queue[k] | (row_t'(first_negative[k - 1]) << (2 * k - 2));
+      queue[k + 4] = queue[k + 4] | (row_t'(second_negative[k - 1]) << (2 * k - 2));
+    end
+    queue[8] = booth_constant();
+    queue[8][6] = first_negative[3] ^ second_negative[3];
+    queue[8][7] = first_negative[3] & second_negative[3];
+    for (int k = 0; k < 7; k++) begin
+      queue[9 + 2 * k] = queue[3 * k] ^ queue[3 * k + 1] ^ queue[3 * k + 2];
+      queue[10 + 2 * k] = ((queue[3 * k] & queue[3 * k + 1]) | (queue[3 * k] & queue[3 * k + 2])
+                         | (queue[3 * k + 1] & queue[3 * k + 2])) << 1;
+    end
+    return {queue[22][SUM_WIDTH-1:0], queue[21][SUM_WIDTH-1:0]};
   endfunction
 
-  // Folded square of a 21-bit value in eleven rows
+  // Folded square of a 21-bit value in eleven rows, reduced to three
   // Row i and row i + 11 never overlap, and the two constant bits of the sign
   // terms (2^21 and 2^41) fall in free places of rows 10 and 9.
-  function automatic tree_rows_t square_rows(logic [20:0] x);
-    logic [20:0][POWER_WIDTH-1:0] folded;
-    tree_rows_t rows;
-    folded = '0;
+  function automatic row_triple_t square_triple(logic [20:0] x);
+    row_t        folded [21];
+    row_t        queue [27];
+    row_triple_t result;
     for (int i = 0; i < 21; i++) begin
+      folded[i] = '0;
       folded[i][2 * i] = x[i];
       for (int j = i + 1; j < 21; j++) begin
         folded[i][i + j + 1] = (x[i] & x[j]) ^ (j == 20);
       end
     end
     for (int i = 0; i < 10; i++) begin
-      rows[i] = folded[i] | folded[i + 11];
+      queue[i] = folded[i] | folded[i + 11];
     end
-    rows[10] = folded[10];
-    rows[10][21] = 1'b1;
-    rows[9][41] = 1'b1;
-    return rows;
+    queue[10] = folded[10];
+    queue[10][21] = 1'b1;
+    queue[9][41] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      queue[11 + 2 * k] = queue[3 * k] ^ queue[3 * k + 1] ^ queue[3 * k + 2];
+      queue[12 + 2 * k] = ((queue[3 * k] & queue[3 * k + 1]) | (queue[3 * k] & queue[3 * k + 2])
+                         | (queue[3 * k + 1] & queue[3 * k + 2])) << 1;
+    end
+    result[0] = queue[24];
+    result[1] = queue[25];
+    result[2] = queue[26];
+    return result;
   endfunction
 
   // Exponent of a packed power
@@ -172,6 +163,8 @@ module doppler_lane #(
   logic [31:0] mult_sample_b;
   logic [23:0] mult_booth_a;
   logic [23:0] mult_booth_b;
+  logic [23:0] mult_booth_a_copy;
+  logic [23:0] mult_booth_b_copy;
   logic [31:0] phasor_half;
   logic [47:0] phasor_booth;
   logic        mult_clock;
@@ -211,6 +204,10 @@ module doppler_lane #(
     mult_sample_b <= mac_operand[63:32];
     mult_booth_a <= phasor_booth[23:0];
     mult_booth_b <= phasor_booth[47:24];
+
+    // Give the imaginary rows their own copy of the digits, to halve the fan-out
+    mult_booth_a_copy <= phasor_booth[23:0];
+    mult_booth_b_copy <= phasor_booth[47:24];
   end
 
   // Reduce each multiplier's real and imaginary rows to carry-save pairs
@@ -227,22 +224,7 @@ module doppler_lane #(
   logic [SUM_WIDTH-1:0] partial_b_re_carry;
   logic [SUM_WIDTH-1:0] partial_b_im_sum;
   logic [SUM_WIDTH-1:0] partial_b_im_carry;
-  row_pair_t            a_re_rows;
-  row_pair_t            a_im_rows;
-  row_pair_t            b_re_rows;
-  row_pair_t            b_im_rows;
   logic                 partial_clock;
-
-  always_comb begin
-    a_re_rows = row_pair_t'(compress(component_rows(mult_sample_a[15:0], mult_booth_a[11:0],
-                                        mult_sample_a[31:16], mult_booth_a[23:12], 1'b1), 9, 2));
-    a_im_rows = row_pair_t'(compress(component_rows(mult_sample_a[15:0], mult_booth_a[23:12],
-                                        mult_sample_a[31:16], mult_booth_a[11:0], 1'b0), 9, 2));
-    b_re_rows = row_pair_t'(compress(component_rows(mult_sample_b[15:0], mult_booth_b[11:0],
-                                        mult_sample_b[31:16], mult_booth_b[23:12], 1'b1), 9, 2));
-    b_im_rows = row_pair_t'(compress(component_rows(mult_sample_b[15:0], mult_booth_b[23:12],
-                                        mult_sample_b[31:16], mult_booth_b[11:0], 1'b0), 9, 2));
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,14 +250,14 @@ module doppler_lane #(
   );
 
   always_ff @(posedge partial_clock) begin
-    partial_a_re_sum <= a_re_rows[0][SUM_WIDTH-1:0];
-    partial_a_re_carry <= a_re_rows[1][SUM_WIDTH-1:0];
-    partial_a_im_sum <= a_im_rows[0][SUM_WIDTH-1:0];
-    partial_a_im_carry <= a_im_rows[1][SUM_WIDTH-1:0];
-    partial_b_re_sum <= b_re_rows[0][SUM_WIDTH-1:0];
-    partial_b_re_carry <= b_re_rows[1][SUM_WIDTH-1:0];
-    partial_b_im_sum <= b_im_rows[0][SUM_WIDTH-1:0];
-    partial_b_im_carry <= b_im_rows[1][SUM_WIDTH-1:0];
+    {partial_a_re_carry, partial_a_re_sum} <= component_pair(mult_sample_a[15:0], mult_booth_a[11:0],
+                                                              mult_sample_a[31:16], mult_booth_a[23:12], 1'b1);
+    {partial_a_im_carry, partial_a_im_sum} <= component_pair(mult_sample_a[15:0], mult_booth_a_copy[23:12],
+                                                              mult_sample_a[31:16], mult_booth_a_copy[11:0], 1'b0);
+    {partial_b_re_carry, partial_b_re_sum} <= component_pair(mult_sample_b[15:0], mult_booth_b[11:0],
+                                                              mult_sample_b[31:16], mult_booth_b[23:12], 1'b1);
+    {partial_b_im_carry, partial_b_im_sum} <= component_pair(mult_sample_b[15:0], mult_booth_b_copy[23:12],
+                                                              mult_sample_b[31:16], mult_booth_b_copy[11:0], 1'b0);
   end
 
   // Accumulate loop, closed through the last two full adders
@@ -379,11 +361,8 @@ module doppler_lane #(
   logic                   squared_first;
   logic                   squared_last;
   logic [4:0]             squared_hyp;
-  logic [POWER_WIDTH-1:0] squared_row [3];
-  row_triple_t            square_three;
+  row_triple_t            squared_row;
   logic                   squared_clock;
-
-  assign square_three = compress(square_rows(square_second ? sum_q : sum_i), 11, 3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -409,9 +388,7 @@ module doppler_lane #(
   );
 
   always_ff @(posedge squared_clock) begin
-    for (int m = 0; m < 3; m++) begin
-      squared_row[m] <= square_three[m];
-    end
+    squared_row <= square_triple(square_second ? sum_q : sum_i);
   end
 
   // Add the squares over the ports in carry-save form
@@ -638,22 +615,23 @@ module doppler_lane #(
     end
   end
 
-  partial_exact : assert property (@(posedge clk) disable iff (rst)
+  partial_exact : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     partial_valid |-> (SUM_WIDTH'(partial_a_re_sum + partial_a_re_carry) == exact_a_re)
                    && (SUM_WIDTH'(partial_a_im_sum + partial_a_im_carry) == exact_a_im)
                    && (SUM_WIDTH'(partial_b_re_sum + partial_b_re_carry) == exact_b_re)
                    && (SUM_WIDTH'(partial_b_im_sum + partial_b_im_carry) == exact_b_im));
 
   // Every cycle leaves the exact sum so far in the accumulator
-  accumulate_single_cycle : assert property (@(posedge clk) disable iff (rst)
+  accumulate_single_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     acc_valid |-> (acc_re_resolved == exact_re_sum) && (acc_im_resolved == exact_im_sum));
 
-  power_exact : assert property (@(posedge clk) disable iff (rst)
+  power_exact : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     total_valid |-> total_power == exact_power);
 
   // The bank word reaches the multiplier input register in its read cycle
-  phasor_in_read_cycle : assert property (@(posedge clk) disable iff (rst)
-    $past(mac_valid) |-> {mult_booth_b, mult_booth_a} == $past(phasor_booth));
+  phasor_in_read_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(mac_valid) |-> {mult_booth_b, mult_booth_a} === $past(phasor_booth)
+                      && {mult_booth_b_copy, mult_booth_a_copy} === $past(phasor_booth));
 `endif
 
 endmodule

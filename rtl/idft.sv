@@ -2,7 +2,7 @@
 
 module idft (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_in,
   input  logic        test_mode,
   input  logic [3:0]  cfg_idft_shift,
   input  logic        dtbl_wr_en,
@@ -35,6 +35,52 @@ module idft (
   output logic        done_stale
 );
 
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
+
+  // Full adders across a row, carry shifted up
+  function automatic logic [49:0] add3(logic [24:0] a, logic [24:0] b, logic [24:0] c);
+    return {25'(((a & b) | (a & c) | (b & c)) << 1), a ^ b ^ c};
+  endfunction
+
+  // Radix-4 Booth digits of a 9-bit twiddle part, each as negative, two, one
+  function automatic logic [14:0] booth_digits(logic [8:0] y);
+    logic [10:0] bits;
+    logic [14:0] digits;
+    bits = {y[8], y, 1'b0};
+    for (int k = 0; k < 5; k++) begin
+      digits[3 * k] = bits[2 * k + 1] ^ bits[2 * k];
+      digits[3 * k + 1] = (bits[2 * k + 2] & ~bits[2 * k + 1] & ~bits[2 * k])
+                        | (~bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+      digits[3 * k + 2] = bits[2 * k + 2];
+    end
+    return digits;
+  endfunction
+
+  // Booth rows of a 16-bit sample, reduced to a carry row and a sum row whose
+  // total is the product modulo 2^25
+  function automatic logic [49:0] booth_product(logic [15:0] x, logic [14:0] digits);
+    logic [24:0] rows [14];
+    logic [16:0] wide;
+    logic [16:0] multiple;
+    wide = {x[15], x};
+    rows[5] = '0;
+    for (int k = 0; k < 5; k++) begin
+      multiple = ({17{digits[3 * k]}} & wide) | ({17{digits[3 * k + 1]}} & {wide[15:0], 1'b0});
+      rows[k] = 25'(signed'(multiple ^ {17{digits[3 * k + 2]}})) << (2 * k);
+      rows[5][2 * k] = digits[3 * k + 2];
+    end
+    {rows[7], rows[6]} = add3(rows[0], rows[1], rows[2]);
+    {rows[9], rows[8]} = add3(rows[3], rows[4], rows[5]);
+    {rows[11], rows[10]} = add3(rows[6], rows[7], rows[8]);
+    {rows[13], rows[12]} = add3(rows[9], rows[10], rows[11]);
+    return {rows[13], rows[12]};
+  endfunction
+
   // Block tag {half, stale, slot, port, ue}
   localparam int TAG = 10;
 
@@ -48,7 +94,7 @@ module idft (
   logic [4:0]     pass;
   logic [9:0]     index;
   logic [9:0]     angle;
-  logic [9:0]     count;
+  logic [9:0]     last_index;
   logic [TAG-1:0] tag;
   logic [1:0]     waiting;
   logic           issue;
@@ -81,30 +127,48 @@ module idft (
   logic           operand_first;
   logic           operand_last;
   logic           operand_bin0;
-  logic signed [15:0] operand_a;
-  logic signed [15:0] operand_b;
-  logic signed [16:0] operand_c;
-  logic signed [16:0] operand_s;
+  logic signed [15:0] operand_sample [4];
+  logic [14:0]        operand_high_digits [4];
+  logic [14:0]        operand_low_digits [4];
+  logic           rows_valid;
+  logic           rows_first;
+  logic           rows_last;
+  logic           rows_bin0;
+  logic signed [15:0] rows_a;
+  logic signed [15:0] rows_b;
+  logic [24:0]    high_sum [4];
+  logic [24:0]    high_carry [4];
+  logic [24:0]    low_sum [4];
+  logic [24:0]    low_carry [4];
   logic           product_valid;
   logic           product_first;
   logic           product_last;
   logic           product_bin0;
   logic signed [15:0] product_a;
   logic signed [15:0] product_b;
-  logic signed [8:0]  operand_c_high;
-  logic signed [8:0]  operand_c_low;
-  logic signed [8:0]  operand_s_high;
-  logic signed [8:0]  operand_s_low;
   logic signed [24:0] product_high [4];
   logic signed [24:0] product_low [4];
-  logic signed [33:0] product [4];
+  logic           joined_valid;
+  logic           joined_first;
+  logic           joined_last;
+  logic           joined_bin0;
+  logic signed [15:0] joined_a;
+  logic signed [15:0] joined_b;
+  logic signed [33:0] joined [4];
   logic           term_valid;
   logic           term_first;
   logic           term_last;
   logic signed [33:0] term [4];
-  logic signed [41:0] sum [4];
+  logic [41:0]    sum_bits [4];
+  logic [41:0]    sum_carries [4];
   logic           sum_last;
   logic           sum_gclk;
+  logic           total_valid;
+  logic signed [41:0] total [4];
+  logic [TAG-1:0] total_tag;
+  logic [4:0]     total_pass;
+  logic           total_gclk;
+  logic [3:0]     shift;
 
   // Output stages
   logic           scaled_valid;
@@ -158,7 +222,7 @@ module idft (
   // Issue a pass only when the output side can take it, so a stalled store
   // holds at most two passes of results and no stage has to stop.
   assign issue = run & ((index != 10'd0) | ~waiting[1]);
-  assign issue_last = issue & (index == count - 10'd1);
+  assign issue_last = issue & (index == last_index);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -178,7 +242,7 @@ module idft (
       pass <= 5'd0;
       index <= 10'd0;
       angle <= 10'd0;
-      count <= half_count[half];
+      last_index <= half_count[half] - 10'd1;
       tag <= half_tag[half];
     end else if (issue_last) begin
       pass <= pass + 5'd1;
@@ -294,42 +358,74 @@ module idft (
     operand_first <= read_first;
     operand_last <= read_last;
     operand_bin0 <= read_bin0;
-    operand_a <= read_re[15:0];
-    operand_b <= read_re[31:16];
-    operand_c <= fold_c;
-    operand_s <= fold_s;
   end
 
-  // Multiply by the high and low bytes of the twiddle to keep the stage short
-  assign operand_c_high = operand_c[16:8];
-  assign operand_c_low = {1'b0, operand_c[7:0]};
-  assign operand_s_high = operand_s[16:8];
-  assign operand_s_low = {1'b0, operand_s[7:0]};
+  // Give each product its own copy of its operands, the twiddle recoded, to keep
+  // the fan-out low. Products 0 to 3 are ac, bs, as and bc.
+  for (genvar j = 0; j < 4; j++) begin : g_operand
+    logic [16:0] twiddle;
 
+    assign twiddle = (j == 0 || j == 3) ? fold_c : fold_s;
+
+    always_ff @(posedge clk) begin
+      operand_sample[j] <= (j == 0 || j == 2) ? read_re[15:0] : read_re[31:16];
+      operand_high_digits[j] <= booth_digits(twiddle[16:8]);
+      operand_low_digits[j] <= booth_digits({1'b0, twiddle[7:0]});
+    end
+  end
+
+  // Multiply by the high and low bytes of the twiddle, leaving each product
+  // as a sum and a carry row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_valid <= 1'b0;
+    end else begin
+      rows_valid <= operand_valid;
+    end
+    rows_first <= operand_first;
+    rows_last <= operand_last;
+    rows_bin0 <= operand_bin0;
+    rows_a <= operand_sample[0];
+    rows_b <= operand_sample[1];
+    for (int j = 0; j < 4; j++) begin
+      {high_carry[j], high_sum[j]} <= booth_product(operand_sample[j], operand_high_digits[j]);
+      {low_carry[j], low_sum[j]} <= booth_product(operand_sample[j], operand_low_digits[j]);
+    end
+  end
+
+  // Add the rows of each half
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= operand_valid;
+      product_valid <= rows_valid;
     end
-    product_first <= operand_first;
-    product_last <= operand_last;
-    product_bin0 <= operand_bin0;
-    product_a <= operand_a;
-    product_b <= operand_b;
-    product_high[0] <= operand_a * operand_c_high;
-    product_low[0] <= operand_a * operand_c_low;
-    product_high[1] <= operand_b * operand_s_high;
-    product_low[1] <= operand_b * operand_s_low;
-    product_high[2] <= operand_a * operand_s_high;
-    product_low[2] <= operand_a * operand_s_low;
-    product_high[3] <= operand_b * operand_c_high;
-    product_low[3] <= operand_b * operand_c_low;
+    product_first <= rows_first;
+    product_last <= rows_last;
+    product_bin0 <= rows_bin0;
+    product_a <= rows_a;
+    product_b <= rows_b;
+    for (int j = 0; j < 4; j++) begin
+      product_high[j] <= high_sum[j] + high_carry[j];
+      product_low[j] <= low_sum[j] + low_carry[j];
+    end
   end
 
-  // Join the halves of ac, bs, as and bc
-  for (genvar j = 0; j < 4; j++) begin : g_product
-    assign product[j] = (34'(product_high[j]) <<< 8) + 34'(product_low[j]);
+  // Join the halves of each product
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      joined_valid <= 1'b0;
+    end else begin
+      joined_valid <= product_valid;
+    end
+    joined_first <= product_first;
+    joined_last <= product_last;
+    joined_bin0 <= product_bin0;
+    joined_a <= product_a;
+    joined_b <= product_b;
+    for (int j = 0; j < 4; j++) begin
+      joined[j] <= (34'(product_high[j]) <<< 8) + 34'(product_low[j]);
+    end
   end
 
   // Form the terms of +b and -b, with bin 0 in place of +32 in the last pass
@@ -337,22 +433,22 @@ module idft (
     if (rst) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= product_valid;
+      term_valid <= joined_valid;
     end
-    term_first <= product_first;
-    term_last <= product_last;
-    if (product_bin0) begin
-      term[0] <= 34'(product_a) <<< 15;
-      term[1] <= 34'(product_b) <<< 15;
+    term_first <= joined_first;
+    term_last <= joined_last;
+    if (joined_bin0) begin
+      term[0] <= 34'(joined_a) <<< 15;
+      term[1] <= 34'(joined_b) <<< 15;
     end else begin
-      term[0] <= product[0] - product[1];
-      term[1] <= product[2] + product[3];
+      term[0] <= joined[0] - joined[1];
+      term[1] <= joined[2] + joined[3];
     end
-    term[2] <= product[0] + product[1];
-    term[3] <= product[3] - product[2];
+    term[2] <= joined[0] + joined[1];
+    term[3] <= joined[3] - joined[2];
   end
 
-  // Accumulate exactly
+  // Accumulate in carry-save form, one full adder a bit
   clock_gate u_sum_gate (
     .clk      (clk),
     .enable   (term_valid | rst),
@@ -363,9 +459,13 @@ module idft (
   always_ff @(posedge sum_gclk) begin
     for (int j = 0; j < 4; j++) begin
       if (term_first) begin
-        sum[j] <= 42'(term[j]);
+        sum_bits[j] <= 42'(term[j]);
+        sum_carries[j] <= '0;
       end else begin
-        sum[j] <= sum[j] + 42'(term[j]);
+        sum_bits[j] <= sum_bits[j] ^ sum_carries[j] ^ 42'(term[j]);
+        sum_carries[j] <= ((sum_bits[j] & sum_carries[j])
+                          | (sum_bits[j] & 42'(term[j]))
+                          | (sum_carries[j] & 42'(term[j]))) << 1;
       end
     end
   end
@@ -378,26 +478,56 @@ module idft (
     end
   end
 
+  // Resolve the sums once a pass, with the tag of the pass
+  clock_gate u_total_gate (
+    .clk      (clk),
+    .enable   (sum_last | rst),
+    .test_mode(test_mode),
+    .gclk     (total_gclk)
+  );
+
+  always_ff @(posedge total_gclk) begin
+    for (int j = 0; j < 4; j++) begin
+      total[j] <= sum_bits[j] + sum_carries[j];
+    end
+    total_tag <= pass_tag;
+    total_pass <= pass_number;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= sum_last;
+    end
+  end
+
+  // Copy the shift setting beside the scaler. A setting changes only while the
+  // pipeline is idle, so the cycle of delay is never seen.
+  always_ff @(posedge clk) begin
+    shift <= cfg_idft_shift;
+  end
+
   // Scale by 2^-(14 + shift) ahead of the final rounding step
   clock_gate u_scaled_gate (
     .clk      (clk),
-    .enable   (sum_last | rst),
+    .enable   (total_valid | rst),
     .test_mode(test_mode),
     .gclk     (scaled_gclk)
   );
 
   always_ff @(posedge scaled_gclk) begin
     for (int j = 0; j < 4; j++) begin
-      scaled[j] <= 28'(sum[j] >>> (5'd14 + 5'(cfg_idft_shift)));
+      scaled[j] <= 28'(total[j] >>> (5'd14 + 5'(shift)));
     end
-    scaled_tag <= pass_tag;
-    scaled_pass <= pass_number;
+    scaled_tag <= total_tag;
+    scaled_pass <= total_pass;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scaled_valid <= 1'b0;
-    end else if (sum_last) begin
+    end else if (total_valid) begin
       scaled_valid <= 1'b1;
     end else if (out_move) begin
       scaled_valid <= 1'b0;
@@ -474,12 +604,13 @@ module idft (
     done_stale <= out_tag[8];
   end
 
-  block_length: assert property (@(posedge clk) disable iff (rst) !(hand_valid && hand_count < 10'd8));
+  block_length: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(hand_valid && hand_count < 10'd8));
 
-  rebuf_owner: assert property (@(posedge clk) disable iff (rst) !(rebuf_wr_en && half_busy[rebuf_wr_buffer[1]]));
+  rebuf_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(rebuf_wr_en && half_busy[rebuf_wr_buffer[1]]));
 
-  table_write_alone: assert property (@(posedge clk) disable iff (rst) !(dtbl_wr_en && issue));
+  table_write_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(dtbl_wr_en && issue));
 
-  scaled_free: assert property (@(posedge clk) disable iff (rst) !(sum_last && scaled_valid && !out_move));
+  scaled_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(total_valid && scaled_valid && !out_move));
 
 endmodule

@@ -11,13 +11,20 @@ module ingress_fifo (
   input  logic [64:0] wr_data,
   output logic        wr_ready,
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_in,
   output logic        ing_valid,
   output logic [63:0] ing_data,
   output logic        ing_last,
   input  logic        ing_pop,
   output logic        ing_stop
 );
+
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
 
   localparam int DEPTH = 8;
 

@@ -1,7 +1,7 @@
 // Kerava-SRT top level
 
 module kerava_srt #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -29,7 +29,7 @@ module kerava_srt #(
 );
 
   // Resets
-  logic        rst;
+  logic        rst_core;
   logic        rst_ingress;
 
   // Ingress port to FIFO
@@ -199,7 +199,7 @@ module kerava_srt #(
     .clk       (clk_core),
     .rst_n_pin (rst_core_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst_core)
   );
 
   // Register the timestamp at the port
@@ -236,7 +236,7 @@ module kerava_srt #(
     .wr_data       (wr_data),
     .wr_ready      (wr_ready),
     .clk           (clk_core),
-    .rst           (rst),
+    .rst_in        (rst_core),
     .ing_valid     (ing_valid),
     .ing_data      (ing_data),
     .ing_last      (ing_last),
@@ -247,7 +247,7 @@ module kerava_srt #(
   // Split blocks from configuration
   packet_parser u_parser (
     .clk              (clk_core),
-    .rst              (rst),
+    .rst_in           (rst_core),
     .test_mode        (test_mode),
     .ing_valid        (ing_valid),
     .ing_data         (ing_data),
@@ -304,7 +304,7 @@ module kerava_srt #(
   // Despread, transform and store the blocks
   despreader u_despreader (
     .clk              (clk_core),
-    .rst              (rst),
+    .rst_in           (rst_core),
     .test_mode        (test_mode),
     .blk_start        (blk_start),
     .blk_ue           (blk_ue),
@@ -344,7 +344,7 @@ module kerava_srt #(
 
   idft u_idft (
     .clk             (clk_core),
-    .rst             (rst),
+    .rst_in          (rst_core),
     .test_mode       (test_mode),
     .cfg_idft_shift  (cfg_idft_shift),
     .dtbl_wr_en      (dtbl_wr_en),
@@ -379,7 +379,7 @@ module kerava_srt #(
 
   symbol_store u_store (
     .clk         (clk_core),
-    .rst         (rst),
+    .rst_in      (rst_core),
     .test_mode   (test_mode),
     .st_wr_valid (st_wr_valid),
     .st_wr_ue    (st_wr_ue),
@@ -401,7 +401,7 @@ module kerava_srt #(
     .LANES (LANES)
   ) u_array (
     .clk              (clk_core),
-    .rst              (rst),
+    .rst_in           (rst_core),
     .test_mode        (test_mode),
     .upd_start        (upd_start),
     .upd_ue           (upd_ue),
@@ -434,7 +434,7 @@ module kerava_srt #(
     .LANES (LANES)
   ) u_builder (
     .clk              (clk_core),
-    .rst              (rst),
+    .rst_in           (rst_core),
     .test_mode        (test_mode),
     .build_start      (build_start),
     .build_busy       (build_busy),
@@ -452,7 +452,7 @@ module kerava_srt #(
 
   detector u_detector (
     .clk             (clk_core),
-    .rst             (rst),
+    .rst_in          (rst_core),
     .test_mode       (test_mode),
     .scan_start      (scan_start),
     .scan_cycles     (scan_cycles),
@@ -476,7 +476,7 @@ module kerava_srt #(
   // Track the UEs and send the reports
   track_controller u_track (
     .clk            (clk_core),
-    .rst            (rst),
+    .rst_in         (rst_core),
     .test_mode      (test_mode),
     .reg_wr_en      (reg_wr_en),
     .reg_wr_addr    (reg_wr_addr),
@@ -545,7 +545,7 @@ module kerava_srt #(
 
   report_port u_report (
     .clk           (clk_core),
-    .rst           (rst),
+    .rst_in        (rst_core),
     .test_mode     (test_mode),
     .rpt_push      (rpt_push),
     .rpt_ue        (rpt_ue),

@@ -2,7 +2,7 @@
 
 module packet_parser (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_in,
   input  logic        test_mode,
 
   input  logic        ing_valid,
@@ -62,6 +62,13 @@ module packet_parser (
   output logic [15:0] cut_count,
   output logic [15:0] dropped_count
 );
+
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
 
   localparam logic [3:0] TYPE_BLOCK = 4'd1;
   localparam logic [3:0] TYPE_REGISTERS = 4'd2;

@@ -1,10 +1,10 @@
 // Phasor builder
 
 module phasor_builder #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic             clk,
-  input  logic             rst,
+  input  logic             rst_in,
   input  logic             test_mode,
 
   input  logic             build_start,
@@ -23,6 +23,13 @@ module phasor_builder #(
   output logic [6:0]       bank_wr_addr,
   output logic [63:0]      bank_wr_data
 );
+
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
 
   localparam int HYPOTHESES = (LANES == 2 || LANES == 4) ? 24 : 32;
 
@@ -49,38 +56,24 @@ module phasor_builder #(
     return rounded[7:0];
   endfunction
 
-  // Fold a table entry into the quadrant and round both parts
-  function automatic logic [15:0] phasor(logic [31:0] entry, logic [1:0] quadrant);
+  // Fold a table entry into its quadrant, imaginary part high
+  function automatic logic [33:0] fold(logic [31:0] entry, logic [1:0] quadrant);
     logic [16:0] cosine;
     logic [16:0] sine;
-    logic [16:0] real_part;
-    logic [16:0] imag_part;
     cosine = {entry[15], entry[15:0]};
     sine = {entry[31], entry[31:16]};
     case (quadrant)
-      2'd0: begin
-        real_part = cosine;
-        imag_part = sine;
-      end
-      2'd1: begin
-        real_part = -sine;
-        imag_part = cosine;
-      end
-      2'd2: begin
-        real_part = -cosine;
-        imag_part = -sine;
-      end
-      default: begin
-        real_part = sine;
-        imag_part = -cosine;
-      end
+      2'd0: return {sine, cosine};
+      2'd1: return {cosine, 17'(-sine)};
+      2'd2: return {17'(-sine), 17'(-cosine)};
+      default: return {17'(-cosine), sine};
     endcase
-    return {round_phasor(imag_part), round_phasor(real_part)};
   endfunction
 
   // Table copy fill
   logic       fill_valid;
   logic [4:0] fill_index;
+  logic       fill_read;
   logic       fill_data;
 
   // Phasor sequence
@@ -98,6 +91,7 @@ module phasor_builder #(
     if (rst) begin
       fill_valid <= 1'b0;
       fill_index <= '0;
+      fill_read <= 1'b0;
       fill_data <= 1'b0;
       gen_valid <= 1'b0;
       gen_lane <= '0;
@@ -106,7 +100,8 @@ module phasor_builder #(
       gen_step <= '0;
       gen_angle <= '0;
     end else begin
-      fill_data <= fill_valid;
+      fill_read <= fill_valid;
+      fill_data <= fill_read;
 
       if (fill_valid) begin
         fill_index <= fill_index + 5'd1;
@@ -184,6 +179,33 @@ module phasor_builder #(
     end
   end
 
+  // Wait for the table's read register
+  logic        data_valid;
+  logic        data_last;
+  logic [1:0]  data_quadrant;
+  logic [1:0]  data_lane;
+  logic [6:0]  data_addr;
+  logic [1:0]  data_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= 1'b0;
+      data_last <= 1'b0;
+      data_quadrant <= '0;
+      data_lane <= '0;
+      data_addr <= '0;
+      data_slot <= '0;
+    end else begin
+      data_valid <= fetch_valid;
+      data_last <= fetch_last;
+      data_quadrant <= fetch_quadrant;
+      data_lane <= fetch_lane;
+      data_addr <= fetch_addr;
+      data_slot <= fetch_slot;
+    end
+  end
+
+  // Take the entry in
   logic        entry_valid;
   logic        entry_last;
   logic [1:0]  entry_quadrant;
@@ -203,18 +225,18 @@ module phasor_builder #(
       entry_addr <= '0;
       entry_slot <= '0;
     end else begin
-      entry_valid <= fetch_valid;
-      entry_last <= fetch_last;
-      entry_quadrant <= fetch_quadrant;
-      entry_lane <= fetch_lane;
-      entry_addr <= fetch_addr;
-      entry_slot <= fetch_slot;
+      entry_valid <= data_valid;
+      entry_last <= data_last;
+      entry_quadrant <= data_quadrant;
+      entry_lane <= data_lane;
+      entry_addr <= data_addr;
+      entry_slot <= data_slot;
     end
   end
 
   clock_gate u_entry_gate (
     .clk      (clk),
-    .enable   (fetch_valid | rst),
+    .enable   (data_valid | rst),
     .test_mode(test_mode),
     .gclk     (entry_clock)
   );
@@ -226,10 +248,12 @@ module phasor_builder #(
   if (CACHED) begin : g_copy
     logic [1023:0] copy;
     logic [4:0]    fetch_index;
+    logic [4:0]    data_index;
     logic          copy_clock;
 
     always_ff @(posedge clk) begin
       fetch_index <= gen_angle[4:0];
+      data_index <= fetch_index;
     end
 
     clock_gate u_copy_gate (
@@ -244,24 +268,61 @@ module phasor_builder #(
       copy <= {pb_rd_data, copy[1023:32]};
     end
 
-    assign fetched = copy[32 * fetch_index +: 32];
+    assign fetched = copy[32 * data_index +: 32];
   end else begin : g_direct
     assign fetched = pb_rd_data;
   end
 
-  // Gather four phasors a word, lowest age in the low bits
+  // Fold the entry into its quadrant
+  logic        folded_valid;
+  logic        folded_last;
+  logic [1:0]  folded_lane;
+  logic [6:0]  folded_addr;
+  logic [1:0]  folded_slot;
+  logic [16:0] folded_real;
+  logic [16:0] folded_imag;
+  logic        folded_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      folded_valid <= 1'b0;
+      folded_last <= 1'b0;
+      folded_lane <= '0;
+      folded_addr <= '0;
+      folded_slot <= '0;
+    end else begin
+      folded_valid <= entry_valid;
+      folded_last <= entry_last;
+      folded_lane <= entry_lane;
+      folded_addr <= entry_addr;
+      folded_slot <= entry_slot;
+    end
+  end
+
+  clock_gate u_folded_gate (
+    .clk      (clk),
+    .enable   (entry_valid | rst),
+    .test_mode(test_mode),
+    .gclk     (folded_clock)
+  );
+
+  always_ff @(posedge folded_clock) begin
+    {folded_imag, folded_real} <= fold(entry, entry_quadrant);
+  end
+
+  // Round and gather four phasors a word, lowest age in the low bits
   logic [63:0] word;
   logic        word_clock;
 
   clock_gate u_word_gate (
     .clk      (clk),
-    .enable   (entry_valid | rst),
+    .enable   (folded_valid | rst),
     .test_mode(test_mode),
     .gclk     (word_clock)
   );
 
   always_ff @(posedge word_clock) begin
-    word <= {phasor(entry, entry_quadrant), word[63:16]};
+    word <= {round_phasor(folded_imag), round_phasor(folded_real), word[63:16]};
   end
 
   assign bank_wr_data = word;
@@ -276,10 +337,10 @@ module phasor_builder #(
       write_last <= 1'b0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        bank_wr_en[l] <= entry_valid && entry_slot == 2'd3 && entry_lane == 2'(l);
+        bank_wr_en[l] <= folded_valid && folded_slot == 2'd3 && folded_lane == 2'(l);
       end
-      bank_wr_addr <= entry_addr;
-      write_last <= entry_last;
+      bank_wr_addr <= folded_addr;
+      write_last <= folded_last;
     end
   end
 
@@ -293,7 +354,7 @@ module phasor_builder #(
       if (build_start) begin
         build_busy <= 1'b1;
         banks_ready <= 1'b0;
-      end else if (CACHED && fill_data && !fill_valid) begin
+      end else if (CACHED && fill_data && !fill_read) begin
         build_busy <= 1'b0;
         banks_ready <= 1'b1;
       end else if (!CACHED && write_last) begin
@@ -306,11 +367,11 @@ module phasor_builder #(
   end
 
 `ifndef SYNTHESIS
-  build_alone : assert property (@(posedge clk) disable iff (rst)
+  build_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     build_start |-> !gen_valid && !fill_valid);
 
-  pass_build_alone : assert property (@(posedge clk) disable iff (rst)
-    pass_build_start |-> !gen_valid && !fill_valid && !build_busy);
+  pass_build_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pass_build_start |-> !gen_valid && !fill_valid && !fill_read && !fill_data && !build_busy);
 `endif
 
 endmodule

@@ -2,7 +2,7 @@
 
 module report_port (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_in,
   input  logic        test_mode,
 
   input  logic        rpt_push,
@@ -30,6 +30,13 @@ module report_port (
   output logic        m_axis_tlast,
   input  logic        m_axis_tready
 );
+
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
 
   localparam int ENTRY_BITS = 237;
 
@@ -146,13 +153,21 @@ module report_port (
   // m_axis_tready arrives late in the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
       m_axis_tdata <= '0;
     end else if (load_output) begin
-      m_axis_tvalid <= count != 3'd0;
       m_axis_tlast <= beat == 3'd4;
       m_axis_tdata <= beat_word;
+    end
+  end
+
+  // Clear the valid from the synchronizer output, one cycle ahead of the local
+  // copy, so that the port falls quiet within three cycles of the reset pin.
+  always_ff @(posedge clk) begin
+    if (rst_in) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (load_output) begin
+      m_axis_tvalid <= count != 3'd0;
     end
   end
 
@@ -163,7 +178,8 @@ module report_port (
   assert property (no_push_when_full);
 
   property output_holds_under_backpressure;
-    @(posedge clk) disable iff (rst !== 1'b0) (m_axis_tvalid && !m_axis_tready) |=> $stable(m_axis_tdata) && m_axis_tvalid;
+    @(posedge clk) disable iff (rst_in !== 1'b0 || rst !== 1'b0)
+      (m_axis_tvalid && !m_axis_tready) |=> $stable(m_axis_tdata) && m_axis_tvalid;
   endproperty
   assert property (output_holds_under_backpressure);
 

@@ -2,7 +2,7 @@
 
 module symbol_store (
   input  logic          clk,
-  input  logic          rst,
+  input  logic          rst_in,
   input  logic          test_mode,
 
   input  logic          st_wr_valid,
@@ -21,6 +21,13 @@ module symbol_store (
   output logic          bus_valid,
   output logic [2047:0] bus_data
 );
+
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
 
   typedef enum logic [2:0] {
     WRITE_IDLE,

@@ -2,7 +2,7 @@
 
 module track_controller (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_in,
   input  logic        test_mode,
 
   input  logic        reg_wr_en,
@@ -75,6 +75,13 @@ module track_controller (
   output logic [15:0] rpt_dropped,
   input  logic [2:0]  rpt_free
 );
+
+  // Register the reset beside the unit
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
 
   typedef enum logic [4:0] {
     JOB_IDLE,
@@ -332,6 +339,12 @@ module track_controller (
     logic [31:0]  record_time_register;
     logic [63:0]  record_mask_register;
     logic [3:0]   record_ports_register;
+    logic         rst_ue;
+
+    // Register the reset again for the UE's own registers
+    always_ff @(posedge clk) begin
+      rst_ue <= rst_in;
+    end
 
     assign write_here = reg_wr_en && reg_wr_addr[7:4] == 4'(u + 1);
     assign first_commit = commit_new[u] && !has_current[u];
@@ -339,7 +352,7 @@ module track_controller (
     assign seen_after = ports_seen[u] | port_bit;
 
     // Store the settings of the UE
-    assign setting_enable = rst | write_here;
+    assign setting_enable = rst_ue | write_here;
 
     clock_gate u_gate_setting (
       .clk       (clk),
@@ -349,7 +362,7 @@ module track_controller (
     );
 
     always_ff @(posedge setting_clock) begin
-      if (rst) begin
+      if (rst_ue) begin
         ue_enable_register <= 1'b0;
         zc_step_register <= '0;
         arrival_setting_register <= '0;
@@ -371,7 +384,7 @@ module track_controller (
     assign rate_setting[u] = rate_setting_register;
 
     // Update the track and the ramp alignment
-    assign track_enable = rst | restart[u] | first_commit | (writeback_now && track_ue == 2'(u));
+    assign track_enable = rst_ue | restart[u] | first_commit | (writeback_now && track_ue == 2'(u));
 
     clock_gate u_gate_track (
       .clk       (clk),
@@ -381,7 +394,7 @@ module track_controller (
     );
 
     always_ff @(posedge track_clock) begin
-      if (rst) begin
+      if (rst_ue) begin
         arrival_register <= '0;
         rate_register <= '0;
         track_occasion_register <= '0;
@@ -423,7 +436,7 @@ module track_controller (
     assign base_occasion[u] = base_occasion_register;
 
     // Start the current occasion
-    assign occasion_enable = rst | commit_new[u];
+    assign occasion_enable = rst_ue | commit_new[u];
 
     clock_gate u_gate_occasion (
       .clk       (clk),
@@ -433,7 +446,7 @@ module track_controller (
     );
 
     always_ff @(posedge occasion_clock) begin
-      if (rst) begin
+      if (rst_ue) begin
         current_occasion_register <= '0;
         current_ramp_register <= '0;
         current_time_register <= '0;
@@ -450,7 +463,7 @@ module track_controller (
 
     // Capture a closed occasion for its update
     assign captured_ports = slot_valid[u][current_occasion[u][3:0] * 4 +: 4];
-    assign record_enable = rst | capture_now[u];
+    assign record_enable = rst_ue | capture_now[u];
 
     clock_gate u_gate_record (
       .clk       (clk),
@@ -460,7 +473,7 @@ module track_controller (
     );
 
     always_ff @(posedge record_clock) begin
-      if (rst) begin
+      if (rst_ue) begin
         record_occasion_register <= '0;
         record_ramp_register <= '0;
         record_time_register <= '0;
@@ -483,7 +496,7 @@ module track_controller (
 
     // Open and close occasions
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_ue) begin
         has_current[u] <= 1'b0;
         closed[u] <= 1'b0;
         close_pending[u] <= 1'b0;
@@ -535,7 +548,7 @@ module track_controller (
                     : 64'd0;
 
     always_ff @(posedge clk) begin
-      if (rst || restart[u] || recentre_now[u]) begin
+      if (rst_ue || restart[u] || recentre_now[u]) begin
         slot_valid[u] <= '0;
       end else begin
         slot_valid[u] <= (slot_valid[u] & ~clear_bits) | set_bits;
@@ -563,7 +576,7 @@ module track_controller (
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_ue) begin
         outstanding[u] <= '0;
         stale_count[u] <= '0;
       end else begin
@@ -574,7 +587,7 @@ module track_controller (
 
     // Follow waiting, queued and running updates
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_ue) begin
         capture_ready[u] <= 1'b0;
         queued[u] <= 1'b0;
         in_flight[u] <= 1'b0;

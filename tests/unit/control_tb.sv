@@ -122,11 +122,11 @@ module control_tb;
     cycle <= cycle + 1;
   end
 
-  packet_parser u_parser (.*, .test_mode(1'b0));
+  packet_parser u_parser (.*, .rst_in(rst), .test_mode(1'b0));
 
-  track_controller u_track (.*, .test_mode(1'b0));
+  track_controller u_track (.*, .rst_in(rst), .test_mode(1'b0));
 
-  report_port u_report (.*, .test_mode(1'b0));
+  report_port u_report (.*, .rst_in(rst), .test_mode(1'b0));
 
   // ---------------------------------------------------------------- ingress FIFO stand-in
 
@@ -599,6 +599,9 @@ module control_tb;
   int seed = 1;
 
   initial begin
+    // Judge no assertion until the reset has reached every register
+    $assertoff;
+
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -612,6 +615,7 @@ module control_tb;
 
     $display("control_tb: reset");
     wait_cycles(5);
+    $asserton;
     rst <= 1'b0;
     wait_cycles(5);
 

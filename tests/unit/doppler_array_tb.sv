@@ -1,7 +1,7 @@
 // Doppler array unit testbench
 
 module doppler_array_tb #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 );
 
   localparam int HYPOTHESES = (LANES == 2 || LANES == 4) ? 24 : 32;
@@ -78,7 +78,7 @@ module doppler_array_tb #(
     .LANES(LANES)
   ) u_builder (
     .clk             (clk),
-    .rst             (rst),
+    .rst_in          (rst),
     .test_mode       (1'b0),
     .build_start     (build_start),
     .build_busy      (build_busy),
@@ -98,7 +98,7 @@ module doppler_array_tb #(
     .LANES(LANES)
   ) u_array (
     .clk             (clk),
-    .rst             (rst),
+    .rst_in          (rst),
     .test_mode       (1'b0),
     .upd_start       (upd_start),
     .upd_ue          (upd_ue),
@@ -129,7 +129,7 @@ module doppler_array_tb #(
 
   detector u_detector (
     .clk            (clk),
-    .rst            (rst),
+    .rst_in         (rst),
     .test_mode      (1'b0),
     .scan_start     (scan_start),
     .scan_cycles    (scan_cycles),
@@ -150,9 +150,16 @@ module doppler_array_tb #(
     .det_cycles     (det_cycles)
   );
 
-  // Ingress sine table, data the cycle after the read
+  // Ingress sine table and the despreader's read register, data two cycles after the read
+  logic [31:0] table_word;
+  logic        table_read;
+
   always_ff @(posedge clk) begin
-    pb_rd_data <= pb_rd_en ? sine[pb_rd_addr] : 'x;
+    table_word <= pb_rd_en ? sine[pb_rd_addr] : 'x;
+    table_read <= pb_rd_en;
+    if (table_read) begin
+      pb_rd_data <= table_word;
+    end
   end
 
   // Symbol store, bus word three cycles after the load
@@ -293,8 +300,12 @@ module doppler_array_tb #(
 
   // Run the updates, driving on the falling edge
   initial begin
+    // Judge no assertion until the reset has reached every register
+    $assertoff;
+
     $display("doppler_array_tb: LANES=%0d, %0d hypotheses a lane, %0d passes", LANES, HYPOTHESES, PASSES);
     repeat (8) @(negedge clk);
+    $asserton;
     rst = 1'b0;
     repeat (4) @(negedge clk);
 

@@ -59,9 +59,9 @@ module front_tb;
   logic [3:0]  done_slot;
   logic        done_stale;
 
-  despreader u_despreader (.test_mode(1'b0), .*);
+  despreader u_despreader (.rst_in(rst), .test_mode(1'b0), .*);
 
-  idft u_idft (.test_mode(1'b0), .*);
+  idft u_idft (.rst_in(rst), .test_mode(1'b0), .*);
 
   initial begin
     clk = 1'b0;
@@ -293,12 +293,11 @@ module front_tb;
       pb_rd_addr = address;
       cycles(1);
       pb_rd_en = 1'b0;
-      #1;
+      cycles(1);
       if (pb_rd_data != ingress_table[address]) begin
         $error("builder read %0d gave %h, %h expected", address, pb_rd_data, ingress_table[address]);
         errors++;
       end
-      cycles(1);
     end
   endtask
 
@@ -373,6 +372,10 @@ module front_tb;
   initial begin
     int unsigned seed;
     longint      start;
+
+    // Judge no assertion until the reset has reached every register
+    $assertoff;
+
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -409,6 +412,7 @@ module front_tb;
     cfg_idft_shift = 4'd0;
     $display("front_tb: seed %0d", seed);
     cycles(5);
+    $asserton;
     rst = 1'b0;
     cycles(2);
 

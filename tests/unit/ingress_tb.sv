@@ -78,7 +78,7 @@ module ingress_tb;
     .wr_data      (wr_data),
     .wr_ready     (wr_ready),
     .clk          (clk),
-    .rst          (rst),
+    .rst_in       (rst),
     .ing_valid    (ing_valid),
     .ing_data     (ing_data),
     .ing_last     (ing_last),

@@ -43,7 +43,7 @@ module report_port_tb;
 
   report_port dut (
     .clk           (clk),
-    .rst           (rst),
+    .rst_in        (rst),
     .test_mode     (1'b0),
     .rpt_push      (rpt_push),
     .rpt_ue        (rpt_ue),
@@ -175,11 +175,15 @@ module report_port_tb;
   end
 
   initial begin
+    // Judge no assertion until the reset has reached every register
+    $assertoff;
+
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
     $display("report_port_tb: reset");
     repeat (4) @(posedge clk);
+    $asserton;
     rst <= 1'b0;
     $display("report_port_tb: %0d reports under random backpressure", REPORTS);
     while (beats < REPORTS * 5) begin

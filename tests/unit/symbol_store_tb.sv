@@ -34,7 +34,7 @@ module symbol_store_tb;
 
   symbol_store dut (
     .clk         (clk),
-    .rst         (rst),
+    .rst_in      (rst),
     .test_mode   (1'b0),
     .st_wr_valid (st_wr_valid),
     .st_wr_ue    (st_wr_ue),
@@ -131,6 +131,9 @@ module symbol_store_tb;
   end
 
   initial begin
+    // Judge no assertion until the reset has reached every register
+    $assertoff;
+
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -144,6 +147,7 @@ module symbol_store_tb;
 
     $display("symbol_store_tb: reset");
     repeat (4) @(posedge clk);
+    $asserton;
     rst <= 1'b0;
 
     $display("symbol_store_tb: %0d random bin writes against random loads", WRITES);
