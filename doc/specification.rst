@@ -481,7 +481,7 @@ Sizes and margins
      - see below
 
 The lane count was set from the first synthesis of the whole design. Three
-lanes gave 58,983 cells and four gave 64,445 (``runs/lanes.rst``). Four come
+lanes gave 62,661 cells and four gave 67,909 (``runs/lanes.rst``). Four come
 nearest the planned size of about 82,000 cells as placed, and also give the
 update the most margin against its goal.
 
