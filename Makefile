@@ -1,17 +1,20 @@
 # Kerava-SRT
 
 SHELL := /bin/bash
+TOP = kerava_srt
 BUILD ?= build/kerava_srt
-LANES ?= 3
+LANES ?= 4
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(abspath $(SYNTH_DIR)/kerava_srt.v)
 FLOW_RESULTS = $(abspath $(BUILD))/results/asap7/kerava_srt/base
+PLACED_DATABASE = $(FLOW_RESULTS)/3_place.odb
+PLACED_DEF = $(PLACED_DATABASE).def
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture
+.PHONY: synth floorplan place picture cts route finish routed-picture equiv early bench model-test check-install check-floorplan ci
 
 synth: $(SYNTH_NETLIST)
 
@@ -29,6 +32,124 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW) place
 	$(FLOW) 3_place.odb.def
 
-picture: $(FLOW_RESULTS)/3_place.odb.def
-	PICTURE_DEF=$(FLOW_RESULTS)/3_place.odb.def PICTURE_PNG=runs/placed.png \
+$(PLACED_DEF): $(PLACED_DATABASE)
+	$(WRITE_FROM_DATABASE) 3_place.odb.def
+
+picture: $(PLACED_DEF)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=runs/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Clock tree, routing and the final layout with its GDS and DEF
+cts: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) cts
+
+route: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) route
+
+finish: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) finish
+
+routed-picture: $(FLOW_RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_PNG=runs/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Equivalence of the last netlist with the RTL
+# The newest database of the flow gives the netlist, or the synthesized netlist where the flow has not run.
+# The scan outputs are taken off both sides and scan_en is held at 0, because the RTL ties the outputs low
+# while the chains drive them in the layout.
+FLOW_DATABASES = $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
+LAST_DATABASE = $(if $(FLOW_DATABASES),$(firstword $(shell ls -t $(FLOW_DATABASES))))
+EQUIV_NETLIST = $(if $(LAST_DATABASE),$(LAST_DATABASE).v,$(SYNTH_NETLIST))
+EQUIV_DIR = $(BUILD)/equiv
+SCAN_ENABLE = scan_en
+SCAN_OUTPUTS = scan_out
+PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
+
+equiv: $(SYNTH_NETLIST)
+	$(if $(LAST_DATABASE),test $(LAST_DATABASE) -nt $(SYNTH_NETLIST) || { echo "equiv: $(LAST_DATABASE) is older than the synthesized netlist"; exit 1; })
+	$(if $(LAST_DATABASE),$(WRITE_FROM_DATABASE) $(notdir $(LAST_DATABASE)).v)
+	$(EQUIV_CHECK)
+
+# Sign-off runs
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 8
+EARLY_INPUT = $(if $(wildcard $(PLACED_DATABASE)),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+early:
+	$(if $(wildcard $(PLACED_DATABASE)),$(MAKE) --no-print-directory $(PLACED_DEF))
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
+
+# Own checks
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# The chains are stitched during placement, so the check follows them.
+check-floorplan: $(PLACED_DEF)
+	DESIGN=$(PLACED_DEF) SCAN=1 openroad -exit -no_init scripts/check_floorplan.tcl
+
+REQUIRED_COMMANDS = $(TOOL_COMMANDS) signoff openroad tclsh python3
+
+check-install:
+	@for command in $(REQUIRED_COMMANDS); do \
+	  path=$$(command -v $$command) || { echo "missing: $$command"; exit 1; }; \
+	  echo "found: $$path"; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "missing: the ASAP7 platform of the flow (FLOW_HOME)"; exit 1; }
+	@echo "found: $(FLOW_HOME)/platforms/asap7"
+	@python3 -c 'import pytest; print("found: pytest", pytest.__version__)'
+
+# Continuous integration
+# CI_FLOW is the last stage of the flow that CI runs. A step whose input step failed is counted as
+# failed without being run.
+CI_FLOW ?= place
+CI_STEPS = check-install model-test bench synth $(CI_FLOW) equiv early check-floorplan
+CI_LOGS = $(BUILD)/ci
+
+ci:
+	@mkdir -p $(CI_LOGS); \
+	passed=0; failed=0; failed_steps=" "; \
+	for step in $(CI_STEPS); do \
+	  case $$step in \
+	    $(CI_FLOW)|equiv|early) needed=synth ;; \
+	    check-floorplan) needed=$(CI_FLOW) ;; \
+	    *) needed=none ;; \
+	  esac; \
+	  if [[ "$$failed_steps" == *" $$needed "* ]]; then \
+	    echo "ci: $$step FAIL, not run because $$needed failed"; \
+	    failed=$$((failed + 1)); failed_steps="$$failed_steps$$step "; \
+	    continue; \
+	  fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    echo "ci: $$step PASS in $$(( $$(date +%s) - start )) s"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step FAIL in $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$$step.log"; \
+	    tail -n 25 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+	    failed=$$((failed + 1)); failed_steps="$$failed_steps$$step "; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Scan shift simulation
+# It takes the final netlist once the flow has written one, and until then the newest layout database.
+SCAN_DIR = build/scan
+SCAN_DATABASE = $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb)))
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(if $(SCAN_DATABASE),$(SCAN_DATABASE).v) $(FLOW_RESULTS)/6_final.v)
+SIMULATE = tools/simulate.sh
+
+.PHONY: scan-sim xcheck
+
+$(FLOW_RESULTS)/%.odb.v: $(FLOW_RESULTS)/%.odb
+	$(WRITE_FROM_DATABASE) $(notdir $@)
+
+scan-sim: $(SCAN_NETLIST)
+	NETLIST=$(SCAN_NETLIST) SCAN_DIR=$(SCAN_DIR) SIMULATE=$(SIMULATE) scripts/scan_sim.sh
+
+# Four-state reset simulation of the RTL
+xcheck:
+	SIM_PARAMETERS="LANES=$(LANES)" $(SIMULATE) xcheck_tb $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tests/xcheck/xcheck_tb.sv
