@@ -48,3 +48,8 @@ EQUIV_WORK=$$(cd $(EQUIV_DIR) && pwd -P) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_HI
   PHYSICAL_CELLS="$(PHYSICAL_CELLS)" tclsh tools/equiv.tcl
 cd $$(cd $(EQUIV_DIR) && pwd -P) && $(EQUIV_TOOL) --config job.yaml
 endef
+
+# Hand-off views
+# The abstract and the timing views are written by the layout tool, which reads its own final database.
+VIEW_THREADS ?= 4
+VIEW_SESSION = $(LAYOUT_TOOL) -exit -no_init -threads $(VIEW_THREADS)
