@@ -50,7 +50,7 @@ finish: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW) finish
 
 routed-picture: $(FLOW_RESULTS)/6_final.def
-	PICTURE_DEF=$< PICTURE_PNG=runs/routed.png \
+	PICTURE_DEF=$< PICTURE_PNG=runs/routed.png PICTURE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # Equivalence of the last netlist with the RTL
@@ -153,3 +153,64 @@ scan-sim: $(SCAN_NETLIST)
 # Four-state reset simulation of the RTL
 xcheck:
 	SIM_PARAMETERS="LANES=$(LANES)" $(SIMULATE) xcheck_tb $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tests/xcheck/xcheck_tb.sv
+
+# Hand-off views
+# They are taken from the final layout that make finish leaves in the flow's results.
+VIEWS = $(BUILD)/views
+VIEW_WORK = $(BUILD)/view_work
+VIEW_CORNERS = slow typical fast
+FINAL = $(FLOW_RESULTS)/6_final
+VIEW_FILES = $(addprefix $(VIEWS)/,$(TOP).gds $(TOP).lef $(TOP).v func.sdc shift.sdc port_register_latency.csv \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP).$(corner).spef $(TOP).$(corner).lib))
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+	VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)" openroad -no_init -exit -threads 1 scripts/check_views.tcl
+
+$(VIEWS)/$(TOP).gds: $(FINAL).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(FINAL).v
+	mkdir -p $(@D)
+	cp $< $@
+
+# The kit has one set of extraction rules, so each corner gets the flow's own extraction.
+$(VIEWS)/$(TOP).%.spef: $(FINAL).spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Write the abstract
+$(VIEWS)/$(TOP).lef: $(FINAL).odb scripts/abstract.tcl
+	mkdir -p $(VIEW_WORK)
+	DESIGN=$(FINAL).odb LEF=$@ $(VIEW_SESSION) scripts/abstract.tcl 2>&1 | tee $(VIEW_WORK)/abstract.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Write each corner's timing view in a session of its own
+# The constraints lose set_driving_cell first, because the model would count the clock port's driver into
+# every arc.
+$(VIEW_WORK)/func_undriven.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/$(TOP).%.lib: $(FINAL).odb $(VIEWS)/$(TOP).%.spef $(VIEW_WORK)/func_undriven.sdc scripts/timing_view.tcl
+	DESIGN=$(FINAL).odb CORNER=$* SPEF=$(VIEWS)/$(TOP).$*.spef SDC=$(VIEW_WORK)/func_undriven.sdc LIBERTY=$@ \
+	  $(VIEW_SESSION) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Write the clock latency at the port registers
+# The clock report also fails on a miss of the insertion or skew target, and still writes the table. Such a
+# miss is left to sign-off, so it does not stop the hand-off, while a missing latency fails the view check.
+$(VIEWS)/port_register_latency.csv: $(FINAL).def $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP).$(corner).spef) \
+  constraints/func.sdc scripts/clock_report.tcl
+	mkdir -p $(VIEW_WORK)/clock
+	rm -f $(VIEW_WORK)/clock/port_register_latency.csv
+	DESIGN=$(FINAL).def CORNERS="$(VIEW_CORNERS)" SPEF_SLOW=$(VIEWS)/$(TOP).slow.spef \
+	  SPEF_TYPICAL=$(VIEWS)/$(TOP).typical.spef SPEF_FAST=$(VIEWS)/$(TOP).fast.spef \
+	  HANDOFF=$(VIEW_WORK)/clock/port_register_latency.csv openroad -no_init -exit -threads 1 scripts/clock_report.tcl \
+	  || echo "views: the clock report found the misses listed above"
+	cp $(VIEW_WORK)/clock/port_register_latency.csv $@

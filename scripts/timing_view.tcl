@@ -1,0 +1,67 @@
+# Kerava-SRT timing view
+
+foreach name {DESIGN CORNER SPEF SDC LIBERTY} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL: timing view needs $name"
+    exit 1
+  }
+}
+set corner $::env(CORNER)
+set processes {slow SS typical TT fast FF}
+if {![dict exists $processes $corner]} {
+  puts "FAIL: corner $corner is none of [dict keys $processes]"
+  exit 1
+}
+set process [dict get $processes $corner]
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set lib_dir $platform/lib/NLDM
+
+# Read the routed layout
+read_db $::env(DESIGN)
+set block [ord::get_db_block]
+puts "timing view: read $::env(DESIGN)"
+
+# Read this corner's cell libraries
+# Only one corner is loaded, because with several the fast view takes the slow clock-to-output.
+foreach vt {L R SL} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+}
+
+# Read the macro views
+# The SRAM macros have a typical view only, which therefore stands in at every corner.
+set macro_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set macro_masters [$master getName] 1
+  }
+}
+foreach master [lsort [dict keys $macro_masters]] {
+  read_liberty $lib_dir/$master.lib
+}
+puts "timing view: $process libraries read, with [dict size $macro_masters] macro views"
+
+# Read the corner's parasitics
+read_spef $::env(SPEF)
+puts "timing view: parasitics from $::env(SPEF)"
+
+# Read the constraints on the built tree
+# The copy of the constraints has no set_driving_cell, because the model would count the driver of the
+# clock port into every arc.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+puts "timing view: [file tail $::env(SDC)] read, clocks [lmap clock [all_clocks] {get_name $clock}]"
+
+# Report the slack that the model stands for
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the model
+file mkdir [file dirname $::env(LIBERTY)]
+write_timing_model -library_name kerava_srt_$corner -cell_name kerava_srt $::env(LIBERTY)
+puts "timing view: wrote $::env(LIBERTY)"
