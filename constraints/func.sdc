@@ -79,6 +79,7 @@ set_false_path -hold -from [get_clocks clk_ingress] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ingress]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ingress]
 
-# rst_ingress_n is budgeted at half the ingress period and also feeds the core's reset synchronizer, so
-# that path alone is bounded to one ingress period.
+# Each reset pin also feeds the other domain's reset synchronizer. Those paths end at a synchronizer's
+# first stage, so each is bounded to one period of the slower ingress clock.
 set_max_delay $ingress_period -ignore_clock_latency -from [get_ports rst_ingress_n] -to [get_clocks clk_core]
+set_max_delay $ingress_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_ingress]

@@ -36,23 +36,44 @@ export CORE_UTILIZATION_TARGET = 0.63
 export CORE_MARGIN_UM = 2.16
 export STORE_PIN_CHANNEL_UM = 8.0
 export MACRO_HALO_UM = 1.0
+export BAND_DENSITY_PCT = 50
 export REPORT_REGION_UM = 60
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_guides.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PIN_SPAN_UM = 40
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# Clock tree
+# The macros are asked for 30 ps ahead of the registers' mean. The skew bound leaves room for that lead
+# inside the 60 ps window.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CLOCK_BUFFER_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_MACRO_LEAD_PS = 30
+export CLOCK_MAX_SKEW_PS = 25
+
+# Timing repair, in ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 4
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export GDS_ALLOW_EMPTY = fake.*
 export NUM_CORES = 8

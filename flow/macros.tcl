@@ -69,7 +69,14 @@ set pin_channel $::env(STORE_PIN_CHANNEL_UM)
 lassign [macro_size [lindex $store 0]] store_width store_height
 set pair_width [expr {2 * $store_width + $pin_channel}]
 set tier_width [expr {4 * $pair_width}]
-set band_height [expr {$core_height - 4 * $store_height}]
+
+# Leave two M4 tracks between the two macros of a column
+# The edge pin of the lower macro in a stack lies 0.048 um from the macro above, whose obstruction
+# counts as wide metal and needs 0.072 um to a wire on that pin. The two obstructions also need
+# 0.072 um between them once they no longer abut. Two track pitches clear both and keep the upper
+# macro's pins on their tracks.
+set stack_gap 0.096
+set band_height [expr {$core_height - 4 * $store_height - 2 * $stack_gap}]
 puts [format "macros: tiers %.2f um wide, band %.2f um high" $tier_width $band_height]
 
 # Split the rest between the west and east regions by their logic
@@ -103,19 +110,31 @@ for {set slot 0} {$slot < 16} {incr slot} {
   set x_left [expr {$tier_x0 + $pair * $pair_width}]
   set x_right [expr {$x_left + $store_width + $pin_channel}]
   if {$tier == 0} {
-    set y [expr {$core_y1 - ($row + 1) * $store_height}]
+    set y [expr {$core_y1 - ($row + 1) * $store_height - $row * $stack_gap}]
     place $left $x_left $y MY
     place $right $x_right $y R0
   } else {
-    set y [expr {$core_y0 + $row * $store_height}]
+    set y [expr {$core_y0 + $row * ($store_height + $stack_gap)}]
     place $left $x_left $y R180
     place $right $x_right $y MX
   }
 }
 
+# Hold the band between the tiers to a lower cell density
+# The band carries the 2,048-bit operand bus from both tiers to the selector, and its horizontal wires
+# have only M2, M4 and M6, because the macros block M1 to M4 to the north and south. At the placer's
+# density its middle overflowed in global routing.
+set band_y0 [expr {$core_y0 + 2 * $store_height + $stack_gap}]
+set band_y1 [expr {$core_y1 - 2 * $store_height - $stack_gap}]
+set band [odb::dbBlockage_create $block [expr {round($tier_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+  [expr {round(($tier_x0 + $tier_width) * $dbu)}] [expr {round($band_y1 * $dbu)}]]
+$band setMaxDensity $::env(BAND_DENSITY_PCT)
+puts [format "macros: band held to %s%% cell density" $::env(BAND_DENSITY_PCT)]
+
 # West region
 # The ingress table sits in the north-west corner with its pins toward the despreader. The RE buffers and
 # the IDFT table form one column with their pins toward the IDFT, which lies between them and the store.
+# The IDFT table is flipped like the south tier, so that its pins meet the M4 tracks at the core's bottom edge.
 lassign [macro_size $ingress_table] table_width table_height
 place $ingress_table $core_x0 [expr {$core_y1 - $table_height}] MY
 
@@ -125,12 +144,20 @@ if {$column_height > $core_height} {
   utl::error FLW 902 "the RE buffer column ($column_height um) is taller than the core"
 }
 set column_x [expr {$core_x0 + 0.45 * $west_width}]
+
+# Put the RE buffers' pin edge on an M5 track
+# The register file's M4 obstruction stops 0.1 um inside its edges, and the router reached its pins with
+# a via from the nearest M5 track. A track just inside the edge put that via's M4 patch into the gap,
+# against the end of an M4 supply pin. With the edge on a track (the platform's M5 tracks lie at
+# 0.012 um plus multiples of 0.048 um), every via that reaches a pin stays on it.
+set pin_edge [expr {round((($column_x + $buffer_width) * $dbu - 12) / 48.0) * 48 + 12}]
+set column_x [expr {($pin_edge - round($buffer_width * $dbu)) / double($dbu)}]
 set y $core_y1
 foreach buffer $re_buffers {
   set y [expr {$y - $buffer_height}]
   place $buffer $column_x $y MY
 }
-place $idft_table $column_x $core_y0 MY
+place $idft_table $column_x $core_y0 R180
 
 # East region
 # Each phasor bank faces its lane to the west. The profiles face the detector, the track controller and
@@ -154,6 +181,22 @@ set profile_x [expr {$core_x1 - $strip + 2 * $halo}]
 set centre [expr {($core_y0 + $core_y1) / 2}]
 place [lindex $profiles 0] $profile_x [expr {$centre + $halo}] MY
 place [lindex $profiles 1] $profile_x [expr {$centre - $halo - $profile_height}] MY
+
+# Keep the lanes between the store and their banks
+# Left free, the placer drew the lanes into the band, whose room the operand register and the selector
+# need, and the band's middle overflowed in global routing.
+set lanes_region [odb::dbRegion_create $block lanes]
+odb::dbBox_create $lanes_region [expr {round(($tier_x0 + $tier_width + $halo) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($bank_x - $halo) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+$lanes_region setRegionType INCLUSIVE
+set members 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [string match {u_array.g_lane*} [$inst getName]]} {
+    $lanes_region addInst $inst
+    incr members
+  }
+}
+puts [format "macros: lane region %.1f um wide, %d cells" [expr {$bank_x - $halo - $tier_x0 - $tier_width - $halo}] $members]
 
 # Keep the report output flops beside their pins
 # The report stream's 280 ps budget leaves about 400 ps from the output flops to the east pins, which a

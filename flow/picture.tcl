@@ -11,5 +11,6 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28 fak
 read_def $::env(PICTURE_DEF)
 
 # Draw cells and macros without the supply wires
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"
