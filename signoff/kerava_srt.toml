@@ -3,10 +3,14 @@ include = "signoff/kerava_srt.limits.toml"
 design = "design.json"
 patience = 3
 
+# The make build folder; a run of another folder gives -D build=FOLDER
+[vars]
+build = "build/kerava_srt"
+
 [files]
-synth = "build/kerava_srt/synth/kerava_srt.v"
-def = "build/kerava_srt/results/asap7/kerava_srt/base/6_final.def"
-gds = "build/kerava_srt/results/asap7/kerava_srt/base/6_final.gds"
+synth = "$build/synth/kerava_srt.v"
+def = "$build/results/asap7/kerava_srt/base/6_final.def"
+gds = "$build/results/asap7/kerava_srt/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -37,3 +41,37 @@ model = ["tb/models/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Crossings between clk_core and clk_ingress
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.rd_cleared", "u_ingress_fifo.rd_gray", "u_ingress_fifo.rd_stopped", "u_ingress_fifo.wr_cleared", "u_ingress_fifo.wr_gray", "u_ingress_fifo.wr_stopped"]
+reason = "FIFO pointers in Gray code and the stop handshake flags, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.g_entry[*].beat"]
+to = ["u_ingress_fifo.ing_data", "u_ingress_fifo.ing_last"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ingress_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter each domain through a two-flop synchronizer"
+
+# Shift mode
+# test_mode takes every reset synchronizer from its pin, so the reset pins reach registers of both domains
+# directly; both clocks stop between scan loads, and the resets are held while shifting.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ingress_n", "test_mode"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers; resets and test_mode are static during shift"
