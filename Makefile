@@ -104,8 +104,8 @@ check-install:
 # Continuous integration
 # CI_FLOW is the last stage of the flow that CI runs. A step whose input step failed is counted as
 # failed without being run.
-CI_FLOW ?= place
-CI_STEPS = check-install model-test bench synth $(CI_FLOW) equiv early check-floorplan
+CI_FLOW ?= finish
+CI_STEPS = check-install model-test bench synth $(CI_FLOW) equiv early routed-check check-floorplan
 CI_LOGS = $(BUILD)/ci
 
 ci:
@@ -214,3 +214,30 @@ $(VIEWS)/port_register_latency.csv: $(FINAL).def $(foreach corner,$(VIEW_CORNERS
 	  HANDOFF=$(VIEW_WORK)/clock/port_register_latency.csv openroad -no_init -exit -threads 1 scripts/clock_report.tcl \
 	  || echo "views: the clock report found the misses listed above"
 	cp $(VIEW_WORK)/clock/port_register_latency.csv $@
+
+# Routed layout against its limits
+# Router DRC and slack in both modes; a miss fails unless signoff/pending lists it.
+routed-check:
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only routing,slack --out $(SIGNOFF_OUT)/routed -j $(SIGNOFF_JOBS)
+
+# Full sign-off from the RTL
+# Rebuilds the layout to the GDS and its views, runs the whole sign-off, then the own target scripts.
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+.PHONY: routed-check signoff own-checks
+
+$(FLOW_RESULTS)/2_floorplan.odb.def: $(FLOW_RESULTS)/2_floorplan.odb
+	$(WRITE_FROM_DATABASE) $(notdir $@)
+
+own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def
+	DESIGN=$(FINAL_DEF) SPEF_SLOW=$(FINAL_SPEF) SPEF_TYPICAL=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
+	  openroad -exit -no_init scripts/clock_report.tcl
+	DESIGN=$(FINAL_DEF) FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb.def openroad -exit -no_init scripts/check_cells.tcl
+	DESIGN=$(FINAL_DEF) SCAN=1 openroad -exit -no_init scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory xcheck
+
+signoff: finish views
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(TOP) -j 4
+	$(MAKE) --no-print-directory own-checks
