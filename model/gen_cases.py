@@ -18,6 +18,9 @@ OTHER_LANES = [3]
 ZC_LENGTH = 509
 ZC_ROOTS = [25, 34, 101, 211]
 
+# Largest UE_RATE, 2^-16 bin per occasion
+RATE_MAX = (1 << 23) - 1
+
 # Beam port gains and phases in turns
 PORT_GAINS = [1.0, 0.85, 0.7, 0.9]
 PORT_PHASES = [0.0, 0.31, 0.62, 0.87]
@@ -110,7 +113,8 @@ class Case:
         self.packet(km.table_packet(km.INGRESS_TABLE, entries))
         self.packet(km.table_packet(km.IDFT_TABLE, entries))
 
-    def setup(self, channels, shift=4, alpha=1, beta=3, first_path=3, detect=2, recentre=32, tables=True, start=True):
+    def setup(self, channels, shift=4, alpha=1, beta=3, first_path=3, detect=2, recentre=32, tables=True, start=True,
+              rate_first=False):
         if tables:
             self.tables()
         writes = [(0x00, shift), (0x01, alpha | beta << 4), (0x02, first_path | detect << 4), (0x03, recentre)]
@@ -119,8 +123,9 @@ class Case:
             self.channels[channel.ue] = channel
             writes += [(base, 1), (base + 1, zc_step(channel.ue))]
             if start:
-                writes += [(base + 2, round(channel.delay * 65536) & km.MASK25),
-                           (base + 3, round(channel.rate * 65536) & km.MASK24)]
+                track = [(base + 2, round(channel.delay * 65536) & km.MASK25),
+                         (base + 3, round(channel.rate * 65536) & km.MASK24)]
+                writes += track[::-1] if rate_first else track
         self.registers(writes)
 
     def block(self, ue, port, occasion, count=32, length=None, **options):
@@ -203,7 +208,7 @@ def workload():
         Channel(0, 100.0, 64, paths=((0.0, 0.6), (4.0, 1.0)), amplitude=2500),
         Channel(1, 300.5, 16, paths=((0.0, 1.0), (6.0, 0.5)), amplitude=2500),
         Channel(2, 20.0, 40, paths=((0.0, 0.7), (3.0, 1.0)), rate=0.25, amplitude=2500),
-        Channel(3, 480.0, 90, paths=((0.0, 1.0),), rate=-0.125, amplitude=2500),
+        Channel(3, 480.0, 90, paths=((0.0, 1.0),), rate=-0.1236, amplitude=2500),
     ]
     case.setup(channels, shift=7, alpha=1, beta=3, first_path=3, detect=3, recentre=16)
 
@@ -248,10 +253,12 @@ def reset_ingress():
     return case, reports
 
 
-def core_reset(name, seed, hypothesis, flags):
+def core_reset(name, seed, hypothesis, flags, arrival_only=False):
     case = Case(name, seed)
     channel = Channel(0, 12.0, hypothesis)
-    case.setup([channel])
+
+    # Set a rate ahead of the reset, which the reset must clear
+    case.setup([Channel(0, 12.0, hypothesis, rate=0.75)])
 
     # Leave three ports and a dropped packet behind the reset
     for port in range(3):
@@ -261,6 +268,8 @@ def core_reset(name, seed, hypothesis, flags):
 
     # Reload without a track start, so the track starts from its reset values
     case.setup([channel], start=False)
+    if arrival_only:
+        case.registers([(0x12, 0)])
     case.occasion([0], 7)
     reports = case.run()
     expect(len(reports) == 1, "one report")
@@ -274,7 +283,7 @@ def reset_core():
 
 
 def reset_both():
-    return core_reset("reset_both", 105, 72, km.RESET_CORE | km.RESET_INGRESS)
+    return core_reset("reset_both", 105, 72, km.RESET_CORE | km.RESET_INGRESS, arrival_only=True)
 
 
 def reset_table():
@@ -299,13 +308,20 @@ def reset_table():
 def interleaved():
     case = Case("interleaved", 107)
     ues = [1, 3]
-    case.setup([Channel(ue, 50.0 + 97 * ue, 8 + 25 * ue) for ue in ues])
+
+    # Start both rates at their limits with the paths off centre, so the rate saturates high for UE 1 and low for
+    # UE 3. UE 3 comes in above full scale, so the despreader saturates too.
+    channels = [Channel(1, 147.0, 33, paths=((16.0, 1.0),), rate=RATE_MAX / 65536),
+                Channel(3, 341.0, 83, paths=((-16.0, 1.0),), rate=-128.0, amplitude=60000)]
+    case.setup(channels, shift=6)
     for port in range(4):
         for ue in ues:
             case.block(ue, port, 3)
     reports = case.run()
     expect([field(report, 0, 58, 2) for report in reports] == ues, "one report a UE")
     expect(all(field(report, 0, 54, 4) == 0xF for report in reports), "every port valid")
+    rates = [field(report, 1, 0, 24) for report in reports]
+    expect(rates == [RATE_MAX, RATE_MAX + 1], "rates saturate high and low, got %s" % [hex(rate) for rate in rates])
     return case, reports
 
 
@@ -317,10 +333,13 @@ def missing():
     for port in range(3):
         case.block(0, port, 11)
     case.block(0, 3, 11, length=15)
-    case.occasion([0], 13, wait=True)
+
+    # Close occasion 13 after three ports with writes to unlisted addresses
+    case.occasion([0], 13, ports=range(3), wait=True)
+    case.registers([(0x07, 0x1FF), (0x1C, km.MASK25)], wait=True)
     reports = case.run()
     expect([field(report, 0, 36, 16) for report in reports] == [11, 13], "occasions 11 and 13")
-    expect(field(reports[0], 0, 54, 4) == 0x7, "port 3 missing in occasion 11")
+    expect([field(report, 0, 54, 4) for report in reports] == [0x7, 0x7], "port 3 missing in both occasions")
     expect(field(reports[0], 4, 0, 16) == 1, "one dropped packet")
     return case, reports
 
@@ -358,11 +377,14 @@ def bad_packets():
     case.packet([7 << 60, 1, 2])
     case.packet([0])
     case.packet(km.register_packet([(0x10, 0)] * 9))
+    case.packet(km.register_packet([(0x10, 0)] * 10))
     case.packet(km.register_packet([]))
 
-    # Drop a short IDFT table, a block on it, and a disabled UE's block
+    # Drop a short IDFT table, a block on it, a long IDFT table and a disabled UE's block
     case.packet(km.table_packet(km.IDFT_TABLE, sine_entries())[:128])
     case.block(1, 0, 10)
+    long_table = km.table_packet(km.IDFT_TABLE, sine_entries())
+    case.packet(long_table + long_table[-1:])
     case.packet(km.table_packet(km.IDFT_TABLE, sine_entries()))
     case.block(2, 0, 10)
 
@@ -380,24 +402,27 @@ def bad_packets():
     case.occasion([1], 11)
     reports = case.run()
     dropped = [field(report, 4, 0, 16) for report in reports]
-    expect(dropped == [10, 12], "dropped counts 10 and 12, got %s" % dropped)
+    expect(dropped == [12, 14], "dropped counts 12 and 14, got %s" % dropped)
     expect([field(report, 0, 53, 1) for report in reports] == [1, 0], "UE 1 carries only noise")
     return case, reports
 
 
 def recentre():
     case = Case("recentre", 111)
-    channel = Channel(2, 150.0, 40)
+    first = 17
+    channel = Channel(3, 150.0, 40, rate=0.02)
+    drift = round(channel.rate * 65536)
     step = 10.0
 
-    # Take the first path at the peak, with full gain on the arrival and a slow rate
-    case.setup([channel], shift=4, alpha=0, beta=6, first_path=0, recentre=4)
-    case.occasion([2], 30, count=64)
+    # Take the first path at the peak, with full gain on the arrival and a slow rate. The rate is written ahead of
+    # the arrival, so the arrival's write sets the track's rate.
+    case.setup([channel], shift=4, alpha=0, beta=6, first_path=0, recentre=4, rate_first=True)
+    case.occasion([3], first, count=64)
 
     # Step the path, then let the track re-centre and settle
     channel.delay += step
-    for occasion in range(31, 34):
-        case.occasion([2], occasion, count=64, wait=True)
+    for occasion in range(first + 1, first + 4):
+        case.occasion([3], occasion, count=64, wait=True)
     reports = case.run()
     expect(len(reports) == 4, "4 reports")
     expect(all(field(report, 0, 53, 1) for report in reports), "every occasion detected")
@@ -408,11 +433,12 @@ def recentre():
     ramps = [(arrival - ((field(report, 2, 40, 6) - 32) << 16)) & km.MASK25
              for arrival, report in zip(arrivals, reports)]
     recentred = [field(report, 0, 52, 1) for report in reports]
-    expect(recentred == [0, 0, 1, 0], "re-centred once, in occasion 32, got %s" % recentred)
+    expect(recentred == [0, 0, 1, 0], "re-centred once, in the third occasion, got %s" % recentred)
     start = round(150.0 * 65536)
-    expect(ramps[:3] == [start] * 3, "ramp held at the track start until the re-centring")
+    expect(ramps[:3] == [(start + drift * n) & km.MASK25 for n in range(3)],
+           "ramp follows the track start and its drift until the re-centring")
     expect(ramps[3] == (arrivals[2] + rates[2]) & km.MASK25, "ramp moved to the re-centred arrival and drift")
-    error = km.signed(arrivals[-1] - round((150.0 + step) * 65536), 25) / 65536
+    error = km.signed(arrivals[-1] - round((150.0 + step + 3 * channel.rate) * 65536), 25) / 65536
     expect(abs(error) < 0.25, "arrival settles on the step, %.3f bins off" % error)
     return case, reports
 

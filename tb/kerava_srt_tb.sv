@@ -11,6 +11,7 @@ module kerava_srt_tb;
   localparam int PACKET_DEPTH = 8192;
   localparam int REPORT_DEPTH = 1024;
   localparam int UPDATE_CYCLES_GOAL = 66000;
+  localparam int UPDATE_CYCLES_LEAST = 49152;
   localparam int CROSSING_OFFSETS = 14;
   localparam int STALL_LIMIT = 100000;
   localparam logic [31:0] TIMESTAMP_STEP = 32'd352500;
@@ -112,6 +113,7 @@ module kerava_srt_tb;
   bit          reset_busy = 1'b0;
   int          cut_slack = 0;
   int          max_update_cycles = 0;
+  int          first_update_cycles = -1;
   logic [31:0] timestamp_next = '0;
   logic [63:0] report_beat [5];
   int unsigned ingress_state = 32'h1;
@@ -312,6 +314,16 @@ module kerava_srt_tb;
     if (cycles > max_update_cycles)
       max_update_cycles = cycles;
     last_report_cycle = core_cycle;
+
+    // Every update runs one fixed schedule of at least its MAC cycles at four lanes, so every report of a run
+    // carries the same count.
+    if (cycles < UPDATE_CYCLES_LEAST || cycles > UPDATE_CYCLES_GOAL)
+      fail($sformatf("report %0d counts %0d update cycles, outside %0d to %0d", number, cycles, UPDATE_CYCLES_LEAST,
+                     UPDATE_CYCLES_GOAL));
+    if (first_update_cycles < 0)
+      first_update_cycles = cycles;
+    else if (cycles != first_update_cycles)
+      fail($sformatf("report %0d counts %0d update cycles, report 0 counted %0d", number, cycles, first_update_cycles));
 
     // The crossing run leaves some cut packets of its own in the counter.
     cut = int'(report_beat[4][31:16]);
