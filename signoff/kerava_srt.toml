@@ -67,11 +67,3 @@ from = ["rst_core_n", "rst_ingress_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter each domain through a two-flop synchronizer"
 
-# Shift mode
-# test_mode takes every reset synchronizer from its pin, so the reset pins reach registers of both domains
-# directly; both clocks stop between scan loads, and the resets are held while shifting.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ingress_n", "test_mode"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers; resets and test_mode are static during shift"

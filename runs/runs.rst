@@ -1,0 +1,103 @@
+Runs
+====
+
+One row for each layout run that decided something. WNS and TNS are the
+flow's own figures at SS in func mode unless the row says sign-off; hold is
+at FF. Overflow counts global-route edges over their adjusted capacity. Area
+is standard-cell area without fill. Figures through a macro rest on the
+typical-only SRAM views and are estimates. Every row is at LANES = 4 except
+the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - decided
+   * - p3 (``cells_lanes3.rst``)
+     - placement, G = 3
+     - -51.4
+     - -1,951
+     - -10.0 (before repair)
+     - 0 real
+     - not routed
+     - 10,727
+     - regions and die size; the core reset needs local copies
+   * - p4
+     - placement
+     - -32.6
+     - -328
+     - not run
+     - not run
+     - not routed
+     - 11,080
+     - the lane count of four places within the -35 ps aim
+   * - r1
+     - detailed route
+     - -19
+     - not kept
+     - not kept
+     - 1,650
+     - 448
+     - not kept
+     - macros are early by 26 ps from the tree; overflow in the band, DRC at the RE buffers' edges
+   * - r3
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 784
+     - not routed
+     - not kept
+     - the retimed RTL; the band between the tiers is the hot spot
+   * - r6
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 20
+     - not routed
+     - not kept
+     - a lane region and a 50% band limit cure overflow but fence the clock buffers (86 ps skew)
+   * - r7
+     - detailed route
+     - +4.9 (global route)
+     - not kept
+     - not kept
+     - 3
+     - 22
+     - not kept
+     - releasing the region after global placement keeps the tree at 51 ps; DRC at the store stack seams
+   * - r9
+     - GDS
+     - +13.7
+     - 0
+     - met
+     - 11
+     - 0
+     - not kept
+     - a 0.096 um gap between stacked store macros clears the wide-metal rule; skew 62.4 ps
+   * - r10
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - a 25 ps skew bound with ideal clocks during the tree pushed insertion to 410 ps
+   * - r11
+     - GDS, full sign-off (``signoff_r11.rst``)
+     - +20 (sign-off)
+     - 0 (sign-off, func)
+     - +2.6 (sign-off, func)
+     - 21
+     - 0
+     - 14,142
+     - func closes at every corner; shift mode, slew on the test tree and IR drop remain
