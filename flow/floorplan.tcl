@@ -91,6 +91,19 @@ set core_width [expr {round(1.5 * $core_height / $site_width) * $site_width}]
 puts [format "floorplan: core %.3f x %.3f um (%d rows) at %.1f%%, margin %.3f um" $core_width $core_height \
   $best_rows [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $margin]
 
+# Hold the outline fixed at RTL freeze
+# The outline that the first frozen netlist gave is kept, so later netlists land on the same die; the
+# utilization they would have asked for is only reported.
+if {[info exists ::env(FROZEN_CORE_UM)]} {
+  lassign $::env(FROZEN_CORE_UM) frozen_width frozen_height
+  puts [format "floorplan: outline frozen at %.3f x %.3f um, this netlist gives %.3f x %.3f um" \
+    $frozen_width $frozen_height $core_width $core_height]
+  set core_width $frozen_width
+  set core_height $frozen_height
+  puts [format "floorplan: starting utilization %.2f%% on the frozen outline" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 # Leave the same margin on every side for the pins
 set ::env(CORE_AREA) [lmap value [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] {format %.3f $value}]
 set ::env(DIE_AREA) [lmap value [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]] {format %.3f $value}]
