@@ -485,6 +485,29 @@ lanes gave 62,661 cells and four gave 67,909 (``runs/lanes.rst``). Four come
 nearest the planned size of about 82,000 cells as placed, and also give the
 update the most margin against its goal.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``5ae5237``. From then on an RTL change needs a
+reason from a sign-off report, a review or a failing test. The outline was
+fixed at the freeze from the 63% starting utilization and the 3:2 shape:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 309.42
+     - 208.44
+     - 64,496
+   * - core
+     - 302.94
+     - 201.96
+     - 61,182
+
 Clocks, resets and modes
 ------------------------
 
