@@ -73,7 +73,7 @@ Findings
      - The band between the store tiers, about 26 um high, cannot hold a phasor bank and the lane logic at a placeable density.
      - high
      - Only the last bus stage, the operand register and the selector stay in the band. Lanes, banks, profile macros, detector and controller go east.
-     - Flow run to placement: density by region, congestion and the layout picture in ``runs/``.
+     - Runs p3, p4 and r1 to r11 (``runs/runs.rst``): the band was the global-route hot spot until the lanes were held east during placement; r11 routed with no DRC.
    * - R12
      - A load parked in the last bus stage reaches the operand register about 1,020 cycles after its address and can miss a later store write.
      - medium
@@ -83,12 +83,12 @@ Findings
      - Macro clock pins joined to a built tree delay everything below the joint by about 45 ps, so the macros cannot be early and the skew window breaks.
      - medium
      - Macro clock pins are sinks of the register tree from the start, with their load counted and a target 20 to 40 ps early.
-     - Clock-tree run: the project's own script measures insertion and skew at every flop and macro clock pin at each corner.
+     - ``scripts/clock_report.tcl`` on r11: 329.3 ps insertion, 53.1 ps skew, macros 23.7 ps early at SS.
    * - R14
      - scan_en and test_mode at half the period must reach about 9,000 pins over 340 um in func mode.
      - medium
      - Both are held at 0 by case analysis in func, and keep the half-period budget in shift.
-     - Sign-off timing in both modes; the scan shift simulation through every chain.
+     - Sign-off timing in both modes (func met in r11, shift still open) and ``make scan-sim`` through all eight chains.
    * - S1
      - The ramp moved at every track update. After a path step of 10 bins the old slots keep the old alignment, and the measured arrival runs away by 5 bins an update until the path leaves the window.
      - high
