@@ -94,6 +94,18 @@ grids over the profile macros are sparse, so the current of the lanes around
 them flows through few vias. This needs a denser M8 and M9 mesh and macro
 grids over every macro, and is open.
 
-Not finished in this run when this record was written: drc, gatesim and
-mutants. The bench's mutant run of the same RTL passed on its own (29 of 30
-caught, 17 of 20 in control logic).
+The last checks of the run:
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed
+    FAIL  drc          3 of 4 items passed
+            rule/M6.W.2: 429 of 'Max. vertical width of M6 : 640nm' at (273.73, 151.79) and 428 more
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF FAIL kerava_srt (not signed off): 23 passed; failed: crossings, ir, drc, slack, electrical, record
+
+The M6 width markers lie in the east region, where M6 shapes wider than
+640 nm run vertically. They are not traced yet to the power grid or to the
+clock's non-default rule, and are open. ``record`` failed because
+``runs/signoff.csv`` has not been written by a recorded run.
