@@ -10,6 +10,13 @@ create_clock -name clk_ingress -period $shift_period [get_ports clk_ingress]
 set_clock_uncertainty -setup 60 [get_clocks clk_ingress]
 set_clock_uncertainty -hold 8 [get_clocks clk_ingress]
 
+# Static test controls
+# A test session holds test_mode at 1 and both reset pins inactive for the whole shift. With test_mode
+# at 1 each reset pin bypasses its synchronizer, so left free they would reach s_axis_tready through
+# logic alone, a port-to-port path that the half-period budgets at both ends cannot hold.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_core_n rst_ingress_n}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

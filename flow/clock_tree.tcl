@@ -7,9 +7,11 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # Define the clock wiring rule
-# Clock wires get double width and spacing on M5 to M7 only, so the way down to the register pins keeps
-# the layers' own rules.
-create_ndr -name clock_double -width {M1:M4 *1 M5:M7 *2 M8:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
+# Clock wires get double spacing on M5 to M7, and the way down to the register pins keeps the layers'
+# own rules. Their width stays the layers' own, because the kit's width tables allow no double width on
+# M5 to M7 (the next width is five times the least): with a double width asked for, the router kept the
+# least width and dropped the whole rule, spacing included.
+create_ndr -name clock_double -width {M1:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
 
 # Find the band between the store tiers
 set north_edge [[$block getCoreArea] yMax]

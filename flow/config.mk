@@ -40,12 +40,14 @@ export STORE_PIN_CHANNEL_UM = 8.0
 export MACRO_HALO_UM = 1.0
 export BAND_DENSITY_PCT = 50
 export REPORT_REGION_UM = 60
+export REPORT_REGION_WIDTH_UM = 8
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -73,7 +75,7 @@ export CLOCK_MAX_SKEW_PS = 25
 
 # Timing repair, in ps
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 4
+export HOLD_SLACK_MARGIN = 6
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -200,11 +200,13 @@ puts [format "macros: lane region %.1f um wide, %d cells" [expr {$bank_x - $halo
 
 # Keep the report output flops beside their pins
 # The report stream's 280 ps budget leaves about 400 ps from the output flops to the east pins, which a
-# flop in the band cannot meet. Only the output flops are held in the east strip: fencing the whole
-# report queue there stretched its paths from the track controller instead.
-set region [odb::dbRegion_create $block report_outputs]
+# flop in the band cannot meet. Only the output flops are held in a narrow strip along the east edge:
+# fencing the whole report queue there stretched its paths from the track controller instead, and a
+# region the width of the east strip split the detector into a north and a south half.
+set report_width $::env(REPORT_REGION_WIDTH_UM)
 set report_height $::env(REPORT_REGION_UM)
-odb::dbBox_create $region [expr {round(($core_x1 - $strip) * $dbu)}] [expr {round(($centre - $report_height / 2) * $dbu)}] \
+set region [odb::dbRegion_create $block report_outputs]
+odb::dbBox_create $region [expr {round(($core_x1 - $report_width) * $dbu)}] [expr {round(($centre - $report_height / 2) * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round(($centre + $report_height / 2) * $dbu)}]
 $region setRegionType INCLUSIVE
 set members 0
@@ -214,7 +216,24 @@ foreach inst [$block getInsts] {
     incr members
   }
 }
-puts [format "macros: report output region %.1f x %.1f um, %d flops" $strip $report_height $members]
+puts [format "macros: report output region %.1f x %.1f um, %d flops" $report_width $report_height $members]
+
+# Keep the detector around the profiles
+# Spread over the east strip, the detector's registers behind one clock gate lay 160 um apart, and that
+# gated branch came 25 ps later than the rest of the tree.
+set detector_region [odb::dbRegion_create $block detector]
+odb::dbBox_create $detector_region [expr {round(($core_x1 - $strip) * $dbu)}] \
+  [expr {round(($centre - $report_height / 2) * $dbu)}] [expr {round(($core_x1 - $report_width - $halo) * $dbu)}] \
+  [expr {round(($centre + $report_height / 2) * $dbu)}]
+$detector_region setRegionType INCLUSIVE
+set members 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [string match {u_detector.*} [$inst getName]]} {
+    $detector_region addInst $inst
+    incr members
+  }
+}
+puts [format "macros: detector region %.1f x %.1f um, %d cells" [expr {$strip - $report_width - $halo}] $report_height $members]
 
 set placed 0
 foreach inst [$block getInsts] {

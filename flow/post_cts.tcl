@@ -1,8 +1,8 @@
 # Kerava-SRT repair after the clock tree
 
-# Put the trunk and branches on the double rule
+# Put the trunk and branches on the double spacing rule
 # The leaf nets keep the default rule. They are most of the clock wire, and each drops to a dozen or more
-# register pins, where a wider wire mainly takes tracks from the signals around them.
+# register pins, where the wider spacing mainly takes tracks from the signals around them.
 set ruled 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -25,6 +25,62 @@ puts "post cts: $ruled clock nets on the double rule"
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+
+# Buffer scan_en at its port
+# The flow buffers the input ports before the tree, but passes scan_en by, since func holds it at 0.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm scan_en] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+insert_buffer -net scan_en -buffer_cell BUFx6f_ASAP7_75t_R -location [list $port_x $port_y] \
+  -buffer_name scan_en_port -net_name scan_en_tree
+
+# Repair slew on the test inputs' nets
+# func holds scan_en and test_mode constant, so the repairs pass their nets by, while the slew limits
+# hold in every mode. Both are freed for this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+
+# Strengthen and keep the test_mode tree
+# Once test_mode is held at 0 again, setup repair takes the tree's buffers for idle ones and removes
+# them, and routed wires added a third to the slew that this repair had left at the limit. Every
+# buffer and inverter on the tree gets at least a x4 drive and is fixed before that.
+set db [ord::get_db]
+set nets [list [[$block findBTerm test_mode] getNet]]
+set kept 0
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind drive vt]} continue
+    if {$drive < 4} {
+      $inst swapMaster [$db findMaster ${kind}x4_$vt]
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    incr kept
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+}
+puts "post cts: $kept buffers and inverters on the test_mode tree kept"
+set_case_analysis 0 [get_ports test_mode]
+
+# Leave scan_en free for hold repair
+# In shift scan_en reaches every SE pin with no minimum input delay, and the flow times func alone.
+# Its setup is shift's, at half of 10 ns, so only its hold is repaired here.
+set_false_path -setup -from [get_ports scan_en]
+
+# Repair the data inputs' hold 10 ps early
+# Their minimum delay counts from the register nearest the mean clock arrival. Routing moved capture
+# registers against that register by up to 8 ps (s_axis_tdata in r18, timestamp in the r11 flow), so the
+# repair here sees every data input 10 ps earlier than the constraints do. scan_en and test_mode are
+# left as they are.
+set ingress_data [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast rst_ingress_n scan_in[7]}]
+set_input_delay -min -10 {*}[at_mean_arrival clk_ingress] $ingress_data
+set core_data [get_ports {timestamp[*] m_axis_tready rst_core_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -min -10 {*}[at_mean_arrival clk_core] $core_data
+
 estimate_parasitics -placement
 puts "post cts: before repair"
 report_worst_slack -max

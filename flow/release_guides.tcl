@@ -1,8 +1,8 @@
 # Kerava-SRT placement guide release
 
-# Drop the band's density limit and the lane region once the cells are spread
-# Both only steer global placement. The density limit would count the fixed tap cells in the band as
-# blocked, and the region would keep the clock and repair buffers that serve the lanes out of it, so
+# Drop the band's density limit and the lane and detector regions once the cells are spread
+# These only steer global placement. The density limit would count the fixed tap cells in the band as
+# blocked, and a region would keep the clock and repair buffers that serve its cells out of it, so
 # that they land far from their loads.
 set block [ord::get_db_block]
 set released 0
@@ -12,8 +12,9 @@ foreach blockage [$block getBlockages] {
     incr released
   }
 }
-set region [$block findRegion lanes]
-if {$region ne "NULL"} {
+foreach name {lanes detector} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} continue
   foreach inst [$region getRegionInsts] {
     $region removeInst $inst
   }
