@@ -215,6 +215,25 @@ $(VIEWS)/port_register_latency.csv: $(FINAL).def $(foreach corner,$(VIEW_CORNERS
 	  || echo "views: the clock report found the misses listed above"
 	cp $(VIEW_WORK)/clock/port_register_latency.csv $@
 
+# Own static IR-drop estimate of the final grid
+# It loads each macro and the standard cells with the powers that sign-off's power check gave in run r11
+# and fails above the 2% limit. The figures are estimates: the macros have typical views only. Only
+# sign-off's own IR check signs the drop off.
+IR_MACRO_MW = fakeram_256x64 7.42 fakeram7_128x64 6.43 fakeram7_64x28 5.42 fakeregfile_128x64 10.22 fakeram7_256x32 5.5
+IR_CELLS_MW = 31
+IR_DATABASE ?= $(FINAL).odb
+
+.PHONY: ir-estimate
+
+ir-estimate:
+	mkdir -p $(BUILD)/ir
+	for net in VDD VSS; do \
+	  IR_DB=$(IR_DATABASE) IR_PDN= IR_NET=$$net IR_VOLTS=0.7 IR_MACRO_MW="$(IR_MACRO_MW)" IR_CELLS_MW=$(IR_CELLS_MW) \
+	    IR_SOURCES=FULL IR_OUT=$(BUILD)/ir IR_LIMIT_PCT=2.0 $(VIEW_SESSION) scripts/ir_estimate.tcl \
+	    > $(BUILD)/ir/$$net.log 2>&1; status=$$?; grep '^ir_estimate:' $(BUILD)/ir/$$net.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
 # Routed layout against its limits
 # Router DRC and slack in both modes; a miss fails unless signoff/pending lists it.
 routed-check:

@@ -87,8 +87,8 @@ Findings
    * - R14
      - scan_en and test_mode at half the period must reach about 9,000 pins over 340 um in func mode.
      - medium
-     - Both are held at 0 by case analysis in func, and keep the half-period budget in shift.
-     - Sign-off timing in both modes (func met in r11, shift still open) and ``make scan-sim`` through all eight chains.
+     - Both are held at 0 by case analysis in func. In shift a test session holds test_mode at 1 and both resets inactive, so those are held by case analysis too, and scan_en keeps the half-period budget behind its own port buffer.
+     - Sign-off timing and electrical checks in both modes on the final run (``runs/test_ports.rst``), and ``make scan-sim`` through all eight chains.
    * - S1
      - The ramp moved at every track update. After a path step of 10 bins the old slots keep the old alignment, and the measured arrival runs away by 5 bins an update until the path leaves the window.
      - high
@@ -119,6 +119,24 @@ Findings
      - medium
      - None in the built design, which has G = 4, where four updates take 140 us of every 250 us. At G below 3 it is listed as open in the README.
      - Not covered: no run builds G below 3.
+
+Found in layout
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan's grid has no M7 straps, so the M6 straps over a macro reach M8 only past its edge. A profile macro, 6 um tall and drawing 5.4 mW, dropped 69 mV (9.9%) in r11.
+     - high
+     - M7 straps join M6 to M8 everywhere, M8 is at 5.4 um, and the profile macros and RE buffers get a dense grid of their own.
+     - ``make ir-estimate`` and sign-off's IR check (``runs/power_grid.rst``).
 
 Checked and sound
 -----------------

@@ -597,3 +597,20 @@ within a 60 ps window. The macro clock pins are sinks of the register tree
 from the start, with a target 20 to 40 ps before the register mean, to give
 the SRAM inputs their 50 ps of hold and the read paths time. Clock buffers
 are LVT. clk_ingress has its own small tree from the west edge.
+
+Power grid
+----------
+
+The cells take their supply from M1 and M2 rails. M5 and M6 straps run over
+cells and macros at a pitch of 5.4 um for each net, M7 straps at 10.8 um
+carry them up to an M8 mesh at 5.4 um, and the block's supply pins are M9
+straps at 10.8 um. Signals may use M7 between its straps, and M8 and M9
+carry supply only.
+
+The limit is a static drop of 2% of the supply on each rail, with the
+macro powers of the requirements added to the Liberty figures. The drop is
+worst at the macros, because each one draws 5 to 10 mW through the middle of
+its M4 pin stripes. The macros with the most current for their size, the
+two profile macros and the four RE buffers, therefore get a grid of their own
+with M5 straps every 1.08 um, M6 every 2.16 um and M7 every 2.7 um, joined to
+M8. The other macros have M5 straps every 2.7 um up to the core grid's M6.
