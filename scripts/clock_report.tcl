@@ -71,6 +71,23 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   # Measure every flop and macro clock pin
   # The latency is taken midway between the early and late arrival, which removes the symmetric derates.
   set sinks [get_pins -hierarchical * -filter "is_register_clock == 1"]
+
+  # Add macro clock pins that no timing check names
+  # The RE buffers' Liberty checks against rclk alone, so their wclk pins are no register clocks there.
+  set macro_clock_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      incr macro_clock_pins
+      set pin [get_pins [$iterm getName]]
+      if {[lsearch -exact $sinks $pin] < 0} {
+        lappend sinks $pin
+      }
+    }
+  }
+  puts "clocks: $macro_clock_pins macro pins on clock nets"
   set unclocked 0
   foreach pin $sinks {
     set vertex [lindex [$pin vertices] 0]
