@@ -53,6 +53,9 @@ Each step below was judged at global routing, without detailed routing.
    * - r13
      - final settings
      - 2 (2)
+   * - r17
+     - final settings, with the later test-input repair
+     - 1 (1)
 
 Both guides steer global placement only. In r6 the lane region, kept through
 the flow, also kept the clock buffers of the lanes out of it: the leaf
@@ -70,8 +73,8 @@ because over the macros M6 reaches no cell pin. On r7's tree, a reserve of
 Still open
 ----------
 
-The last 2 or 3 edges each exceed the adjusted capacity by one track and
-stay under their full track count. They sit on double-width clock branches
+The last one to three edges each exceed the adjusted capacity by one track and
+stay under their full track count. They sit on clock branches with the wide rule
 on M6 and at the mouths of the south tier's pin channels. Longer congestion
 iterations and single-spacing on M6 did not remove them. Detailed routing
 ends with no violation on every run since r9.

@@ -10,8 +10,8 @@ pin, and the tree below it is built from LVT buffers (BUFx4 to BUFx16f). The
 latency of -30 ps, which the tree builder takes as its target for them. The
 skew bound is 25 ps. clk_ingress has its own tree from a fixed buffer at the
 west edge, beside its pin. The trunk and branch nets carry a rule of double
-width and spacing on M5 to M7, and clock nets are routed on M5 to M7 down to
-the leaf buffers.
+spacing on M5 to M7, and clock nets are routed on M5 to M7 down to the leaf
+buffers.
 
 Figures are from ``scripts/clock_report.tcl`` on the routed layout with the
 flow's extracted parasitics (one extraction, read at each corner).
@@ -44,6 +44,17 @@ With a bound of 40 ps the routed skew was 62.4 ps at the slow corner (r9),
 the macros spreading from 268.7 to 300.9 ps and the registers from 293.7 to
 331.1 ps. A bound of 25 ps gave 53.1 ps (r11). Bounds under 25 ps changed
 nothing, and a macro lead of 35 ps sent the insertion to 407 ps.
+
+Wiring rule
+-----------
+
+Through r16 the rule asked for double width and double spacing on M5 to M7.
+The kit's width tables allow no double width there: the widths after the
+least are 0.120 um on M5 and 0.160 um on M6 and M7, five times the least.
+The router therefore kept the least width and dropped the whole rule,
+spacing included, on 30,461 um of trunk and branch wire in r16. From r17 the
+rule keeps the layers' own width and doubles the spacing, and it holds on all
+but 75 um of that wire, next to the pins.
 
 Detector branch
 ---------------
@@ -89,19 +100,51 @@ during global placement (r13).
      - 337.7
      - 48.5
      - -27.7
-   * - r13
+   * - r16
+     - slow
+     - 343.4
+     - 51.6
+     - -27.1
+   * - r17
+     - slow
+     - 342.8
+     - 54.6
+     - -27.1
+   * - r17
      - typical
-     - 257.8
-     - 41.0
-     - -20.2
-   * - r13
+     - 262.5
+     - 46.7
+     - -19.5
+   * - r17
      - fast
-     - 214.9
-     - 38.6
-     - -16.1
+     - 220.0
+     - 44.5
+     - -15.4
+   * - r19
+     - slow
+     - 330.1
+     - 39.2
+     - -22.9
+   * - r19
+     - typical
+     - 250.2
+     - 29.8
+     - -16.5
+   * - r19
+     - fast
+     - 206.8
+     - 26.9
+     - -13.4
 
-clk_ingress in r13 reaches its 681 registers after 269.5 to 274.4 ps at the
-slow corner (4.9 ps of skew).
+r14 to r17 keep r13's placement and tree; their later steps repair the test
+inputs (``runs/test_ports.rst``) and, in r17, apply the double spacing.
+clk_ingress in r17 reaches its 681 registers after 268.7 to 273.9 ps at the
+slow corner (5.2 ps of skew).
+
+r19 is placed afresh on the new power grid (``runs/power_grid.rst``) with the
+same tree script, and its tree came out 15 ps tighter than r17's. Its
+figures count all 48 macro clock pins. clk_ingress reaches its 681
+registers after 216.0 to 221.5 ps at the slow corner (5.5 ps of skew).
 
 Notes
 -----
@@ -110,13 +153,13 @@ Notes
   16 ps at the fast one, against the plan's 20 to 40 ps. The SRAM inputs
   then needed few hold buffers (about 130 chains in r7); most hold buffers
   sit on the scan links (5,888 of 8,148 chains in r7).
-- The trunk and branch nets lie 97% on M5 to M7 (31,238 um in r13). The
+- The trunk and branch nets lie 97% on M5 to M7 (31,319 um in r17). The
   router takes the layer range of clock nets for those alone: the leaf nets,
-  37,318 um, lie 65% on M2 to M4.
-- The clock report counts 44 macro clock pins, not 48: the RE buffers'
-  write clocks (``wclk``) only check their inputs, so the timer does not
-  count them as register clock pins. They hang on the same leaf nets as the
-  read clocks and were not measured separately.
+  38,158 um, lie 66% on M2 to M4.
+- Up to r17 the clock report counted 44 macro clock pins, not 48: the RE
+  buffers' write clocks (``wclk``) only check their inputs, so the timer
+  does not count them as register clock pins. From r19 the report takes
+  every macro pin on a clock net.
 - Sign-off's clock check passed on r11: clock-pin slew 29.1 ps at the
   typical corner (limit 60), port registers within 10.1 ps of the mean
   (limit 35.5).

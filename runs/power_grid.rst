@@ -77,3 +77,9 @@ figures are estimates, because the macros have typical views only.
 Without the denser M8, the VSS straps missed one profile macro, which then
 dropped 45.6 mV on VSS. The routed r18 read 1.15% on VDD and 0.98% on VSS in
 the estimate, both at a phasor bank.
+
+Sign-off's own IR check, with the powers of each run's workload, read 1.35%
+on VDD (9.44 mV at a clock buffer on the south edge, at 70.2, 3.51 um) and
+0.93% on VSS (6.51 mV at the profile macro ``u_array.u_profile_0``) on r18,
+and the same figures on r19 (``runs/signoff_r19.rst``). Both rest on the
+macros' stated powers and are estimates.

@@ -101,3 +101,66 @@ the first.
      - 0
      - 14,142
      - func closes at every corner; shift mode, slew on the test tree and IR drop remain
+   * - r12
+     - GDS
+     - +10.1
+     - 0
+     - not kept
+     - 2
+     - 0
+     - not kept
+     - the committed RTL; the detector's gated branch, split by the report region, lifts the skew to 69.9 ps
+   * - r13
+     - GDS, sign-off timing
+     - +18.6 (sign-off)
+     - 0
+     - -5.3 (sign-off)
+     - 2
+     - 0
+     - 14,418
+     - a narrow report region and a detector guide bring the skew to 48.5 ps; shift setup closes by case analysis
+   * - r14
+     - GDS, sign-off timing
+     - +22.6 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 2
+     - 0
+     - 14,500
+     - a 6 ps hold margin closes the scan inputs; 15 slew misses left on the test_mode tree
+   * - r16
+     - GDS, sign-off timing
+     - +16.8 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 1
+     - 0
+     - 14,497
+     - a slew repair on the global routes clears the test_mode tree; timing, electrical and clock checks pass
+   * - r17
+     - GDS, sign-off timing (``test_ports.rst``)
+     - +10.3 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 1
+     - 0
+     - 14,484
+     - the clock rule drops its illegal double width and keeps double spacing; timing, electrical and clock checks pass
+   * - r18 (``power_grid.rst``)
+     - GDS, sign-off timing, IR and DRC
+     - +16.3 (sign-off)
+     - 0
+     - -2.3 (sign-off)
+     - not kept
+     - 0
+     - not kept
+     - M7 straps and dense macro grids: IR drop 1.35% and no M6.W.2 marker; hold misses at two s_axis_tdata inputs
+   * - r19 (``signoff_r19.rst``)
+     - GDS, full sign-off
+     - +13.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 5
+     - 0
+     - 14,347
+     - the data inputs' hold repaired 10 ps early; the CI build from a clean clone gives the same figures
