@@ -330,6 +330,33 @@ issued on the update's fixed schedule and never wait.
 Writes of a UE's blocks to the store wait while an update of that UE is
 queued or running, because the update reads all 16 of its slots.
 
+Update deadline at G below 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At G = 3 and 4 four updates take less than an occasion, so every closed
+occasion is updated. At G = 1 and 2 they take longer. If every occasion were
+updated there, the writes of a UE's next occasion would wait behind its
+queued update, and the stream would fall further behind with every
+occasion. At G below 3 the block therefore drops an update that can no
+longer end before its UE's next occasion is due:
+
+- A free-running 24-bit count of core cycles is latched for each UE in the
+  cycle that the header of an occasion's first block is taken.
+- A queued update is dropped as soon as more than
+  ``SOUNDING_PERIOD - UPDATE_SPAN`` cycles have passed since that latch.
+  ``SOUNDING_PERIOD`` is 352,500 cycles (250 us at 1.41 GHz) and
+  ``UPDATE_SPAN`` is the array time of one update, given below.
+- A dropped update changes no track and gives no report. The slots of its
+  occasion stay valid and take part in later updates.
+- The updates that are not dropped run in queue order.
+
+A running update then ends before its UE's next occasion is due. Under a
+sustained load of four UEs in UE-by-UE order, one occasion every 250 us,
+no store write waits for an update and every occasion is stored. Each UE
+is then updated at least once in every four occasions at G = 1 and in
+every two at G = 2. An occasion that closes only at its UE's next occasion,
+because a port is missing, is always dropped at G below 3.
+
 Updates
 -------
 

@@ -197,10 +197,11 @@ class Packet:
 
 class Model:
 
-    def __init__(self, lanes=3, check_timing=True, check_order=True):
+    def __init__(self, lanes=3, check_timing=True, check_order=True, dropped_updates=()):
         if lanes not in LANE_PLAN:
             raise ValueError("lane count %d outside 1 to 4" % lanes)
         self.lanes = lanes
+        self.dropped_updates = set(dropped_updates)
         self.check_timing = check_timing
         self.check_order = check_order
         self.reports = []
@@ -603,6 +604,10 @@ class Model:
     def run_updates(self):
         while self.queue:
             job = self.queue.pop(0)
+
+            # Skip an update that the block dropped at its deadline
+            if (job.ue, job.occasion) in self.dropped_updates:
+                continue
             recentred = self.update(job)
             self.updates_since_idle += 1
             self.updates_since_wait += 1
