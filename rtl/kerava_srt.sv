@@ -474,7 +474,9 @@ module kerava_srt #(
   );
 
   // Track the UEs and send the reports
-  track_controller u_track (
+  track_controller #(
+    .LANES (LANES)
+  ) u_track (
     .clk            (clk_core),
     .rst_in         (rst_core),
     .test_mode      (test_mode),

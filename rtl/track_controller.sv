@@ -1,6 +1,8 @@
 // Track controller
 
-module track_controller (
+module track_controller #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst_in,
   input  logic        test_mode,
@@ -208,9 +210,13 @@ module track_controller (
   logic [17:0] detect_cycles;
 
   // Update queue and updates in flight
+  // Below three lanes the queue is kept in age order, and the first-in
+  // first-out registers are left without driver or load.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  queue_ue [4];
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]  queue_count;
   logic        queue_push;
   logic [1:0]  queue_push_ue;
@@ -220,6 +226,7 @@ module track_controller (
   logic        start_now;
   logic [1:0]  start_ue;
   logic [1:0]  start_cooldown;
+  logic [3:0]  update_drop;
 
   // Events of this cycle
   logic        ack_accept;
@@ -594,13 +601,13 @@ module track_controller (
       end else begin
         if (capture_now[u] && captured_ports != 4'd0) begin
           capture_ready[u] <= 1'b1;
-        end else if (queue_push && queue_push_ue == 2'(u)) begin
+        end else if ((queue_push && queue_push_ue == 2'(u)) || update_drop[u]) begin
           capture_ready[u] <= 1'b0;
         end
 
-        if (queue_push && queue_push_ue == 2'(u)) begin
+        if (queue_push && queue_push_ue == 2'(u) && !update_drop[u]) begin
           queued[u] <= 1'b1;
-        end else if (start_now && start_ue == 2'(u)) begin
+        end else if ((start_now && start_ue == 2'(u)) || update_drop[u]) begin
           queued[u] <= 1'b0;
         end
 
@@ -906,27 +913,238 @@ module track_controller (
 
   // Start an update only with a report entry free for it and for the one
   // still in flight, so a result never waits.
-  assign start_ue = queue_ue[queue_head];
-  assign start_now = queue_count != 3'd0 && array_ready && start_cooldown == 2'd0
-                   && flight_count != 2'd2 && {1'b0, flight_count} < rpt_free;
+  if (LANES < 3) begin : g_deadline
+    // Below three lanes four updates outlast an occasion. An update that could
+    // not end before its UE's next occasion is due is dropped instead of run.
+    localparam int SOUNDING_PERIOD = 352500;
+    localparam int UPDATE_SPAN = (LANES == 1) ? 198200 : 99885;
+    localparam int DEADLINE = SOUNDING_PERIOD - UPDATE_SPAN;
 
+    // The subtract and the compare are registered, so the compare looks two
+    // cycles back and uses a limit two cycles short.
+    localparam logic [23:0] LIMIT = 24'(DEADLINE - 2);
+
+    logic [23:0] cycle_count;
+    logic [23:0] header_cycle;
+    logic        header_enable;
+    logic        header_clock;
+    logic [23:0] record_start [4];
+    logic [3:0]  expired;
+    logic [3:0]  eligible;
+    logic [3:0]  ahead [4];
+    logic [3:0]  oldest;
+
+    // Count core cycles
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cycle_count <= '0;
+      end else begin
+        cycle_count <= cycle_count + 24'd1;
+      end
+    end
+
+    // Latch the count as the header of a first block is taken
+    assign header_enable = rst | (cls_ack && cls_new);
+
+    clock_gate u_gate_header (
+      .clk       (clk),
+      .enable    (header_enable),
+      .test_mode (test_mode),
+      .gclk      (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      if (rst) begin
+        header_cycle <= '0;
+      end else begin
+        header_cycle <= cycle_count;
+      end
+    end
+
+    for (genvar u = 0; u < 4; u++) begin : g_timer
+      logic        current_enable;
+      logic        current_clock;
+      logic [23:0] current_start;
+      logic [23:0] current_elapsed;
+      logic        current_over;
+      logic        current_expired;
+      logic [23:0] current_elapsed_next;
+      logic        current_over_next;
+      logic        current_expired_next;
+      logic        record_enable;
+      logic        record_clock;
+      logic [23:0] record_start_register;
+      logic [23:0] record_elapsed;
+      logic        record_over;
+      logic        record_expired;
+
+      // Start timing the current occasion
+      assign current_enable = rst | commit_new[u];
+
+      clock_gate u_gate_current (
+        .clk       (clk),
+        .enable    (current_enable),
+        .test_mode (test_mode),
+        .gclk      (current_clock)
+      );
+
+      always_ff @(posedge current_clock) begin
+        if (rst) begin
+          current_start <= '0;
+        end else begin
+          current_start <= header_cycle;
+        end
+      end
+
+      // Age the current occasion
+      // The expired flag holds once set, so a count that wraps while an
+      // occasion stays open cannot bring its update back.
+      assign current_elapsed_next = cycle_count - current_start;
+      assign current_over_next = current_elapsed > LIMIT;
+      assign current_expired_next = current_expired | current_over;
+
+      always_ff @(posedge clk) begin
+        if (rst || commit_new[u]) begin
+          current_elapsed <= '0;
+          current_over <= 1'b0;
+          current_expired <= 1'b0;
+        end else begin
+          current_elapsed <= current_elapsed_next;
+          current_over <= current_over_next;
+          current_expired <= current_expired_next;
+        end
+      end
+
+      // Carry the age over with the captured occasion
+      assign record_enable = rst | capture_now[u];
+
+      clock_gate u_gate_record (
+        .clk       (clk),
+        .enable    (record_enable),
+        .test_mode (test_mode),
+        .gclk      (record_clock)
+      );
+
+      always_ff @(posedge record_clock) begin
+        if (rst) begin
+          record_start_register <= '0;
+        end else begin
+          record_start_register <= current_start;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          record_elapsed <= '0;
+          record_over <= 1'b0;
+          record_expired <= 1'b0;
+        end else if (capture_now[u]) begin
+          record_elapsed <= current_elapsed_next;
+          record_over <= current_over_next;
+          record_expired <= current_expired_next;
+        end else begin
+          record_elapsed <= cycle_count - record_start_register;
+          record_over <= record_elapsed > LIMIT;
+          record_expired <= record_expired | record_over;
+        end
+      end
+
+      assign record_start[u] = record_start_register;
+      assign expired[u] = record_expired | record_over;
+    end
+
+    // Drop a waiting update past its deadline
+    assign update_drop = (capture_ready | queued) & expired;
+    assign eligible = queued & ~expired;
+
+    // Keep the queued updates in age order
+    // Row u marks the UEs queued ahead of UE u. A push fills its own row and
+    // clears its column in the others.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int u = 0; u < 4; u++) begin
+          ahead[u] <= '0;
+        end
+      end else if (queue_push) begin
+        for (int u = 0; u < 4; u++) begin
+          if (queue_push_ue == 2'(u)) begin
+            ahead[u] <= queued;
+          end else begin
+            ahead[u][queue_push_ue] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // Start the oldest update that is still in time
+    for (genvar u = 0; u < 4; u++) begin : g_oldest
+      assign oldest[u] = eligible[u] && (ahead[u] & eligible) == 4'd0;
+    end
+
+    always_comb begin
+      start_ue = '0;
+      for (int u = 3; u >= 0; u--) begin
+        if (oldest[u]) begin
+          start_ue = 2'(u);
+        end
+      end
+    end
+
+    assign start_now = eligible != 4'd0 && array_ready && start_cooldown == 2'd0
+                     && flight_count != 2'd2 && {1'b0, flight_count} < rpt_free;
+
+    assign queue_count = 3'(queued[0]) + 3'(queued[1]) + 3'(queued[2]) + 3'(queued[3]);
+
+    property update_starts_in_time;
+      @(posedge clk) disable iff (rst !== 1'b0)
+        start_now |-> cycle_count - record_start[start_ue] <= 24'(DEADLINE);
+    endproperty
+    assert property (update_starts_in_time);
+
+    property one_oldest_update;
+      @(posedge clk) disable iff (rst !== 1'b0) $onehot0(oldest);
+    endproperty
+    assert property (one_oldest_update);
+  end else begin : g_fifo
+    assign update_drop = '0;
+    assign start_ue = queue_ue[queue_head];
+    assign start_now = queue_count != 3'd0 && array_ready && start_cooldown == 2'd0
+                     && flight_count != 2'd2 && {1'b0, flight_count} < rpt_free;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_head <= '0;
+        queue_tail <= '0;
+        queue_count <= '0;
+      end else begin
+        if (queue_push) begin
+          queue_tail <= queue_tail + 2'd1;
+        end
+        if (start_now) begin
+          queue_head <= queue_head + 2'd1;
+        end
+        queue_count <= queue_count + {2'b0, queue_push} - {2'b0, start_now};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int i = 0; i < 4; i++) begin
+          queue_ue[i] <= '0;
+        end
+      end else if (queue_push) begin
+        queue_ue[queue_tail] <= queue_push_ue;
+      end
+    end
+  end
+
+  // Follow the updates in flight
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
       flight_head <= 1'b0;
       flight_count <= '0;
       start_cooldown <= '0;
     end else begin
-      if (queue_push) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (start_now) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      queue_count <= queue_count + {2'b0, queue_push} - {2'b0, start_now};
-
       if (writeback_now) begin
         flight_head <= !flight_head;
       end
@@ -943,18 +1161,10 @@ module track_controller (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 4; i++) begin
-        queue_ue[i] <= '0;
-      end
       flight_ue[0] <= '0;
       flight_ue[1] <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_ue[queue_tail] <= queue_push_ue;
-      end
-      if (start_now) begin
-        flight_ue[flight_head ^ flight_count[0]] <= start_ue;
-      end
+    end else if (start_now) begin
+      flight_ue[flight_head ^ flight_count[0]] <= start_ue;
     end
   end
 
