@@ -254,15 +254,19 @@ whole block has been written to the store. An occasion closes when all four
 ports of it are valid, when its UE's next occasion starts, or when a
 configuration packet reaches the parser. A closed occasion is queued for an
 update once every block of it that reached the parser earlier has been
-written or dropped, and only if at least one of its ports is valid. A block
-of a port that is already valid in the current occasion overwrites it.
+written or dropped, and only if at least one of its ports is valid, so a
+partial occasion is updated and reported too. At G below 3 this holds only
+if the update is not dropped at its deadline (see Update deadline at G
+below 3). A block of a port that is already valid in the current occasion
+overwrites it.
 
 A header takes effect when it is read, before the rest of its packet: a
 block header that starts an occasion clears the slots and latches the
 timestamp and ramp even if the block later proves too short or is cut, and a
 configuration header closes the open occasions even if its packet is
 dropped later. Occasions closed together by one configuration packet are
-queued in UE order. Updates run in the order their occasions were queued.
+queued in UE order. Updates run in the order their occasions were queued,
+leaving out those dropped at G below 3.
 
 The delay ramp
 ~~~~~~~~~~~~~~
@@ -345,17 +349,85 @@ longer end before its UE's next occasion is due:
 - A queued update is dropped as soon as more than
   ``SOUNDING_PERIOD - UPDATE_SPAN`` cycles have passed since that latch.
   ``SOUNDING_PERIOD`` is 352,500 cycles (250 us at 1.41 GHz) and
-  ``UPDATE_SPAN`` is the array time of one update, given below.
+  ``UPDATE_SPAN`` is the array time of one update, derived below.
 - A dropped update changes no track and gives no report. The slots of its
   occasion stay valid and take part in later updates.
 - The updates that are not dropped run in queue order.
 
-A running update then ends before its UE's next occasion is due. Under a
-sustained load of four UEs in UE-by-UE order, one occasion every 250 us,
-no store write waits for an update and every occasion is stored. Each UE
-is then updated at least once in every four occasions at G = 1 and in
-every two at G = 2. An occasion that closes only at its UE's next occasion,
-because a port is missing, is always dropped at G below 3.
+The rule is exact to the cycle. If the header was taken in cycle ``t0``, the
+update can start in cycle ``t`` only if ``t - t0`` is at most
+``SOUNDING_PERIOD - UPDATE_SPAN``, and from the next cycle on it is dropped,
+which releases its UE's store writes a cycle later. The latched count goes
+with the occasion when it closes, so a waiting update is timed from its own
+occasion's first header even after its UE's next occasion has started. A
+passed deadline is remembered, so the 24-bit count cannot bring back an
+occasion that stays open for more than 2^24 cycles (11.9 ms). An update that
+waits for a free report entry is dropped in the same way.
+
+``UPDATE_SPAN`` counts the cycles from the cycle that the track controller
+starts an update to the first cycle in which it can start the next one. An
+update runs Q passes (see Lanes and passes). Before each pass the phasor
+builder rewrites every bank from its own copy of the table, one phasor a
+cycle, and the array primes the operand register. The copy of the table is
+filled only after a table load, so it is not part of the span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - G = 1
+     - G = 2
+   * - start register and array accept
+     - 2
+     - 2
+     - 2
+   * - bank rewrite, each pass
+     - 16 H G + 6
+     - 518
+     - 774
+   * - bank handshake and operand prime, each pass
+     - 5
+     - 5
+     - 5
+   * - MAC cycles, each pass
+     - 2,048 H
+     - 65,536
+     - 49,152
+   * - last bin through the lanes and the pass compare to an idle array
+     - 21
+     - 21
+     - 21
+   * - ``UPDATE_SPAN``
+     - Q (16 H G + 2,048 H + 11) + 23
+     - 198,200
+     - 99,885
+   * - ``SOUNDING_PERIOD - UPDATE_SPAN``
+     -
+     - 154,300
+     - 252,615
+
+The six cycles of a rewrite beyond its phasors are the builder's start and
+its five pipeline stages. After the array is idle, the detector's two scans
+and the track write take about 170 more cycles before the report is queued
+and the UE's store writes are released.
+
+An update that starts in time therefore leaves the array free before its
+UE's next occasion is due. Under a sustained load of four UEs in UE-by-UE
+order, one occasion every 250 us, no store write waits for an update and
+every occasion is stored. A store write can still wait for the last 170
+cycles of an update if its block reaches the store that soon after its
+header, which only a short block can. At G = 2 each UE is then updated at
+least once in every two occasions. At G = 1 the rule gives no UE a share of
+the updates. With UE 0's blocks first in each occasion, every update of UE 0
+runs across UE 1's deadline, so once UE 0 is updated in every occasion, UE 1
+is never updated for as long as the load lasts. An occasion that closes only
+at its UE's next occasion, because a port is missing, is always dropped at G
+below 3.
+
+A stream that sends a UE's occasions closer together than 250 us, such as
+two occasions back to back, still makes store writes wait at G below 3,
+because the deadline assumes the next occasion 250 us after the last one.
 
 Updates
 -------
@@ -461,8 +533,8 @@ processed but set no valid bit. The report marks the re-centring.
 Reports
 -------
 
-Each update gives one report of five beats on the report stream, after the
-detector's second scan and the track update. Reports wait in a queue of four;
+Each update that runs gives one report of five beats on the report stream,
+after the detector's second scan and the track update. Reports wait in a queue of four;
 when the queue is full the next update's result waits. The report carries the
 cycles from the update's start to the detector's result, which the workload
 run records as ``update_cycles``. The formats are in ``doc/interface.rst``.
