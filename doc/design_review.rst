@@ -112,13 +112,13 @@ Findings
    * - S5
      - Three ports of a UE, then a configuration packet, then port 3. Nothing says when the occasion closes, and the packet can wait for an update that needs port 3.
      - medium
-     - An occasion closes at four valid ports, at its UE's next occasion or when a configuration packet reaches the parser. A partial occasion is updated and reported.
+     - An occasion closes at four valid ports, at its UE's next occasion or when a configuration packet reaches the parser. A partial occasion is updated and reported, at G below 3 unless its update is dropped at its deadline (S6).
      - ``reinit`` and ``missing``.
    * - S6
      - At G = 1 or 2 store writes wait behind updates, and the block accepts an occasion only every 282 to 564 us.
      - medium
-     - None in the built design, which has G = 4, where four updates take 140 us of every 250 us. At G below 3 it is listed as open in the README.
-     - Not covered: no run builds G below 3.
+     - At G below 3 a queued update is dropped, with no track change and no report, once more than 352,500 cycles less its array time (198,200 cycles at G = 1, 99,885 at G = 2) have passed since its occasion's first header was taken. The built design has G = 4 and is unchanged.
+     - ``make throughput`` (runs ``throughput_g1`` and ``throughput_g2``).
 
 Found in layout
 ---------------

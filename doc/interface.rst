@@ -160,7 +160,10 @@ register map is in the specification.
 Report packets
 --------------
 
-Each update gives one report of five beats, with tlast on beat 4.
+Each update that runs gives one report of five beats, with tlast on beat 4.
+Reports leave in the order that their occasions were queued. At G below 3 an
+update that waits past its deadline is dropped and gives no report (see the
+specification, Update deadline at G below 3).
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +259,10 @@ Requests that meet
      - the load goes first, the write follows
    * - symbol store slot
      - an update of UE u and a write of UE u's next occasion
-     - the write waits until the update ends
+     - the write waits until the update ends. At G below 3 a waiting update is dropped at its deadline, and the write goes on.
+   * - Doppler array
+     - updates of several UEs
+     - they start in the order that their occasions were queued. At G below 3 one that waits past its deadline is dropped.
    * - configuration registers
      - a configuration packet and earlier blocks or updates
      - the packet waits until the pipeline is idle
