@@ -977,9 +977,15 @@ module track_controller #(
       logic [23:0] record_elapsed;
       logic        record_over;
       logic        record_expired;
+      logic        rst_timer;
+
+      // Register the reset again for the timer's own registers
+      always_ff @(posedge clk) begin
+        rst_timer <= rst_in;
+      end
 
       // Start timing the current occasion
-      assign current_enable = rst | commit_new[u];
+      assign current_enable = rst_timer | commit_new[u];
 
       clock_gate u_gate_current (
         .clk       (clk),
@@ -989,7 +995,7 @@ module track_controller #(
       );
 
       always_ff @(posedge current_clock) begin
-        if (rst) begin
+        if (rst_timer) begin
           current_start <= '0;
         end else begin
           current_start <= header_cycle;
@@ -1004,7 +1010,7 @@ module track_controller #(
       assign current_expired_next = current_expired | current_over;
 
       always_ff @(posedge clk) begin
-        if (rst || commit_new[u]) begin
+        if (rst_timer || commit_new[u]) begin
           current_elapsed <= '0;
           current_over <= 1'b0;
           current_expired <= 1'b0;
@@ -1016,7 +1022,7 @@ module track_controller #(
       end
 
       // Carry the age over with the captured occasion
-      assign record_enable = rst | capture_now[u];
+      assign record_enable = rst_timer | capture_now[u];
 
       clock_gate u_gate_record (
         .clk       (clk),
@@ -1026,7 +1032,7 @@ module track_controller #(
       );
 
       always_ff @(posedge record_clock) begin
-        if (rst) begin
+        if (rst_timer) begin
           record_start_register <= '0;
         end else begin
           record_start_register <= current_start;
@@ -1034,7 +1040,7 @@ module track_controller #(
       end
 
       always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_timer) begin
           record_elapsed <= '0;
           record_over <= 1'b0;
           record_expired <= 1'b0;
