@@ -117,7 +117,7 @@ Findings
    * - S6
      - At G = 1 or 2 store writes wait behind updates, and the block accepts an occasion only every 282 to 564 us.
      - medium
-     - At G below 3 a queued update is dropped, with no track change and no report, once more than 352,500 cycles less its array time (198,200 cycles at G = 1, 99,885 at G = 2) have passed since its occasion's first header was taken. The built design has G = 4 and is unchanged.
+     - At G below 3 a queued update is dropped, with no track change and no report, once more than 352,500 cycles less its array time (198,200 cycles at G = 1, 99,885 at G = 2) have passed since its occasion's first header was taken. Of the rest, the least recently updated UE's update starts first, because queue order starved UE 1 at G = 1. The built design has G = 4 and is unchanged.
      - ``make throughput`` (runs ``throughput_g1`` and ``throughput_g2``).
 
 Found in layout

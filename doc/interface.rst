@@ -161,9 +161,10 @@ Report packets
 --------------
 
 Each update that runs gives one report of five beats, with tlast on beat 4.
-Reports leave in the order that their occasions were queued. At G below 3 an
-update that waits past its deadline is dropped and gives no report (see the
-specification, Update deadline at G below 3).
+At G = 3 and 4 reports leave in the order that their occasions were queued.
+At G below 3 the waiting update of the least recently updated UE starts
+first, and an update that waits past its deadline is dropped and gives no
+report (see the specification, Update deadline at G below 3).
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +263,7 @@ Requests that meet
      - the write waits until the update ends. At G below 3 a waiting update is dropped at its deadline, and the write goes on.
    * - Doppler array
      - updates of several UEs
-     - they start in the order that their occasions were queued. At G below 3 one that waits past its deadline is dropped.
+     - they start in the order that their occasions were queued. At G below 3 the least recently updated UE's update starts first, and one that waits past its deadline is dropped.
    * - configuration registers
      - a configuration packet and earlier blocks or updates
      - the packet waits until the pipeline is idle

@@ -352,7 +352,8 @@ longer end before its UE's next occasion is due:
   ``UPDATE_SPAN`` is the array time of one update, derived below.
 - A dropped update changes no track and gives no report. The slots of its
   occasion stay valid and take part in later updates.
-- The updates that are not dropped run in queue order.
+- Of the updates that are not dropped, the one whose UE was updated least
+  recently starts first. Out of reset the order is UE 0, 1, 2 and 3.
 
 The rule is exact to the cycle. If the header was taken in cycle ``t0``, the
 update can start in cycle ``t`` only if ``t - t0`` is at most
@@ -417,11 +418,11 @@ UE's next occasion is due. Under a sustained load of four UEs in UE-by-UE
 order, one occasion every 250 us, no store write waits for an update and
 every occasion is stored. A store write can still wait for the last 170
 cycles of an update if its block reaches the store that soon after its
-header, which only a short block can. At G = 2 each UE is then updated at
-least once in every two occasions. At G = 1 the rule gives no UE a share of
-the updates. With UE 0's blocks first in each occasion, every update of UE 0
-runs across UE 1's deadline, so once UE 0 is updated in every occasion, UE 1
-is never updated for as long as the load lasts. An occasion that closes only
+header, which only a short block can. Each UE is then updated at least
+once in every four occasions at G = 1 and in every two at G = 2. Taken in
+queue order, the updates would starve a UE at G = 1: with UE 0's blocks
+first in each occasion, every update of UE 0 would run across UE 1's
+deadline, and UE 1 would never be updated. An occasion that closes only
 at its UE's next occasion, because a port is missing, is always dropped at G
 below 3.
 

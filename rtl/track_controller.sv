@@ -931,8 +931,8 @@ module track_controller #(
     logic [23:0] record_start [4];
     logic [3:0]  expired;
     logic [3:0]  eligible;
-    logic [3:0]  ahead [4];
-    logic [3:0]  oldest;
+    logic [3:0]  older [4];
+    logic [3:0]  least_recent;
 
     // Count core cycles
     always_ff @(posedge clk) begin
@@ -1063,34 +1063,35 @@ module track_controller #(
     assign update_drop = (capture_ready | queued) & expired;
     assign eligible = queued & ~expired;
 
-    // Keep the queued updates in age order
-    // Row u marks the UEs queued ahead of UE u. A push fills its own row and
-    // clears its column in the others.
+    // Keep the UEs in order of their last update
+    // Row u marks the UEs updated less recently than UE u. A start fills its
+    // own row and clears its column in the others. Out of reset UE 0 counts
+    // as the least recently updated.
     always_ff @(posedge clk) begin
       if (rst) begin
         for (int u = 0; u < 4; u++) begin
-          ahead[u] <= '0;
+          older[u] <= 4'((1 << u) - 1);
         end
-      end else if (queue_push) begin
+      end else if (start_now) begin
         for (int u = 0; u < 4; u++) begin
-          if (queue_push_ue == 2'(u)) begin
-            ahead[u] <= queued;
+          if (start_ue == 2'(u)) begin
+            older[u] <= ~(4'd1 << u);
           end else begin
-            ahead[u][queue_push_ue] <= 1'b0;
+            older[u][start_ue] <= 1'b0;
           end
         end
       end
     end
 
-    // Start the oldest update that is still in time
-    for (genvar u = 0; u < 4; u++) begin : g_oldest
-      assign oldest[u] = eligible[u] && (ahead[u] & eligible) == 4'd0;
+    // Start the update in time whose UE waited longest since its last one
+    for (genvar u = 0; u < 4; u++) begin : g_least_recent
+      assign least_recent[u] = eligible[u] && (older[u] & eligible) == 4'd0;
     end
 
     always_comb begin
       start_ue = '0;
       for (int u = 3; u >= 0; u--) begin
-        if (oldest[u]) begin
+        if (least_recent[u]) begin
           start_ue = 2'(u);
         end
       end
@@ -1107,10 +1108,10 @@ module track_controller #(
     endproperty
     assert property (update_starts_in_time);
 
-    property one_oldest_update;
-      @(posedge clk) disable iff (rst !== 1'b0) $onehot0(oldest);
+    property one_least_recent_update;
+      @(posedge clk) disable iff (rst !== 1'b0) $onehot0(least_recent);
     endproperty
-    assert property (one_oldest_update);
+    assert property (one_least_recent_update);
   end else begin : g_fifo
     assign update_drop = '0;
     assign start_ue = queue_ue[queue_head];
