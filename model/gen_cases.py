@@ -21,6 +21,10 @@ ZC_ROOTS = [25, 34, 101, 211]
 # Largest UE_RATE, 2^-16 bin per occasion
 RATE_MAX = (1 << 23) - 1
 
+# Occasions of the throughput case, one every sounding period
+THROUGHPUT_FIRST = 200
+THROUGHPUT_OCCASIONS = 12
+
 # Beam port gains and phases in turns
 PORT_GAINS = [1.0, 0.85, 0.7, 0.9]
 PORT_PHASES = [0.0, 0.31, 0.62, 0.87]
@@ -128,7 +132,7 @@ class Case:
                 writes += track[::-1] if rate_first else track
         self.registers(writes)
 
-    def block(self, ue, port, occasion, count=32, length=None, **options):
+    def block(self, ue, port, occasion, count=32, length=None, schedule=False, **options):
         channel = self.channels[ue]
         reference = self.reference.setdefault(ue, occasion)
         words = km.block_packet(ue, port, occasion, channel.samples(port, occasion, count, reference, self.rng))
@@ -142,12 +146,15 @@ class Case:
         if self.flagged is None or km.signed(occasion - self.flagged, 16) > 0:
             flags = km.OCCASION
             self.flagged = occasion
+        if schedule:
+            flags |= km.SCHEDULE
         self.packet(words, flags=flags, **options)
 
-    def occasion(self, ues, occasion, count=32, ports=range(km.PORTS), wait=False):
+    def occasion(self, ues, occasion, count=32, ports=range(km.PORTS), wait=False, schedule=False):
         for index, ue in enumerate(ues):
             for port_index, port in enumerate(ports):
-                self.block(ue, port, occasion, count, wait=wait and index == 0 and port_index == 0)
+                first = index == 0 and port_index == 0
+                self.block(ue, port, occasion, count, wait=wait and first, schedule=schedule and first)
 
     # Model and files
 
@@ -443,8 +450,28 @@ def recentre():
     return case, reports
 
 
+def throughput():
+    case = Case("throughput", 112)
+    channels = [
+        Channel(0, 100.0, 64, paths=((0.0, 0.6), (4.0, 1.0)), amplitude=2500),
+        Channel(1, 300.5, 16, paths=((0.0, 1.0), (6.0, 0.5)), amplitude=2500),
+        Channel(2, 20.0, 40, paths=((0.0, 0.7), (3.0, 1.0)), rate=0.25, amplitude=2500),
+        Channel(3, 480.0, 90, paths=((0.0, 1.0),), rate=-0.1236, amplitude=2500),
+    ]
+    case.setup(channels, shift=7, alpha=1, beta=3, first_path=3, detect=3, recentre=16)
+
+    # Start every occasion one sounding period after the one before
+    for occasion in range(THROUGHPUT_FIRST, THROUGHPUT_FIRST + THROUGHPUT_OCCASIONS):
+        case.occasion(range(4), occasion, count=512, schedule=True)
+    reports = case.run()
+    expect(len(reports) == 4 * THROUGHPUT_OCCASIONS, "one report a UE and occasion")
+    expect(all(field(report, 0, 54, 4) == 0xF for report in reports), "every port valid")
+    expect(all(field(report, 0, 53, 1) for report in reports), "every update detected")
+    return case, reports
+
+
 CASES = [workload, doppler, reset_ingress, reset_core, reset_both, reset_table, interleaved, missing, reinit,
-         bad_packets, recentre]
+         bad_packets, recentre, throughput]
 
 
 def main():

@@ -10,6 +10,7 @@ WAIT = 0x04
 RESET_INGRESS = 0x08
 RESET_CORE = 0x10
 END = 0x20
+SCHEDULE = 0x40
 
 # Packet types
 BLOCK = 1
