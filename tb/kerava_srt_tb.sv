@@ -1,7 +1,9 @@
 // Kerava-SRT top-level testbench
 `timescale 1ns/1ps
 
-module kerava_srt_tb;
+module kerava_srt_tb #(
+  parameter int LANES = 4
+);
 
   localparam real INGRESS_PERIOD_NS = 2.0345;
   localparam real INGRESS_PHASE_NS = 0.3711;
@@ -10,14 +12,23 @@ module kerava_srt_tb;
   localparam int STIM_DEPTH = 65536;
   localparam int PACKET_DEPTH = 8192;
   localparam int REPORT_DEPTH = 1024;
-  localparam int UPDATE_CYCLES_GOAL = 66000;
-  localparam int UPDATE_CYCLES_LEAST = 49152;
   localparam int CROSSING_OFFSETS = 14;
   localparam int STALL_LIMIT = 100000;
   localparam logic [31:0] TIMESTAMP_STEP = 32'd352500;
   localparam logic [71:0] STIM_EMPTY = '1;
   localparam logic [63:0] REPORT_EMPTY = '1;
   localparam logic [63:0] MASK_EMPTY = 64'hdead_0bad_0bad_beef;
+
+  // An update takes its MAC cycles at the lane count and at most the goal's 16,848 cycles more for the fill and the
+  // detector scans, which gives 49,152 to 66,000 cycles at four lanes.
+  localparam int UPDATE_CYCLES_LEAST = 196608 / LANES;
+  localparam int UPDATE_CYCLES_GOAL = UPDATE_CYCLES_LEAST + 16848;
+
+  // Throughput runs
+  localparam longint SOUNDING_PERIOD = 352500;
+  localparam longint LAG_GROWTH_LIMIT = 8192;
+  localparam longint SETUP_CYCLES = 200000;
+  localparam int OCCASION_DEPTH = 64;
 
   // One update at four lanes, 49,152 MAC cycles plus the fill and the detector scan. The end watch takes the longest
   // update seen in a report instead when that is longer, so it also holds at three lanes.
@@ -30,6 +41,7 @@ module kerava_srt_tb;
   localparam int FLAG_RESET_INGRESS = 3;
   localparam int FLAG_RESET_CORE = 4;
   localparam int FLAG_END = 5;
+  localparam int FLAG_SCHEDULE = 6;
 
   // ports
   logic        clk_core = 1'b0;
@@ -50,7 +62,9 @@ module kerava_srt_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  kerava_srt dut (
+  kerava_srt #(
+    .LANES (LANES)
+  ) dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .timestamp     (timestamp),
@@ -121,6 +135,18 @@ module kerava_srt_tb;
   int          report_stall = 0;
   bit          quiet_resets = 1'b0;
 
+  // occasion schedule and report dump of the throughput runs
+  bit          throughput = 1'b0;
+  int          dump_file = 0;
+  bit          dump_closed = 1'b0;
+  int          scheduled_count = 0;
+  int          occasion_count = 0;
+  logic [15:0] occasion_number [OCCASION_DEPTH];
+  longint      occasion_due [OCCASION_DEPTH];
+  longint      occasion_taken [OCCASION_DEPTH];
+  bit          occasion_done [OCCASION_DEPTH];
+  longint      schedule_origin = 0;
+
   function automatic real period_from_plusargs();
     real period;
     if (!$value$plusargs("period_ns=%f", period))
@@ -145,10 +171,13 @@ module kerava_srt_tb;
     return core_state;
   endfunction
 
+  // A throughput run goes on to its figures after a failure and raises the error at its end, because the
+  // simulator may stop at the first one.
   task automatic fail(input string message);
     errors = errors + 1;
     $display("BENCH FAIL: %s", message);
-    $error("%s", message);
+    if (!throughput)
+      $error("%s", message);
   endtask
 
   // Edges are placed on absolute times, so the 1 ps rounding of each delay never accumulates.
@@ -286,19 +315,23 @@ module kerava_srt_tb;
     position = index % 5;
     beats_received = beats_received + 1;
     last_activity = core_cycle;
-    if (index >= report_count * 5) begin
-      fail($sformatf("unexpected report beat %h after all %0d expected reports", m_axis_tdata, report_count));
-      return;
-    end
 
-    // compare under the mask
-    mask = compare_mask[index];
-    if (position == 4 && cut_slack > 0)
-      mask[31:16] = '0;
-    difference = (m_axis_tdata ^ expected[index]) & mask;
-    if (difference !== 64'd0)
-      fail($sformatf("report %0d beat %0d is %h, expected %h under mask %h (differs in %h)",
-                     index / 5, position, m_axis_tdata, expected[index], mask, difference));
+    // Which updates a throughput run drops depends on timing, so its reports go to the dump for the model check.
+    if (!throughput) begin
+      if (index >= report_count * 5) begin
+        fail($sformatf("unexpected report beat %h after all %0d expected reports", m_axis_tdata, report_count));
+        return;
+      end
+
+      // compare under the mask
+      mask = compare_mask[index];
+      if (position == 4 && cut_slack > 0)
+        mask[31:16] = '0;
+      difference = (m_axis_tdata ^ expected[index]) & mask;
+      if (difference !== 64'd0)
+        fail($sformatf("report %0d beat %0d is %h, expected %h under mask %h (differs in %h)",
+                       index / 5, position, m_axis_tdata, expected[index], mask, difference));
+    end
     if (m_axis_tlast !== (position == 4))
       fail($sformatf("report %0d beat %0d has tlast %b", index / 5, position, m_axis_tlast));
     report_beat[position] = m_axis_tdata;
@@ -315,8 +348,8 @@ module kerava_srt_tb;
       max_update_cycles = cycles;
     last_report_cycle = core_cycle;
 
-    // Every update runs one fixed schedule of at least its MAC cycles at four lanes, so every report of a run
-    // carries the same count.
+    // Every update runs one fixed schedule of at least its MAC cycles, so every report of a run carries the same
+    // count.
     if (cycles < UPDATE_CYCLES_LEAST || cycles > UPDATE_CYCLES_GOAL)
       fail($sformatf("report %0d counts %0d update cycles, outside %0d to %0d", number, cycles, UPDATE_CYCLES_LEAST,
                      UPDATE_CYCLES_GOAL));
@@ -335,6 +368,9 @@ module kerava_srt_tb;
              number, report_beat[0][59:58], report_beat[0][51:36], report_beat[0][57:54], report_beat[0][53],
              report_beat[0][52], report_beat[2][62:56], report_beat[2][53:48], report_beat[2][45:40], cycles,
              cut, report_beat[4][15:0]);
+    if (throughput && !dump_closed)
+      $fdisplay(dump_file, "report %0d %0d %h %h %h %h %h", number, core_cycle, report_beat[0], report_beat[1],
+                report_beat[2], report_beat[3], report_beat[4]);
   endtask
 
   // Ingress driver steps, each a quarter period after the edge
@@ -459,6 +495,106 @@ module kerava_srt_tb;
                beats_received / 5);
   endtask
 
+  // Occasion schedule
+  function automatic longint due_cycle(input int index);
+    return schedule_origin + longint'(16'(occasion_number[index] - occasion_number[0])) * SOUNDING_PERIOD;
+  endfunction
+
+  // Hold the stream until the next occasion is due. The first one sets the origin of the schedule.
+  task automatic wait_schedule();
+    int index;
+    if (occasion_count > 0)
+      record_lag(occasion_count - 1);
+    index = occasion_count;
+    if (index == 0)
+      schedule_origin = core_cycle;
+    occasion_due[index] = due_cycle(index);
+    occasion_taken[index] = -1;
+    occasion_count = occasion_count + 1;
+    if (core_cycle > occasion_due[index])
+      $display("[tb] occasion %0d is due at core cycle %0d and starts %0d cycles late", occasion_number[index],
+               occasion_due[index], core_cycle - occasion_due[index]);
+    while (core_cycle < occasion_due[index])
+      ingress_step();
+  endtask
+
+  task automatic record_lag(input int index);
+    occasion_done[index] = 1'b1;
+    $display("[tb] occasion %0d: due at core cycle %0d, last beat taken at %0d, lag %0d cycles", occasion_number[index],
+             occasion_due[index], occasion_taken[index], occasion_taken[index] - occasion_due[index]);
+    if (dump_file != 0 && !dump_closed)
+      $fdisplay(dump_file, "occasion %0d due %0d taken %0d", occasion_number[index], occasion_due[index],
+                occasion_taken[index]);
+  endtask
+
+  // Judge the lag from each occasion's due cycle to its last beat. The second occasion is the first that meets
+  // running updates, so it sets the level that later ones must keep.
+  task automatic check_lag();
+    longint lag;
+    longint steady;
+    longint largest;
+    bit lower_bound;
+    steady = 0;
+    largest = 0;
+    lower_bound = 1'b0;
+    if (scheduled_count < 3)
+      fail($sformatf("%0d scheduled occasions, too few to judge the lag", scheduled_count));
+    if (occasion_count == 0)
+      fail("no scheduled occasion was sent");
+    for (int index = 0; index < scheduled_count && occasion_count > 0; index++) begin
+      if (occasion_done[index]) begin
+        lag = occasion_taken[index] - occasion_due[index];
+      end else begin
+        lag = core_cycle - due_cycle(index);
+        if (lag < 0)
+          lag = 0;
+        lower_bound = 1'b1;
+      end
+      if (lag > largest)
+        largest = lag;
+      if (index == 1)
+        steady = lag;
+
+      // fail each occasion once
+      if (index >= occasion_count)
+        fail($sformatf("occasion %0d was never sent", occasion_number[index]));
+      else if (!occasion_done[index])
+        fail($sformatf("occasion %0d was not taken in full, at least %0d cycles after it was due",
+                       occasion_number[index], lag));
+      else if (lag > SOUNDING_PERIOD)
+        fail($sformatf("occasion %0d: lag of %0d cycles, over the sounding period of %0d", occasion_number[index], lag,
+                       SOUNDING_PERIOD));
+      else if (index > 1 && lag > steady + LAG_GROWTH_LIMIT)
+        fail($sformatf("occasion %0d: lag of %0d cycles, %0d more than occasion %0d, over the %0d allowed",
+                       occasion_number[index], lag, lag - steady, occasion_number[1], LAG_GROWTH_LIMIT));
+    end
+    if (lower_bound)
+      $display("[tb] the lag figure is a lower bound, because some occasions were not taken in full");
+    $display("FIGURE occasion_lag_cycles %0d", largest);
+  endtask
+
+  // Wait for the last updates, which end within a sounding period of their occasion's first block
+  task automatic finish_throughput();
+    longint watch;
+    watch = SOUNDING_PERIOD + update_time() + drain_cycles;
+    $display("[tb] stimulus done, %0d reports in, watching %0d cycles for more", beats_received / 5, watch);
+    while (core_cycle - last_activity < watch)
+      ingress_step();
+    if (beats_received % 5 != 0)
+      fail($sformatf("report %0d stopped after %0d beats", beats_received / 5, beats_received % 5));
+  endtask
+
+  task automatic end_throughput(input string how);
+    if (dump_closed)
+      return;
+    check_lag();
+    $display("[tb] throughput: %0d of %0d occasions sent, %0d reports, %0d core cycles", occasion_count,
+             scheduled_count, beats_received / 5, core_cycle);
+    $fdisplay(dump_file, "end %s errors %0d", how, errors);
+    $fclose(dump_file);
+    dump_closed = 1'b1;
+  endtask
+
   // Case files
   task automatic load_case(input string name);
     string base;
@@ -511,6 +647,14 @@ module kerava_srt_tb;
         if (word[63:60] == 4'd1 && size > largest)
           largest = size;
         packet_count = packet_count + 1;
+        if (word[64 + FLAG_SCHEDULE]) begin
+          if (scheduled_count == OCCASION_DEPTH) begin
+            fail($sformatf("%s.stim.hex schedules over %0d occasions", base, OCCASION_DEPTH));
+            break;
+          end
+          occasion_number[scheduled_count] = word[53:38];
+          scheduled_count = scheduled_count + 1;
+        end
       end else begin
         beats = beats + 1;
       end
@@ -559,10 +703,14 @@ module kerava_srt_tb;
 
       if (flags[FLAG_WAIT_IDLE])
         wait_idle(line);
+      if (flags[FLAG_SCHEDULE])
+        wait_schedule();
       if (flags[FLAG_FIRST_BLOCK])
         timestamp_next = 32'(word[53:38]) * TIMESTAMP_STEP;
       send_beat(word[63:0], flags[FLAG_LAST], !after_reset);
       after_reset = 1'b0;
+      if (occasion_count > 0)
+        occasion_taken[occasion_count - 1] = core_cycle;
       if (line > 0 && line % 2048 == 0)
         $display("[tb] %0d of %0d beats sent, %0d reports in", line, stim_count, beats_received / 5);
 
@@ -581,6 +729,8 @@ module kerava_srt_tb;
         after_reset = 1'b1;
       end
     end
+    if (occasion_count > 0)
+      record_lag(occasion_count - 1);
     wait (!reset_busy);
   endtask
 
@@ -654,18 +804,28 @@ module kerava_srt_tb;
   // cycles a beat.
   task automatic watchdog();
     int limit;
-    if (!$value$plusargs("watchdog_us=%d", limit))
-      limit = int'(((report_count + 3) * (UPDATE_CYCLES_GOAL + drain_cycles) + 4 * stim_count)
-                    * period_from_plusargs() / 1000.0) + 20;
+    if (!$value$plusargs("watchdog_us=%d", limit)) begin
+      if (throughput)
+        limit = int'(((scheduled_count + 3) * SOUNDING_PERIOD + SETUP_CYCLES) * period_from_plusargs() / 1000.0);
+      else
+        limit = int'(((report_count + 3) * (UPDATE_CYCLES_GOAL + drain_cycles) + 4 * stim_count)
+                      * period_from_plusargs() / 1000.0) + 20;
+    end
     $display("[tb] watchdog at %0d us", limit);
     #(limit * 1000.0);
     fail($sformatf("watchdog: the run is still going after %0d us", limit));
+    if (throughput) begin
+      end_throughput("watchdog");
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("%0d errors", errors);
+    end
     $finish;
   endtask
 
   // Main sequence
   initial begin : main
     longint span;
+    string dump_path;
 
     // Assertions in the design judge nothing until the first reset has acted.
     $assertoff;
@@ -675,6 +835,7 @@ module kerava_srt_tb;
       backpressure = 1'b1;
     ingress_state = xorshift(seed * 32'h9e37_79b9 + 32'h1234_5677) | 32'h1;
     core_state = xorshift(seed * 32'h85eb_ca6b + 32'h7f4a_7c15) | 32'h1;
+    throughput = test_name == $sformatf("throughput_g%0d", LANES);
     case (test_name)
       "workload", "doppler", "reset_ingress", "reset_core", "reset_both", "reset_table",
       "interleaved", "missing", "reinit", "bad_packets", "recentre":
@@ -682,8 +843,12 @@ module kerava_srt_tb;
       "crossing":
         case_name = "reset_ingress";
       default: begin
-        fail($sformatf("unknown test %s", test_name));
-        $finish;
+        if (throughput) begin
+          case_name = "throughput";
+        end else begin
+          fail($sformatf("unknown test %s at %0d lanes", test_name, LANES));
+          $finish;
+        end
       end
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -692,6 +857,20 @@ module kerava_srt_tb;
 
     // load the case
     load_case(case_name);
+    if (throughput) begin
+      if (!$value$plusargs("dump=%s", dump_path)) begin
+        fail("a throughput run needs +dump=FILE for its reports");
+        $fatal(1, "no report dump");
+      end
+      dump_file = $fopen(dump_path, "w");
+      if (dump_file == 0) begin
+        fail($sformatf("cannot write %s", dump_path));
+        $fatal(1, "no report dump");
+      end
+      $fdisplay(dump_file, "lanes %0d", LANES);
+      $display("[tb] %0d occasions scheduled %0d core cycles apart, reports to %s", scheduled_count, SOUNDING_PERIOD,
+               dump_path);
+    end
     fork
       watchdog();
     join_none
@@ -721,7 +900,12 @@ module kerava_srt_tb;
 
     // drive the case and check its reports
     run_case();
-    finish_case();
+    if (throughput) begin
+      finish_throughput();
+      end_throughput("complete");
+    end else begin
+      finish_case();
+    end
 
     // measure the workload
     if (test_name == "workload") begin
@@ -737,10 +921,13 @@ module kerava_srt_tb;
 
     $display("[tb] %0d beats taken, %0d reports checked, %0d resets, %0d core cycles", beats_accepted,
              beats_received / 5, resets_pulsed, core_cycle);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      if (throughput)
+        $error("%0d errors", errors);
+    end
     $finish;
   end
 
