@@ -154,6 +154,42 @@ scan-sim: $(SCAN_NETLIST)
 xcheck:
 	SIM_PARAMETERS="LANES=$(LANES)" $(SIMULATE) xcheck_tb $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tests/xcheck/xcheck_tb.sv
 
+# Throughput at one and two lanes
+# Each run builds the testbench at its lane count, sends occasions one sounding period apart and writes its
+# reports to a dump, which the check compares with the model. A run passes only if both pass.
+BENCH_SIMULATE = tools/bench.sh
+BENCH_FILES = $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tb/axis_monitor.sv tb/kerava_srt_tb.sv
+THROUGHPUT_LANES = 1 2
+THROUGHPUT_DIR = $(BUILD)/throughput
+
+.PHONY: throughput
+
+throughput:
+	@passed=0; failed=0; \
+	for lanes in $(THROUGHPUT_LANES); do \
+	  run=throughput_g$$lanes; \
+	  dir=$(THROUGHPUT_DIR)/$$run; \
+	  mkdir -p $$dir; \
+	  rm -f $$dir/reports.dump $$dir/sim.log $$dir/check.log; \
+	  start=$$(date +%s); \
+	  echo "throughput: $$run, LANES=$$lanes, logs in $$dir"; \
+	  SIM_PARAMETERS="LANES=$$lanes" $(BENCH_SIMULATE) $$dir kerava_srt_tb $(BENCH_FILES) \
+	    +test=$$run +dump=$$dir/reports.dump 2>&1 | tee $$dir/sim.log; \
+	  bench=$${PIPESTATUS[0]}; \
+	  python3 tb/check_throughput.py $$dir/reports.dump 2>&1 | tee $$dir/check.log; \
+	  check=$${PIPESTATUS[0]}; \
+	  if [ $$bench -eq 0 ] && grep -q '^BENCH PASS' $$dir/sim.log && [ $$check -eq 0 ]; then \
+	    echo "throughput: $$run PASS in $$(( $$(date +%s) - start )) s"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "throughput: $$run FAIL in $$(( $$(date +%s) - start )) s"; \
+	    grep -h -e '^FIGURE' -e 'FAIL' $$dir/sim.log $$dir/check.log | sed 's/^/    /'; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "throughput: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Hand-off views
 # They are taken from the final layout that make finish leaves in the flow's results.
 VIEWS = $(BUILD)/views
