@@ -13,6 +13,9 @@ UPDATE_WINDOW = {1: 4, 2: 2, 3: 1, 4: 1}
 
 PREFIX = "check_throughput: "
 
+# Lines of the simulation log that carry the dump
+DUMP_PREFIX = "dump: "
+
 
 def say(message):
     print(PREFIX + message, flush=True)
@@ -29,12 +32,15 @@ def key_of(report):
 def read_dump(path, problems):
     dump = {"lanes": None, "taken": {}, "reports": [], "end": None}
     with open(path) as handle:
-        lines = [line.split() for line in handle if line.strip()]
-    for number, words in enumerate(lines, 1):
+        lines = [(number, line[len(DUMP_PREFIX):].split()) for number, line in enumerate(handle, 1)
+                 if line.startswith(DUMP_PREFIX)]
+    for index, (number, words) in enumerate(lines):
         try:
+            if not words:
+                raise ValueError("empty")
             if dump["end"] is not None:
                 raise ValueError("line after the end line")
-            if words[0] == "lanes" and len(words) == 2 and number == 1:
+            if words[0] == "lanes" and len(words) == 2 and index == 0:
                 dump["lanes"] = int(words[1])
             elif words[0] == "occasion" and len(words) == 6 and words[2] == "due" and words[4] == "taken":
                 dump["taken"][int(words[1])] = int(words[5]) - int(words[3])
@@ -49,9 +55,9 @@ def read_dump(path, problems):
         except ValueError as error:
             problems.append("%s line %d is not understood (%s): %s" % (path, number, error, " ".join(words)))
     if dump["lanes"] not in UPDATE_WINDOW:
-        problems.append("%s gives no lane count from 1 to 4 on its first line" % path)
+        problems.append("%s gives no lane count from 1 to 4 on its first dump line" % path)
     if dump["end"] is None:
-        problems.append("%s has no end line, so the run did not finish" % path)
+        problems.append("%s has no dump end line, so the run did not finish" % path)
     elif dump["end"][0] != "complete":
         problems.append("the run ended by its %s, so the later occasions are unchecked" % dump["end"][0])
     return dump
@@ -143,15 +149,15 @@ def check_windows(dump, occasions, ues, reported, problems):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check a throughput run's report dump against the model.")
-    parser.add_argument("dump", help="report dump that the testbench wrote")
+    parser = argparse.ArgumentParser(description="Check the reports of a throughput run against the model.")
+    parser.add_argument("log", help="simulation log, whose lines that begin with 'dump: ' are read")
     parser.add_argument("--case", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
                                                        "cases", "throughput"))
     arguments = parser.parse_args()
 
     problems = []
-    say("reading %s" % arguments.dump)
-    dump = read_dump(arguments.dump, problems)
+    say("reading %s" % arguments.log)
+    dump = read_dump(arguments.log, problems)
     beats = km.read_stimulus(arguments.case + ".stim.hex")
     occasions, ues = scheduled_occasions(beats)
     if not occasions:

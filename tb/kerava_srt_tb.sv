@@ -1,9 +1,7 @@
 // Kerava-SRT top-level testbench
 `timescale 1ns/1ps
 
-module kerava_srt_tb #(
-  parameter int LANES = 4
-);
+module kerava_srt_tb;
 
   localparam real INGRESS_PERIOD_NS = 2.0345;
   localparam real INGRESS_PHASE_NS = 0.3711;
@@ -19,10 +17,8 @@ module kerava_srt_tb #(
   localparam logic [63:0] REPORT_EMPTY = '1;
   localparam logic [63:0] MASK_EMPTY = 64'hdead_0bad_0bad_beef;
 
-  // An update takes its MAC cycles at the lane count and at most the goal's 16,848 cycles more for the fill and the
-  // detector scans, which gives 49,152 to 66,000 cycles at four lanes.
-  localparam int UPDATE_CYCLES_LEAST = 196608 / LANES;
-  localparam int UPDATE_CYCLES_GOAL = UPDATE_CYCLES_LEAST + 16848;
+  localparam int UPDATE_CYCLES_GOAL = 66000;
+  localparam int UPDATE_CYCLES_LEAST = 49152;
 
   // Throughput runs
   localparam longint SOUNDING_PERIOD = 352500;
@@ -62,9 +58,7 @@ module kerava_srt_tb #(
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  kerava_srt #(
-    .LANES (LANES)
-  ) dut (
+  kerava_srt dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .timestamp     (timestamp),
@@ -89,6 +83,13 @@ module kerava_srt_tb #(
   string       case_name = "";
   int unsigned seed = 0;
   bit          backpressure = 1'b0;
+
+  // The lane count comes from +lanes=N, because the bench leaves the design's parameters as built. An update takes
+  // its MAC cycles and at most the goal's 16,848 cycles more for the fill and the detector scans, so a build with
+  // another lane count fails on the update cycles.
+  int          lanes = 4;
+  int          update_least = UPDATE_CYCLES_LEAST;
+  int          update_goal = UPDATE_CYCLES_GOAL;
 
   // case data
   logic [71:0] stim [STIM_DEPTH];
@@ -137,7 +138,6 @@ module kerava_srt_tb #(
 
   // occasion schedule and report dump of the throughput runs
   bit          throughput = 1'b0;
-  int          dump_file = 0;
   bit          dump_closed = 1'b0;
   int          scheduled_count = 0;
   int          occasion_count = 0;
@@ -350,9 +350,9 @@ module kerava_srt_tb #(
 
     // Every update runs one fixed schedule of at least its MAC cycles, so every report of a run carries the same
     // count.
-    if (cycles < UPDATE_CYCLES_LEAST || cycles > UPDATE_CYCLES_GOAL)
-      fail($sformatf("report %0d counts %0d update cycles, outside %0d to %0d", number, cycles, UPDATE_CYCLES_LEAST,
-                     UPDATE_CYCLES_GOAL));
+    if (cycles < update_least || cycles > update_goal)
+      fail($sformatf("report %0d counts %0d update cycles, outside %0d to %0d", number, cycles, update_least,
+                     update_goal));
     if (first_update_cycles < 0)
       first_update_cycles = cycles;
     else if (cycles != first_update_cycles)
@@ -369,7 +369,7 @@ module kerava_srt_tb #(
              report_beat[0][52], report_beat[2][62:56], report_beat[2][53:48], report_beat[2][45:40], cycles,
              cut, report_beat[4][15:0]);
     if (throughput && !dump_closed)
-      $fdisplay(dump_file, "report %0d %0d %h %h %h %h %h", number, core_cycle, report_beat[0], report_beat[1],
+      $display("dump: report %0d %0d %h %h %h %h %h", number, core_cycle, report_beat[0], report_beat[1],
                 report_beat[2], report_beat[3], report_beat[4]);
   endtask
 
@@ -436,7 +436,7 @@ module kerava_srt_tb #(
 
   // Wait out a late report for the goal's length, because no report may have shown the lane count yet.
   function automatic int quiet_limit();
-    return (max_update_cycles > UPDATE_CYCLES_GOAL ? max_update_cycles : UPDATE_CYCLES_GOAL) + drain_cycles;
+    return (max_update_cycles > update_goal ? max_update_cycles : update_goal) + drain_cycles;
   endfunction
 
   // A report is counted as due before a line only if its occasion could have closed ahead of the line, by a newer
@@ -522,8 +522,8 @@ module kerava_srt_tb #(
     occasion_done[index] = 1'b1;
     $display("[tb] occasion %0d: due at core cycle %0d, last beat taken at %0d, lag %0d cycles", occasion_number[index],
              occasion_due[index], occasion_taken[index], occasion_taken[index] - occasion_due[index]);
-    if (dump_file != 0 && !dump_closed)
-      $fdisplay(dump_file, "occasion %0d due %0d taken %0d", occasion_number[index], occasion_due[index],
+    if (throughput && !dump_closed)
+      $display("dump: occasion %0d due %0d taken %0d", occasion_number[index], occasion_due[index],
                 occasion_taken[index]);
   endtask
 
@@ -590,8 +590,7 @@ module kerava_srt_tb #(
     check_lag();
     $display("[tb] throughput: %0d of %0d occasions sent, %0d reports, %0d core cycles", occasion_count,
              scheduled_count, beats_received / 5, core_cycle);
-    $fdisplay(dump_file, "end %s errors %0d", how, errors);
-    $fclose(dump_file);
+    $display("dump: end %s errors %0d", how, errors);
     dump_closed = 1'b1;
   endtask
 
@@ -679,7 +678,8 @@ module kerava_srt_tb #(
       fail($sformatf("%s.mask.hex has fewer lines than the reports", base));
     if (compare_mask[report_count * 5] !== MASK_EMPTY)
       fail($sformatf("%s.mask.hex has more lines than the reports", base));
-    $display("[tb] case %s: %0d beats in %0d packets, %0d reports expected", name, stim_count, packet_count, report_count);
+    $display("[tb] case %s: %0d beats in %0d packets, %0d reports %s", name, stim_count, packet_count, report_count,
+             throughput ? "with no update dropped" : "expected");
   endtask
 
   task automatic run_case();
@@ -747,7 +747,7 @@ module kerava_srt_tb #(
         seen = beats_received;
         since = core_cycle;
       end
-      if (core_cycle - since > drain_cycles + 2 * UPDATE_CYCLES_GOAL) begin
+      if (core_cycle - since > drain_cycles + 2 * update_goal) begin
         fail($sformatf("only %0d of %0d reports arrived", beats_received / 5, report_count));
         return;
       end
@@ -808,7 +808,7 @@ module kerava_srt_tb #(
       if (throughput)
         limit = int'(((scheduled_count + 3) * SOUNDING_PERIOD + SETUP_CYCLES) * period_from_plusargs() / 1000.0);
       else
-        limit = int'(((report_count + 3) * (UPDATE_CYCLES_GOAL + drain_cycles) + 4 * stim_count)
+        limit = int'(((report_count + 3) * (update_goal + drain_cycles) + 4 * stim_count)
                       * period_from_plusargs() / 1000.0) + 20;
     end
     $display("[tb] watchdog at %0d us", limit);
@@ -825,7 +825,6 @@ module kerava_srt_tb #(
   // Main sequence
   initial begin : main
     longint span;
-    string dump_path;
 
     // Assertions in the design judge nothing until the first reset has acted.
     $assertoff;
@@ -835,7 +834,11 @@ module kerava_srt_tb #(
       backpressure = 1'b1;
     ingress_state = xorshift(seed * 32'h9e37_79b9 + 32'h1234_5677) | 32'h1;
     core_state = xorshift(seed * 32'h85eb_ca6b + 32'h7f4a_7c15) | 32'h1;
-    throughput = test_name == $sformatf("throughput_g%0d", LANES);
+    if ($value$plusargs("lanes=%d", lanes)) begin
+      update_least = 4 * UPDATE_CYCLES_LEAST / lanes;
+      update_goal = update_least + UPDATE_CYCLES_GOAL - UPDATE_CYCLES_LEAST;
+    end
+    throughput = test_name == $sformatf("throughput_g%0d", lanes);
     case (test_name)
       "workload", "doppler", "reset_ingress", "reset_core", "reset_both", "reset_table",
       "interleaved", "missing", "reinit", "bad_packets", "recentre":
@@ -846,7 +849,7 @@ module kerava_srt_tb #(
         if (throughput) begin
           case_name = "throughput";
         end else begin
-          fail($sformatf("unknown test %s at %0d lanes", test_name, LANES));
+          fail($sformatf("unknown test %s at %0d lanes", test_name, lanes));
           $finish;
         end
       end
@@ -858,18 +861,8 @@ module kerava_srt_tb #(
     // load the case
     load_case(case_name);
     if (throughput) begin
-      if (!$value$plusargs("dump=%s", dump_path)) begin
-        fail("a throughput run needs +dump=FILE for its reports");
-        $fatal(1, "no report dump");
-      end
-      dump_file = $fopen(dump_path, "w");
-      if (dump_file == 0) begin
-        fail($sformatf("cannot write %s", dump_path));
-        $fatal(1, "no report dump");
-      end
-      $fdisplay(dump_file, "lanes %0d", LANES);
-      $display("[tb] %0d occasions scheduled %0d core cycles apart, reports to %s", scheduled_count, SOUNDING_PERIOD,
-               dump_path);
+      $display("dump: lanes %0d", lanes);
+      $display("[tb] %0d occasions scheduled %0d core cycles apart", scheduled_count, SOUNDING_PERIOD);
     end
     fork
       watchdog();
@@ -915,8 +908,8 @@ module kerava_srt_tb #(
       $display("FIGURE update_cycles %0d", max_update_cycles);
       if (report_count == 0)
         fail("the workload expects no reports");
-      if (max_update_cycles > UPDATE_CYCLES_GOAL)
-        fail($sformatf("an update took %0d cycles, over the goal of %0d", max_update_cycles, UPDATE_CYCLES_GOAL));
+      if (max_update_cycles > update_goal)
+        fail($sformatf("an update took %0d cycles, over the goal of %0d", max_update_cycles, update_goal));
     end
 
     $display("[tb] %0d beats taken, %0d reports checked, %0d resets, %0d core cycles", beats_accepted,
