@@ -155,8 +155,8 @@ xcheck:
 	SIM_PARAMETERS="LANES=$(LANES)" $(SIMULATE) xcheck_tb $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tests/xcheck/xcheck_tb.sv
 
 # Throughput at one and two lanes
-# Each run builds the testbench at its lane count, sends occasions one sounding period apart and writes its
-# reports to a dump, which the check compares with the model. A run passes only if both pass.
+# Each run builds the testbench under the configuration of its lane count, sends occasions one sounding period
+# apart and prints its reports, which the check compares with the model. A run passes only if both pass.
 BENCH_SIMULATE = tools/bench.sh
 BENCH_FILES = $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tb/axis_monitor.sv tb/kerava_srt_tb.sv
 THROUGHPUT_LANES = 1 2
@@ -170,13 +170,13 @@ throughput:
 	  run=throughput_g$$lanes; \
 	  dir=$(THROUGHPUT_DIR)/$$run; \
 	  mkdir -p $$dir; \
-	  rm -f $$dir/reports.dump $$dir/sim.log $$dir/check.log; \
+	  rm -f $$dir/sim.log $$dir/check.log; \
 	  start=$$(date +%s); \
 	  echo "throughput: $$run, LANES=$$lanes, logs in $$dir"; \
-	  SIM_PARAMETERS="LANES=$$lanes" $(BENCH_SIMULATE) $$dir kerava_srt_tb $(BENCH_FILES) \
-	    +test=$$run +dump=$$dir/reports.dump 2>&1 | tee $$dir/sim.log; \
+	  $(BENCH_SIMULATE) $$dir $$run $(BENCH_FILES) tb/throughput_lanes.sv +test=$$run +lanes=$$lanes 2>&1 \
+	    | tee $$dir/sim.log; \
 	  bench=$${PIPESTATUS[0]}; \
-	  python3 tb/check_throughput.py $$dir/reports.dump 2>&1 | tee $$dir/check.log; \
+	  python3 tb/check_throughput.py $$dir/sim.log 2>&1 | tee $$dir/check.log; \
 	  check=$${PIPESTATUS[0]}; \
 	  if [ $$bench -eq 0 ] && grep -q '^BENCH PASS' $$dir/sim.log && [ $$check -eq 0 ]; then \
 	    echo "throughput: $$run PASS in $$(( $$(date +%s) - start )) s"; \
