@@ -105,7 +105,7 @@ check-install:
 # CI_FLOW is the last stage of the flow that CI runs. A step whose input step failed is counted as
 # failed without being run.
 CI_FLOW ?= finish
-CI_STEPS = check-install model-test bench synth $(CI_FLOW) equiv early routed-check check-floorplan
+CI_STEPS = check-install model-test bench throughput synth $(CI_FLOW) equiv early routed-check check-floorplan
 CI_LOGS = $(BUILD)/ci
 
 ci:
