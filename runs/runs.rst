@@ -164,3 +164,6 @@ the first.
      - 0
      - 14,347
      - the data inputs' hold repaired 10 ps early; the CI build from a clean clone gives the same figures
+
+Testbench runs that decided the design below four lanes are in
+``runs/update_deadline.rst``.
