@@ -138,6 +138,24 @@ Found in layout
      - M7 straps join M6 to M8 everywhere, M8 is at 5.4 um, and the profile macros and RE buffers get a dense grid of their own.
      - ``make ir-estimate`` and sign-off's IR check (``runs/power_grid.rst``).
 
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - UE 0 has ports 0 to 2 of occasion 12 stored, then a short block of occasion 13 arrives, then port 3 of occasion 12. The specification let the short block's header close occasion 12 at once, so port 3 would be late and the report would carry three ports. The RTL starts an occasion only at a complete block's end and reports four. The model refused such cases, so no test compared the two.
+     - medium
+     - The specification and the model follow the RTL: a block that would start an occasion acts only when it ends with the right length, so a cut or wrong-length block changes nothing but the counters.
+     - ``bad_packets``, which sends that case.
+
 Checked and sound
 -----------------
 

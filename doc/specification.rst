@@ -260,11 +260,14 @@ if the update is not dropped at its deadline (see Update deadline at G
 below 3). A block of a port that is already valid in the current occasion
 overwrites it.
 
-A header takes effect when it is read, before the rest of its packet: a
-block header that starts an occasion clears the slots and latches the
-timestamp and ramp even if the block later proves too short or is cut, and a
-configuration header closes the open occasions even if its packet is
-dropped later. Occasions closed together by one configuration packet are
+A block that starts an occasion is classed, and its timestamp and ramp are
+latched, when its header is read. It closes the current occasion, clears
+the slots and starts its own occasion only when its last beat is taken with
+the right length. A block that is cut, or that proves too short or too
+long, therefore changes nothing but the counters of cut and dropped
+packets. A configuration header, by contrast, takes effect when it is read,
+before the rest of its packet, and closes the open occasions even if its
+packet is dropped later. Occasions closed together by one configuration packet are
 queued in UE order. Updates run in the order their occasions were queued,
 leaving out those dropped at G below 3.
 

@@ -407,10 +407,18 @@ def bad_packets():
     case.block(0, 1, 10, wait=True)
     case.block(0, 0, 9)
     case.occasion([1], 11)
+
+    # Drop a short block that would start UE 0's next occasion, so the current one stays open
+    case.block(0, 0, 12)
+    case.block(0, 1, 12)
+    case.block(0, 2, 12)
+    case.block(0, 0, 13, length=15, wait=True)
+    case.block(0, 3, 12)
     reports = case.run()
     dropped = [field(report, 4, 0, 16) for report in reports]
-    expect(dropped == [12, 14], "dropped counts 12 and 14, got %s" % dropped)
-    expect([field(report, 0, 53, 1) for report in reports] == [1, 0], "UE 1 carries only noise")
+    expect(dropped == [12, 14, 15], "dropped counts 12, 14 and 15, got %s" % dropped)
+    expect([field(report, 0, 53, 1) for report in reports] == [1, 0, 1], "UE 1 carries only noise")
+    expect(field(reports[2], 0, 54, 4) == 0xF, "occasion 12 keeps all four ports")
     return case, reports
 
 

@@ -193,7 +193,7 @@ class Packet:
         self.waited = waited
         self.payload = []
         self.dropped = False
-        self.started = False
+        self.start = None
 
 
 class Model:
@@ -334,8 +334,6 @@ class Model:
             return
         if packet.dropped:
             self.hazard("order", "cut of a packet that is already dropped")
-        if packet.started:
-            self.hazard("order", "cut of a block that started an occasion")
         self.count_event("cut")
         self.packet = None
 
@@ -475,21 +473,20 @@ class Model:
         # Class the block by its occasion
         in_flight = [entry[0] for entry in self.recent_blocks]
         ports_closed = any(entry[1] for entry in self.recent_blocks)
+
+        # A block that starts an occasion acts only once it has ended complete
         if not track.has_current:
-            self.start_occasion(ue, occasion, range(SLOTS))
-            packet.started = True
+            packet.start = (False, list(range(SLOTS)))
         else:
             difference = signed(occasion - track.current, 16)
             if difference > 0:
                 if ue in in_flight:
                     self.hazard("order", "next occasion of UE %d while its block may be in flight" % ue)
-                if not track.closed:
-                    self.close_occasion(ue, "next")
-                    if self.queue and ports_closed:
-                        self.hazard("order", "two occasions may close in either order")
+                queued = self.queue or any(track.valid[track.current % SLOTS])
+                if not track.closed and queued and ports_closed:
+                    self.hazard("order", "two occasions may close in either order")
                 skipped = [(track.current + step) % SLOTS for step in range(1, min(difference, SLOTS) + 1)]
-                self.start_occasion(ue, occasion, skipped)
-                packet.started = True
+                packet.start = (not track.closed, skipped)
             elif difference == 0 and not track.closed:
                 pass
             else:
@@ -533,10 +530,16 @@ class Model:
     def finish_block(self, packet):
         track = packet.track
         if len(packet.payload) != packet.count // 2:
-            if packet.started:
-                self.hazard("order", "block of the wrong length that started an occasion")
             self.drop(packet)
             return
+
+        # Close the current occasion and start the block's own
+        if packet.start is not None:
+            close, slots = packet.start
+            if close:
+                self.close_occasion(packet.ue, "next")
+            self.start_occasion(packet.ue, packet.occasion, slots)
+            self.run_updates()
 
         # Despread, transform and store
         samples = []
