@@ -296,3 +296,4 @@ own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def
 signoff: finish views
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(TOP) -j 4
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory throughput
