@@ -265,11 +265,13 @@ latched, when its header is read. It closes the current occasion, clears
 the slots and starts its own occasion only when its last beat is taken with
 the right length. A block that is cut, or that proves too short or too
 long, therefore changes nothing but the counters of cut and dropped
-packets. A configuration header, by contrast, takes effect when it is read,
-before the rest of its packet, and closes the open occasions even if its
-packet is dropped later. Occasions closed together by one configuration packet are
-queued in UE order. Updates run in the order their occasions were queued,
-leaving out those dropped at G below 3.
+packets. A configuration header, by contrast, takes effect when it is
+read, before the rest of its packet, and closes the open occasions even if
+its packet is dropped later. Occasions closed together by one
+configuration packet are queued in UE order. At G = 3 and 4 updates run in
+the order their occasions were queued. At G below 3 some are dropped, and
+the rest run least recently updated UE first (see Update deadline at G
+below 3).
 
 The delay ramp
 ~~~~~~~~~~~~~~
