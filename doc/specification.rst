@@ -613,6 +613,18 @@ fixed at the freeze from the 63% starting utilization and the 3:2 shape:
      - 201.96
      - 61,182
 
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commits
+     - change
+     - reason
+   * - ``c36c2cf`` to ``37a7450``
+     - the update deadline and the least-recently-updated order, built only below three lanes
+     - design review S6, and ``throughput_g1`` and ``throughput_g2`` failing on the frozen RTL
+
 Clocks, resets and modes
 ------------------------
 
