@@ -139,3 +139,27 @@ layout, without ``--record``::
 
 Every figure lies within the record's 2% of ``runs/signoff.csv``, and the
 slack, IR and DRC figures are those of the first run.
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``2023def`` with an empty
+build folder. It rebuilt the layout from the RTL to the GDS and its views,
+ran the whole sign-off at four jobs, the own scripts and the throughput
+runs, and ended with exit status 0:
+
+.. code-block:: text
+
+    SIGNOFF PASS kerava_srt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    clock_report: pass
+    check_cells: pass
+    check_floorplan: pass
+    scan: 8 chains passed, 0 failed
+    xcheck: pass, no control output unknown once the reset has acted
+    throughput: 2 passed, 0 failed
+
+``lock`` is not applicable in that clone, because the locked limits are
+compared only where their source folder lies beside the project. The
+sign-off runs above, in the project's own checkout, passed it. ``record``
+passed, so the rebuilt layout's figures lie within 2% of
+``runs/signoff.csv``.
