@@ -339,15 +339,15 @@ module packet_parser (
           end
 
         PARSE_STREAM:
-          if (final_taken) begin
+          if (take_beat && (beat_early_end || beat_missing_end)) begin
+            state <= PARSE_ABORT;
+            abort_to_drain <= beat_missing_end;
+          end else if (final_taken) begin
             if (buffer_count == 2'd0) begin
               state <= PARSE_IDLE;
             end
           end else if (ing_stop) begin
             state <= PARSE_IDLE;
-          end else if (take_beat && (beat_early_end || beat_missing_end)) begin
-            state <= PARSE_ABORT;
-            abort_to_drain <= beat_missing_end;
           end
 
         PARSE_ABORT:
