@@ -62,15 +62,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The macros are asked for 30 ps ahead of the registers' mean. The skew bound leaves room for that lead
-# inside the 60 ps window.
+# The macros are asked for 35 ps ahead of the registers' mean, which the tree delivers as about 30 ps at SS
+# and 17 ps at FF. A request of 40 ps took the skew at SS over the 60 ps window.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export CLOCK_BUFFER_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
-export CLOCK_MACRO_LEAD_PS = 30
+export CLOCK_MACRO_LEAD_PS = 35
 export CLOCK_MAX_SKEW_PS = 25
 
 # Timing repair, in ps
