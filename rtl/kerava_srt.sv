@@ -207,7 +207,8 @@ module kerava_srt #(
     timestamp_register <= timestamp;
   end
 
-  // Drive the scan outputs low until the chains are stitched
+  // Tie the scan outputs low
+  // The chains drive them only in the layout, where scan is stitched after global placement.
   assign scan_out = '0;
 
   // Take the stream into the core clock

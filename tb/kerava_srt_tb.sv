@@ -17,7 +17,7 @@ module kerava_srt_tb;
   localparam logic [63:0] REPORT_EMPTY = '1;
   localparam logic [63:0] MASK_EMPTY = 64'hdead_0bad_0bad_beef;
 
-  localparam int UPDATE_CYCLES_GOAL = 66000;
+  localparam int UPDATE_CYCLES_BOUND = 66000;
   localparam int UPDATE_CYCLES_LEAST = 49152;
 
   // Throughput runs
@@ -85,11 +85,11 @@ module kerava_srt_tb;
   bit          backpressure = 1'b0;
 
   // The lane count comes from +lanes=N, because the bench leaves the design's parameters as built. An update takes
-  // its MAC cycles and at most the goal's 16,848 cycles more for the fill and the detector scans, so a build with
-  // another lane count fails on the update cycles.
+  // its MAC cycles and at most 16,848 cycles more for the fill, the detector scans and the bank rewrites below three
+  // lanes, so a build with another lane count fails on the update cycles. The goal at four lanes is sign-off's.
   int          lanes = 4;
   int          update_least = UPDATE_CYCLES_LEAST;
-  int          update_goal = UPDATE_CYCLES_GOAL;
+  int          update_bound = UPDATE_CYCLES_BOUND;
 
   // case data
   logic [71:0] stim [STIM_DEPTH];
@@ -350,9 +350,9 @@ module kerava_srt_tb;
 
     // Every update runs one fixed schedule of at least its MAC cycles, so every report of a run carries the same
     // count.
-    if (cycles < update_least || cycles > update_goal)
+    if (cycles < update_least || cycles > update_bound)
       fail($sformatf("report %0d counts %0d update cycles, outside %0d to %0d", number, cycles, update_least,
-                     update_goal));
+                     update_bound));
     if (first_update_cycles < 0)
       first_update_cycles = cycles;
     else if (cycles != first_update_cycles)
@@ -434,9 +434,9 @@ module kerava_srt_tb;
     return max_update_cycles > UPDATE_CYCLES ? max_update_cycles : UPDATE_CYCLES;
   endfunction
 
-  // Wait out a late report for the goal's length, because no report may have shown the lane count yet.
+  // Wait out a late report for the bound's length, because no report may have shown the lane count yet.
   function automatic int quiet_limit();
-    return (max_update_cycles > update_goal ? max_update_cycles : update_goal) + drain_cycles;
+    return (max_update_cycles > update_bound ? max_update_cycles : update_bound) + drain_cycles;
   endfunction
 
   // A report is counted as due before a line only if its occasion could have closed ahead of the line, by a newer
@@ -747,7 +747,7 @@ module kerava_srt_tb;
         seen = beats_received;
         since = core_cycle;
       end
-      if (core_cycle - since > drain_cycles + 2 * update_goal) begin
+      if (core_cycle - since > drain_cycles + 2 * update_bound) begin
         fail($sformatf("only %0d of %0d reports arrived", beats_received / 5, report_count));
         return;
       end
@@ -808,7 +808,7 @@ module kerava_srt_tb;
       if (throughput)
         limit = int'(((scheduled_count + 3) * SOUNDING_PERIOD + SETUP_CYCLES) * period_from_plusargs() / 1000.0);
       else
-        limit = int'(((report_count + 3) * (update_goal + drain_cycles) + 4 * stim_count)
+        limit = int'(((report_count + 3) * (update_bound + drain_cycles) + 4 * stim_count)
                       * period_from_plusargs() / 1000.0) + 20;
     end
     $display("[tb] watchdog at %0d us", limit);
@@ -836,7 +836,7 @@ module kerava_srt_tb;
     core_state = xorshift(seed * 32'h85eb_ca6b + 32'h7f4a_7c15) | 32'h1;
     if ($value$plusargs("lanes=%d", lanes)) begin
       update_least = 4 * UPDATE_CYCLES_LEAST / lanes;
-      update_goal = update_least + UPDATE_CYCLES_GOAL - UPDATE_CYCLES_LEAST;
+      update_bound = update_least + UPDATE_CYCLES_BOUND - UPDATE_CYCLES_LEAST;
     end
     throughput = test_name == $sformatf("throughput_g%0d", lanes);
     case (test_name)
@@ -908,8 +908,8 @@ module kerava_srt_tb;
       $display("FIGURE update_cycles %0d", max_update_cycles);
       if (report_count == 0)
         fail("the workload expects no reports");
-      if (max_update_cycles > update_goal)
-        fail($sformatf("an update took %0d cycles, over the goal of %0d", max_update_cycles, update_goal));
+      if (max_update_cycles > update_bound)
+        fail($sformatf("an update took %0d cycles, over the bound of %0d", max_update_cycles, update_bound));
     end
 
     $display("[tb] %0d beats taken, %0d reports checked, %0d resets, %0d core cycles", beats_accepted,
