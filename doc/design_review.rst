@@ -42,7 +42,7 @@ Findings
    * - R5
      - A bank rebuild of 512 x G cycles in each update puts the update above 196,608/G cycles.
      - medium
-     - Banks depend only on the lane's hypotheses and are written after each ingress table load, and before each pass only at G below 3. The update goal is 66,000 cycles.
+     - Banks depend only on the lane's hypotheses and are written after each ingress table load, and before each pass only at G below 3. The update goal at the built four lanes is 50,000 cycles.
      - ``workload`` prints ``FIGURE update_cycles``, held by the goal of the sign-off limits.
    * - R6
      - Port 3 of one occasion is lost. The slot still looks valid, so 16 updates sum an old port 3 sample with the wrong phasor.
@@ -73,7 +73,7 @@ Findings
      - The band between the store tiers, about 26 um high, cannot hold a phasor bank and the lane logic at a placeable density.
      - high
      - Only the last bus stage, the operand register and the selector stay in the band. Lanes, banks, profile macros, detector and controller go east.
-     - Runs p3, p4 and r1 to r11 (``runs/runs.rst``): the band was the global-route hot spot until the lanes were held east during placement; r11 routed with no DRC.
+     - Runs p3, p4 and r1 to r19 (``runs/runs.rst``): the band was the global-route hot spot until the lanes were held east during placement; r19 routed with no DRC.
    * - R12
      - A load parked in the last bus stage reaches the operand register about 1,020 cycles after its address and can miss a later store write.
      - medium
@@ -83,7 +83,7 @@ Findings
      - Macro clock pins joined to a built tree delay everything below the joint by about 45 ps, so the macros cannot be early and the skew window breaks.
      - medium
      - Macro clock pins are sinks of the register tree from the start, with their load counted and a target 20 to 40 ps early.
-     - ``scripts/clock_report.tcl`` on r11: 329.3 ps insertion, 53.1 ps skew, macros 23.7 ps early at SS.
+     - ``scripts/clock_report.tcl`` on r19: 330.1 ps insertion, 39.2 ps skew, macros 22.9 ps early at SS.
    * - R14
      - scan_en and test_mode at half the period must reach about 9,000 pins over 340 um in func mode.
      - medium

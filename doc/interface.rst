@@ -118,7 +118,7 @@ Ports
      - out
      - clk_core, clk_ingress
      - south
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs, chain 7 on clk_ingress
 
 Both streams follow AXI4-Stream: a beat transfers in a cycle with valid and
 ready high, valid does not wait for ready, and data and last hold while valid
