@@ -274,6 +274,9 @@ foreach corner $corners {
 
 # Report insertion and skew by clock and corner
 # Insertion is held to 380 ps at the slow corner, and skew to 60 ps at every corner, macros included.
+# The macros must lead the register mean by 20 to 40 ps at the slow corner, and by at least 14 ps at the
+# typical and 11 ps at the fast corner, where the lead shrinks with the buffers' delay.
+set lead_rule {slow {20.0 40.0} typical {14.0 {}} fast {11.0 {}}}
 puts ""
 puts [format "%-12s %-8s %9s %7s %8s %8s %8s %8s %14s" \
   clock corner registers macros max_ps min_ps skew_ps late_ps macro_offset_ps]
@@ -301,7 +304,11 @@ foreach clock $clock_names {
     set register_mean [expr {[llength $register_times] ? [tcl::mathop::+ {*}$register_times] / [llength $register_times] : 0}]
     set offset "-"
     if {[llength $macro_times] && [llength $register_times]} {
-      set offset [format %.1f [expr {[tcl::mathop::+ {*}$macro_times] / [llength $macro_times] - $register_mean}]]
+      set macro_mean [expr {[tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
+      set offset [format %.1f [expr {$macro_mean - $register_mean}]]
+      dict set leads $clock $corner [list [expr {$register_mean - $macro_mean}] \
+        [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}] \
+        [expr {[tcl::mathfunc::max {*}$macro_times] - [tcl::mathfunc::min {*}$macro_times]}]]
     }
     puts [format "%-12s %-8s %9d %7d %8.1f %8.1f %8.1f %8.1f %14s" $clock $corner \
       [llength $register_times] [llength $macro_times] $maximum $minimum $skew $latest $offset]
@@ -313,6 +320,24 @@ foreach clock $clock_names {
       fail [format "%s skew is %.1f ps at the %s corner, from %s to %s, over 60 ps" $clock $skew $corner $first_pin $last_pin]
     }
   }
+}
+
+# Check the macro lead at each corner
+puts ""
+puts [format "%-12s %-8s %8s %15s %12s  %s" clock corner lead_ps register_range macro_range rule_ps]
+dict for {clock by_corner} [expr {[info exists leads] ? $leads : {}}] {
+  dict for {corner figures} $by_corner {
+    lassign $figures lead register_range macro_range
+    lassign [dict get $lead_rule $corner] least most
+    set rule [expr {$most eq "" ? "at least $least" : "$least to $most"}]
+    puts [format "%-12s %-8s %8.1f %15.1f %12.1f  %s" $clock $corner $lead $register_range $macro_range $rule]
+    if {$lead < $least || ($most ne "" && $lead > $most)} {
+      fail [format "%s macros lead the register mean by %.1f ps at the %s corner, outside %s ps" $clock $lead $corner $rule]
+    }
+  }
+}
+if {"clk_core" in $clock_names && ![dict exists [expr {[info exists leads] ? $leads : {}}] clk_core]} {
+  fail "no macro lead was measured on clk_core"
 }
 puts ""
 dict for {clock by_corner} [expr {[info exists extremes] ? $extremes : {}}] {
