@@ -35,9 +35,11 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 $(PLACED_DEF): $(PLACED_DATABASE)
 	$(WRITE_FROM_DATABASE) 3_place.odb.def
 
+# Layout pictures, kept in runs/
+# make picture draws placed.png and make routed-picture routed.png; make pictures draws these two,
+# floorplan.png and clock_tree.png.
 picture: $(PLACED_DEF)
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=runs/placed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	python3 flow/layout_pictures.py $(PLACED_DEF) --units runs/placed.png
 
 # Clock tree, routing and the final layout with its GDS and DEF
 cts: $(FLOW_RESULTS)/1_2_yosys.v
@@ -52,6 +54,10 @@ finish: $(FLOW_RESULTS)/1_2_yosys.v
 routed-picture: $(FLOW_RESULTS)/6_final.def
 	PICTURE_DEF=$< PICTURE_PNG=runs/routed.png PICTURE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+.PHONY: pictures
+pictures: $(FLOW_RESULTS)/6_final.def picture routed-picture
+	python3 flow/layout_pictures.py $< --units runs/floorplan.png --clock runs/clock_tree.png
 
 # Equivalence of the last netlist with the RTL
 # The newest database of the flow gives the netlist, or the synthesized netlist where the flow has not run.
