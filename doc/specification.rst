@@ -624,6 +624,9 @@ Changes since the freeze:
    * - ``c36c2cf`` to ``37a7450``
      - the update deadline and the least-recently-updated order, built only below three lanes
      - design review S6, and ``throughput_g1`` and ``throughput_g2`` failing on the frozen RTL
+   * - ``7cc70c2``
+     - the parser tests a block's early or missing end ahead of ``final_taken`` in ``PARSE_STREAM``
+     - a surviving mutant showed that the test of ``final_taken`` ahead of the branch that loads ``abort_to_drain`` decided nothing; a proof of the parser against its frozen copy finds every register and output equal
 
 Clocks, resets and modes
 ------------------------
@@ -709,11 +712,60 @@ Clock tree
 clk_core enters at the middle of the north edge. A trunk on M5 and above
 reaches the centre of the band and branches to the tiers and the regions.
 The tree has 48 macro clock pins at G = 4 (both ports of each RE
-buffer count). Every flop and macro clock pin sees at most 380 ps of insertion delay at SS,
-within a 60 ps window. The macro clock pins are sinks of the register tree
-from the start, with a target 20 to 40 ps before the register mean, to give
-the SRAM inputs their 50 ps of hold and the read paths time. Clock buffers
-are LVT. clk_ingress has its own small tree from the west edge.
+buffer count). Every flop and macro clock pin sees at most 380 ps of
+insertion delay at SS, within a 60 ps window. The macro clock pins are sinks
+of the register tree from the start and are clocked ahead of the register
+mean, by the lead given below. Clock buffers are LVT. clk_ingress has its own
+small tree from the west edge.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The lead is the register mean's clock arrival minus the macros' mean. It adds
+to the slack of SRAM read paths at SS and of SRAM input hold at FF, and it
+takes the same amount from register-to-SRAM setup at SS and from SRAM read
+hold at FF. It comes from fewer buffer stages ahead of the macros, so it
+shrinks with the buffers' delay. In four trial trees with 20 to 43 ps of
+lead at SS, the lead at TT was 0.72 to 0.78 of the SS figure and at FF 0.58
+to 0.67 (``runs/clock_tree.rst``). A fixed lead at every corner is therefore
+not possible, and the rule is set for each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lead
+     - set by
+   * - SS
+     - 20 to 40 ps
+     - at least the FF need below, scaled to SS, and the read setup; at most what the 60 ps window leaves
+   * - TT
+     - at least 14 ps
+     - 20 ps scaled by 0.72
+   * - FF
+     - at least 11 ps
+     - 20 ps scaled by 0.58, above the 7 ps that SRAM input hold needs
+
+The needs come from the sign-off slack of each kind of SRAM path on the final
+layout (run r20, ``runs/worst_paths.rst``), where the lead is 29.9, 21.6 and
+17.2 ps at SS, TT and FF:
+
+- SRAM read setup at SS. The worst read path, from the IDFT sine table to
+  the twiddle operand register, has +28.4 ps, so it needs about 2 ps of
+  lead.
+- SRAM input hold at FF. Each input needs 50 ps of hold and 8 ps of
+  uncertainty after the macro's edge. The worst input has +10.3 ps, so with
+  the delay cells as placed the inputs need about 7 ps of lead at FF, which
+  is 12 ps at SS.
+- Register-to-SRAM setup at SS has +55.8 ps and SRAM read hold at FF has
+  +141 ps, so neither bounds the lead before the window does.
+- The window. At SS the skew is 50.8 ps with 29.9 ps of lead, so the window
+  leaves about 39 ps. A trial tree with 39.6 ps of lead at SS had 62.1 ps of
+  skew.
+
+The SS floor of 20 ps leaves 8 ps over the 12 ps need for later hold repair
+and ECOs. ``scripts/clock_report.tcl`` checks the lead at each corner and
+fails outside the rule. The tree is asked for 35 ps (``CLOCK_MACRO_LEAD_PS``).
 
 Power grid
 ----------

@@ -146,12 +146,79 @@ same tree script, and its tree came out 15 ps tighter than r17's. Its
 figures count all 48 macro clock pins. clk_ingress reaches its 681
 registers after 216.0 to 221.5 ps at the slow corner (5.5 ps of skew).
 
+Macro lead at each corner
+-------------------------
+
+r19's macros led the register mean by 22.9 ps at SS but only 16.5 ps at TT
+and 13.4 ps at FF, below the plan's 20 to 40 ps. The parser change after the
+freeze (``doc/specification.rst``) gives a new netlist, so its layout was
+built with four requests for the lead, from the same synthesis. Each row is
+``scripts/clock_report.tcl`` on the routed layout with the flow's SPEF, and
+the slack is sign-off's slack check, where it was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - request (ps)
+     - lead SS / TT / FF (ps)
+     - skew SS / TT / FF (ps)
+     - insertion at SS (ps)
+     - setup / hold (ps)
+     - hold buffers
+   * - l30
+     - 30
+     - 20.4 / 15.8 / 13.6
+     - 46.8 / 34.5 / 28.6
+     - 326.7
+     - -0.2 / +3.0
+     - 4.58%
+   * - r20
+     - 35
+     - 29.9 / 21.6 / 17.2
+     - 50.8 / 36.3 / 30.5
+     - 311.7
+     - +14.2 / +4.3
+     - 4.92%
+   * - l40
+     - 40
+     - 39.6 / 29.1 / 23.9
+     - 62.1 / 46.9 / 41.8
+     - 318.4
+     - not run
+     - not measured
+   * - l45
+     - 45
+     - 42.6 / 31.4 / 25.5
+     - 68.0 / 48.7 / 40.4
+     - 320.5
+     - not run
+     - not measured
+
+The lead at TT is 0.72 to 0.78 of the lead at SS and at FF 0.58 to 0.67, in
+every run, because it comes from buffer delay. A lead of 20 ps at FF would
+need about 34 ps at SS, and the skew at SS reaches the 60 ps window near
+40 ps (62.1 ps in l40), where the early macros and the late registers
+spread apart. A rule of 20 to 40 ps at every corner therefore cannot be
+met. The specification now sets the lead per corner from what it protects
+(20 to 40 ps at SS, at least 14 ps at TT and 11 ps at FF), and the clock
+report checks it. l30's setup miss of 0.2 ps was at the timestamp input
+(``timestamp[1]``), not at a macro. The request of 35 ps was kept, and r20
+is the layout that was signed off. The clock report fails on l45::
+
+  FAIL: clk_core macros lead the register mean by 42.6 ps at the slow corner, outside 20.0 to 40.0 ps
+
+The extra lead did not save hold buffers: r20 has 0.34 points more than
+l30. Most hold buffers sit on scan links and data inputs, not on the SRAM
+inputs, whose worst hold slack at FF is +10.3 ps in r20
+(``runs/worst_paths.rst``).
+
 Notes
 -----
 
-- The macros' lead shrinks with the buffers' delay: 28 ps at the slow corner,
-  16 ps at the fast one, against the plan's 20 to 40 ps. The SRAM inputs
-  then needed few hold buffers (about 130 chains in r7); most hold buffers
+- The macros' lead shrinks with the buffers' delay: 22.9 ps at the slow
+  corner and 13.4 ps at the fast one in r19 (`Macro lead at each corner`_).
+  The SRAM inputs needed few hold buffers (about 130 chains in r7); most hold buffers
   sit on the scan links (5,888 of 8,148 chains in r7).
 - The trunk and branch nets lie 97% on M5 to M7 (31,319 um in r17). The
   router takes the layer range of clock nets for those alone: the leaf nets,
