@@ -20,6 +20,78 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "post cts: $ruled clock nets on the double rule"
 
+# Move synchronizer first stages off the chain ends
+# The stitch clears a single first stage at a chain's end. Where first stages end a chain in a row, the
+# chain's last ordinary flop is moved behind them here, after the tree. A change to the stitch ahead of
+# placement moved the placement, and the tree then came out 45 ps later with twice the buffers (r21).
+proc first_stage {inst} {
+  regexp {\.stage(\\?\[\d+\\?\])?\$} [$inst getName]
+}
+
+proc is_scan_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Follow a chain link back from an input pin, through buffers and inverters, to the flop that drives it
+proc link_source {iterm} {
+  while {1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} {
+      utl::error FLW 941 "no driver for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} {
+      return [list $inst $iterm]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 942 "scan link through [$inst getName], which is no buffer or inverter"
+    }
+  }
+}
+
+set block [ord::get_db_block]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} continue
+
+  # Find the last flop and the pin that its output feeds toward the port
+  set port_driver [driver_of [$bterm getNet]]
+  if {$port_driver eq "" || [is_scan_flop [$port_driver getInst]]} {
+    utl::error FLW 943 "[$bterm getName] has no port buffer"
+  }
+  lassign [link_source [[$port_driver getInst] findITerm A]] last tail_input
+  if {![first_stage $last]} continue
+
+  # Walk back to the last ordinary flop
+  set next_input ""
+  set flop $last
+  while {[first_stage $flop]} {
+    lassign [link_source [$flop findITerm SI]] flop next_input
+  }
+
+  # Splice the flop out of its place and in at the end
+  set before [[$flop findITerm SI] getNet]
+  $next_input disconnect
+  $next_input connect $before
+  [$flop findITerm SI] disconnect
+  [$flop findITerm SI] connect [[$last findITerm QN] getNet]
+  $tail_input disconnect
+  $tail_input connect [[$flop findITerm QN] getNet]
+  puts "post cts: [$flop getName] moved to the end of the chain at [$bterm getName], behind [$last getName]"
+  incr moved
+}
+puts "post cts: $moved chain ends moved off synchronizer first stages"
+
 # Read the constraints again on the built tree
 # The port budgets count from the registers' mean clock arrival, which only exists once the tree does.
 set ::clock_tree_built 1

@@ -97,6 +97,8 @@ proc order_chain {flops} {
 }
 
 # A chain must not end on the first stage of a synchronizer, or that stage would drive an output.
+# This swap clears a single first stage at the end. Where the flop before it is a first stage too,
+# flow/post_cts.tcl moves the chain's last ordinary flop to the end after the tree is built.
 proc avoid_sync_end {chain} {
   set last [lindex $chain end]
   if {[regexp {\.stage(\\?\[\d+\\?\])?\$} [$last getName]] && [llength $chain] > 1} {
