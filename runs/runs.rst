@@ -6,7 +6,8 @@ flow's own figures at SS in func mode unless the row says sign-off; hold is
 at FF. Overflow counts global-route edges over their adjusted capacity. Area
 is standard-cell area without fill. Figures through a macro rest on the
 typical-only SRAM views and are estimates. Every row is at LANES = 4 except
-the first.
+the first. From l30 on, the rows carry the parser change made after the
+freeze.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +165,51 @@ the first.
      - 0
      - 14,347
      - the data inputs' hold repaired 10 ps early; the CI build from a clean clone gives the same figures
+   * - l30 (``clock_tree.rst``)
+     - GDS, sign-off slack
+     - -0.2 (sign-off)
+     - not kept
+     - +3.0 (sign-off)
+     - 1
+     - 0
+     - 14,336
+     - the parser change with the 30 ps lead request: macros 20.4 ps early at SS and 13.6 ps at FF
+   * - r20 (``clock_tree.rst``)
+     - GDS, full sign-off
+     - +14.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 1
+     - 0
+     - 14,324
+     - a 35 ps request gives 29.9 / 21.6 / 17.2 ps of lead; crossings failed on chain 7's end
+   * - l40, l45 (``clock_tree.rst``)
+     - GDS
+     - +0.0, +9.7 (flow)
+     - 0
+     - not run
+     - 3, 1
+     - 0
+     - not kept
+     - 40 and 45 ps requests take the skew at SS to 62.1 and 68.0 ps
+   * - r21 (``scan_chain_end.rst``)
+     - GDS, sign-off slack
+     - +22.2 (sign-off)
+     - not kept
+     - -5.7 (sign-off)
+     - 1
+     - 0
+     - not kept
+     - a stitch change ahead of placement gives a tree of 3,066 buffers and 371.5 ps
+   * - r22 (``signoff_r22.rst``)
+     - GDS, full sign-off
+     - +15.2 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 1
+     - 0
+     - 14,374
+     - chain ends moved after the tree; r20's tree kept
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.
