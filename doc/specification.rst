@@ -573,7 +573,7 @@ Sizes and margins
      - 49,152 at G = 4
      - 64 bins x 96 hypotheses x 4 ports x 8 cycles / G
    * - update, start to detector result
-     - at most 66,000 cycles (46.8 us)
+     - at most 50,000 cycles (35.5 us)
      - MAC cycles, pipeline fill and the two detector scans
    * - array time per occasion
      - 4 x 49,315 cycles, 140 us
@@ -747,19 +747,20 @@ not possible, and the rule is set for each corner:
      - 20 ps scaled by 0.58, above the 7 ps that SRAM input hold needs
 
 The needs come from the sign-off slack of each kind of SRAM path on the final
-layout (run r20, ``runs/worst_paths.rst``), where the lead is 29.9, 21.6 and
-17.2 ps at SS, TT and FF:
+layout (run r22, ``runs/worst_paths.rst``), where the lead is 29.8, 21.5 and
+17.1 ps at SS, TT and FF, and on r20, which has the same placement and tree
+but an earlier repair:
 
 - SRAM read setup at SS. The worst read path, from the IDFT sine table to
-  the twiddle operand register, has +28.4 ps, so it needs about 2 ps of
-  lead.
+  the twiddle operand register, has +75.7 ps in r22 and +28.4 ps in r20, so
+  it needs up to about 2 ps of lead.
 - SRAM input hold at FF. Each input needs 50 ps of hold and 8 ps of
-  uncertainty after the macro's edge. The worst input has +10.3 ps, so with
-  the delay cells as placed the inputs need about 7 ps of lead at FF, which
-  is 12 ps at SS.
-- Register-to-SRAM setup at SS has +55.8 ps and SRAM read hold at FF has
-  +141 ps, so neither bounds the lead before the window does.
-- The window. At SS the skew is 50.8 ps with 29.9 ps of lead, so the window
+  uncertainty after the macro's edge. The worst input has +14.7 ps in r22
+  and +10.3 ps in r20, so with the delay cells as placed the inputs need up
+  to about 7 ps of lead at FF, which is 12 ps at SS.
+- Register-to-SRAM setup at SS has +57.5 ps and SRAM read hold at FF has
+  +140.5 ps, so neither bounds the lead before the window does.
+- The window. At SS the skew is 50.1 ps with 29.8 ps of lead, so the window
   leaves about 39 ps. A trial tree with 39.6 ps of lead at SS had 62.1 ps of
   skew.
 

@@ -73,8 +73,9 @@ because over the macros M6 reaches no cell pin. On r7's tree, a reserve of
 Still open
 ----------
 
-The last one to three edges each exceed the adjusted capacity by one track and
-stay under their full track count. They sit on clock branches with the wide rule
-on M6 and at the mouths of the south tier's pin channels. Longer congestion
-iterations and single-spacing on M6 did not remove them. Detailed routing
+In r13 to r17 one to three edges were left, each over the adjusted capacity by
+one track and under its full track count. They sat on clock branches with the
+wide rule on M6 and at the mouths of the south tier's pin channels. Longer
+congestion iterations and single-spacing on M6 did not remove them. r22 ends
+global routing with one such edge (``runs/runs.rst``). Detailed routing
 ends with no violation on every run since r9.

@@ -171,6 +171,9 @@ most likely to fail again.
 Open
 ----
 
+These items were open after this run. The first is closed in r19
+(``runs/signoff_r19.rst``), where each unit has a local reset register.
+
 - The core reset reaches every unit from one synchronizer in one cycle.
   Either a reset buffer tree built like a clock or a local reset register per
   unit is needed before timing can close reliably.

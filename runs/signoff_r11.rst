@@ -92,7 +92,8 @@ The IR drop of about 9.9% is worst at the two small profile macros in the
 east. The grid feeds the block over 28 M9 pin shapes a rail, and the macro
 grids over the profile macros are sparse, so the current of the lanes around
 them flows through few vias. This needs a denser M8 and M9 mesh and macro
-grids over every macro, and is open.
+grids over every macro, and was open after this run. ``runs/power_grid.rst``
+gives the fix.
 
 The last checks of the run:
 
@@ -106,6 +107,7 @@ The last checks of the run:
     SIGNOFF FAIL kerava_srt (not signed off): 23 passed; failed: crossings, ir, drc, slack, electrical, record
 
 The M6 width markers lie in the east region, where M6 shapes wider than
-640 nm run vertically. They are not traced yet to the power grid or to the
-clock's non-default rule, and are open. ``record`` failed because
-``runs/signoff.csv`` has not been written by a recorded run.
+640 nm run vertically. They were not traced in this run, and
+``runs/power_grid.rst`` traces them to the grid's stacked vias. ``record``
+failed because ``runs/signoff.csv`` had not yet been written by a recorded
+run.
