@@ -49,6 +49,37 @@ lines, shortened:
 
 ``record`` is not applicable in a run that writes the file.
 
+Locked limits
+-------------
+
+The locked limits changed two goals: at most 50,000 update cycles at the
+built four lanes, and a die of at most 64,500 um2. After they were copied
+in, the short run that the change asks for failed on the die goal, because
+only the placement check measures the die:
+
+.. code-block:: text
+
+    signoff run signoff/kerava_srt.toml --only lock,bench,goals --out OUT -j 4
+    PASS  lock         2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    ERROR goals        1 of 2 items passed
+            error die_area_um2: this run measured no figure die_area_um2
+    SIGNOFF FAIL kerava_srt (not signed off): 2 passed; failed: goals
+
+With the placement check added, both goals passed on the r20 layout, which
+has the same outline:
+
+.. code-block:: text
+
+    signoff run signoff/kerava_srt.toml --only lock,bench,placement,goals --out OUT -j 4
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  goals        2 of 2 items passed
+    figures: bench_update_cycles=49315 die_area_um2=64496 core_area_um2=61182 cell_area_um2=14324
+
+The whole run above passed both goals on r22.
+
 Before and after
 ----------------
 
