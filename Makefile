@@ -207,8 +207,12 @@ VIEW_FILES = $(addprefix $(VIEWS)/,$(TOP).gds $(TOP).lef $(TOP).v func.sdc shift
 
 .PHONY: views
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_WORK)/func_undriven.sdc $(FINAL).def
 	VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)" openroad -no_init -exit -threads 1 scripts/check_views.tcl
+	DESIGN=$(FINAL).def LEF=$(VIEWS)/$(TOP).lef GDS=$(VIEWS)/$(TOP).gds \
+	  openroad -no_init -exit -threads 1 scripts/check_abstract.tcl
+	VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)" SDC=$(VIEW_WORK)/func_undriven.sdc WORK=$(VIEW_WORK)/models \
+	  openroad -no_init -exit -threads 1 scripts/check_models.tcl
 
 $(VIEWS)/$(TOP).gds: $(FINAL).gds
 	mkdir -p $(@D)
@@ -282,7 +286,9 @@ routed-check:
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only routing,slack --out $(SIGNOFF_OUT)/routed -j $(SIGNOFF_JOBS)
 
 # Full sign-off from the RTL
-# Rebuilds the layout to the GDS and its views, runs the whole sign-off, then the own target scripts.
+# Rebuilds the layout to the GDS and its views, runs the whole sign-off, then the own target scripts,
+# the throughput runs and the views' read-back. The read-back comes last, so that a fault of a view
+# does not keep the sign-off from running.
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
@@ -299,7 +305,8 @@ own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
 
-signoff: finish views
+signoff: finish $(VIEW_FILES)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(TOP) -j 4
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory throughput
+	$(MAKE) --no-print-directory views

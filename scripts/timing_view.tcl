@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 puts "timing view: read $::env(DESIGN)"
 
 # Read this corner's cell libraries
-# Only one corner is loaded, because with several the fast view takes the slow clock-to-output.
+# Only one corner is loaded, because with several the fast view takes the slow delays.
 foreach vt {L R SL} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
