@@ -55,17 +55,32 @@ netlist, both constraint files and the GDS, and it reads each timing model
 in the static timer. It compares the ports across the views and checks the
 pin layers, the obstructions, the conditions of each model and that the
 latency table has a value at every corner. It then lists the files with
-their sizes, and fails on any fault.
+their sizes, and fails on any fault. Two further checks hold the views to
+the final layout. ``scripts/check_abstract.tcl`` compares the abstract and
+the GDS with the final DEF (`Outline and pins`_), and
+``scripts/check_models.tcl`` times the routed netlist at each corner and
+compares it with the timing models (`Timing models`_).
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 309.42 um by 208.44 um, wider east-west, with
 its origin at the lower left corner. The abstract blocks M1 to M8 over the
-whole outline. M8 carries the block's supply straps and is blocked with the
-signal layers, so chip wires must go around the block. Every signal pin
-sits on the outline, on M4 on the east and west edges and on M5 on the
-north and south edges.
+whole outline, because the block's own wires use each of them: signals on
+M1 to M7, rails and straps on M1 to M3 and M5 to M8, and the cells and
+macros on M1 to M4. Chip wires on M1 to M8 must therefore go around the
+block. M9 carries only the supply pins, straps 1.6 um wide in VSS and VDD
+pairs 1 um apart, one pair every 10.8 um, and the abstract leaves M9 open
+between them. You can cross the block on M9 in the 6.6 um channels between
+the pairs, at the layer's spacing from the straps, where your grid does not
+use those tracks to join the straps. Every signal pin sits on the outline,
+on M4 on the east and west edges and on M5 on the north and south edges.
+
+``make views`` holds the abstract to the final database
+(``scripts/check_abstract.tcl``): every signal and supply pin with its layer
+and shapes, the outline against the die, and an obstruction on every layer
+that the layout uses. It passed on r22 with all 190 pins
+(``runs/view_abstract.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +134,7 @@ north-south from y = 3.231 um to y = 205.209 um.
      - 7.04 to 8.64
      - 10.8
    * - VSS
-     - 29
+     - 28
      - 4.44 to 6.04
      - 10.8
 
@@ -169,6 +184,160 @@ and the late arrival, so the symmetric OCV derate is left out. The timing
 models carry the same insertion as the clock pins' minimum and maximum clock
 tree paths. Use the table to balance the chip registers that exchange data
 with the block.
+
+Port register latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives, for each port group and clock, the least and greatest
+latency at its port registers at each corner, how far they lie under the
+380 ps to which the neighbouring uplink-fabric blocks are built, and the
+worst hold slack inside the block at FF between the port and its registers
+(func mode, and shift mode for the scan ports). It is written by
+``scripts/port_latency_table.py`` from ``port_register_latency.csv`` and the
+timing of the whole sign-off run on r22 (``runs/signoff_r22.rst``), with
+the latency from the flow's extraction::
+
+    python3 scripts/port_latency_table.py build/kerava_srt/views/port_register_latency.csv OUT
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+     - 380 ps less SS (ps)
+     - hold at FF (ps)
+   * - m_axis_tdata
+     - clk_core
+     - 297.0 to 300.6
+     - 225.8 to 231.0
+     - 186.6 to 193.0
+     - 79.4 to 83.0
+     - +58.5
+   * - m_axis_tlast
+     - clk_core
+     - 297.3 to 297.3
+     - 226.2 to 226.2
+     - 186.9 to 186.9
+     - 82.7 to 82.7
+     - +61.2
+   * - m_axis_tready
+     - clk_core
+     - 294.3 to 300.6
+     - 224.6 to 231.0
+     - 185.6 to 193.0
+     - 79.4 to 85.7
+     - +36.4
+   * - m_axis_tvalid
+     - clk_core
+     - 297.3 to 297.3
+     - 226.2 to 226.2
+     - 186.9 to 186.9
+     - 82.7 to 82.7
+     - +69.4
+   * - rst_core_n
+     - clk_core
+     - 299.7 to 299.7
+     - 227.6 to 227.6
+     - 187.8 to 187.8
+     - 80.3 to 80.3
+     - +32.1
+   * - rst_core_n
+     - clk_ingress
+     - 169.3 to 169.3
+     - 129.9 to 129.9
+     - 107.8 to 107.8
+     - 210.7 to 210.7
+     - +32.1
+   * - rst_ingress_n
+     - clk_core
+     - 300.5 to 300.5
+     - 228.4 to 228.4
+     - 188.7 to 188.7
+     - 79.5 to 79.5
+     - +37.8
+   * - rst_ingress_n
+     - clk_ingress
+     - 168.0 to 168.0
+     - 128.9 to 128.9
+     - 107.5 to 107.5
+     - 212.0 to 212.0
+     - +37.8
+   * - s_axis_tdata
+     - clk_ingress
+     - 165.6 to 168.0
+     - 123.8 to 126.0
+     - 101.4 to 102.9
+     - 212.0 to 214.4
+     - +16.6
+   * - s_axis_tlast
+     - clk_ingress
+     - 166.3 to 167.8
+     - 124.3 to 128.6
+     - 101.9 to 107.2
+     - 212.2 to 213.7
+     - +29.2
+   * - s_axis_tready
+     - clk_ingress
+     - 167.8 to 169.3
+     - 128.6 to 129.9
+     - 106.7 to 107.7
+     - 210.7 to 212.2
+     - +96.3
+   * - s_axis_tvalid
+     - clk_ingress
+     - 167.7 to 167.9
+     - 128.6 to 128.8
+     - 107.2 to 107.4
+     - 212.1 to 212.3
+     - +38.4
+   * - scan_in
+     - clk_core
+     - 293.5 to 303.8
+     - 223.6 to 229.5
+     - 181.5 to 189.9
+     - 76.2 to 86.5
+     - +21.1
+   * - scan_in
+     - clk_ingress
+     - 167.6 to 167.6
+     - 127.6 to 127.6
+     - 105.8 to 105.8
+     - 212.4 to 212.4
+     - +21.1
+   * - scan_out
+     - clk_core
+     - 293.5 to 306.4
+     - 223.4 to 230.7
+     - 181.3 to 188.0
+     - 73.6 to 86.5
+     - +57.6
+   * - scan_out
+     - clk_ingress
+     - 169.3 to 169.3
+     - 129.9 to 129.9
+     - 107.8 to 107.8
+     - 210.7 to 210.7
+     - +57.6
+   * - timestamp
+     - clk_core
+     - 294.2 to 301.5
+     - 224.6 to 228.5
+     - 184.4 to 188.0
+     - 78.5 to 85.8
+     - +2.5
+
+The block's registers are clocked earlier than a neighbour's at 380 ps: by
+74 to 86 ps on clk_core and by about 212 ps on clk_ingress at SS. A
+neighbour's register then launches into the block that much later and
+captures from it that much later. The port budgets count from the block's
+mean arrival (`Port budgets`_), so you must either balance the chip's tree
+to the block's latency or take the difference out of the budgets at the
+chip. The ingress tree is short because it serves 681 registers at the west
+edge. Its latency was not raised to 380 ps, since the insertion target is a
+limit and not a value to meet.
 
 Port budgets
 ------------
@@ -278,9 +447,9 @@ Scan chains
 The block has eight chains of SDFH scan flops, stitched by location after
 placement. No chain crosses between the clocks, so the chains need no
 lockup latch. The lengths and polarities below are those that the scan
-trace of the scan shift simulation (``make scan-sim``) reads from the
-current layout. Because the flops have an inverting output, the polarity of
-a chain can change with each layout.
+trace of the scan shift simulation (``make scan-sim``) reads from the final
+layout of run r20. Because the flops have an inverting output, the polarity
+of a chain can change with each layout.
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +460,17 @@ a chain can change with each layout.
      - clock
      - flops
      - output pattern
-   * - 0 to 6
-     - scan_in[0] to scan_in[6]
-     - scan_out[0] to scan_out[6]
+   * - 0 to 5
+     - scan_in[0] to scan_in[5]
+     - scan_out[0] to scan_out[5]
      - clk_core
-     - 2,758 each
+     - 2,786 each
+     - as shifted in
+   * - 6
+     - scan_in[6]
+     - scan_out[6]
+     - clk_core
+     - 2,784
      - as shifted in
    * - 7
      - scan_in[7]
@@ -307,20 +482,76 @@ a chain can change with each layout.
 Timing models
 -------------
 
-Each model is written in the functional mode, in a session that has only
-that corner's libraries loaded. With several corners loaded, the fast model
-would get the slow clock-to-output delay, which hides hold faults at the
-chip. The constraints are read without their ``set_driving_cell`` lines,
+Each model is written by the layout tool in the functional mode, in a
+session that has only that corner's libraries loaded. With several corners
+loaded, the fast model would get the slow delays, which hides hold faults at
+the chip. The constraints are read without their ``set_driving_cell`` lines,
 because the model would otherwise count the clock port's driver into every
-arc. Note the following when you use the models:
+arc.
 
-- The models already contain the block's 5% OCV derate and the 10% derate
-  on the SRAM macros. Do not derate their arcs again.
+The setup and hold values at each input contain the block's 5% OCV derate
+and the 10% derate on the SRAM macros. The clock-to-output arcs and the
+minimum and maximum clock tree paths contain no derate. Each output has two
+clock-to-output arcs for each clock edge. The early arc carries
+``sdf_cond : "1'b1"`` and holds the earliest arrival, and the late arc holds
+the latest. Note the following when you use the models:
+
+- Read each model with the libraries of its own corner.
+- Derate the clock-to-output and clock tree arcs as you derate your own
+  cells. Do not derate the setup and hold values, because they already
+  contain the block's derates.
 - scan_en and test_mode are held at 0, so the models have no checks on them.
   Time the shift mode with the netlist, the SPEF and ``shift.sdc``.
 - The models leave out the bounds on the paths from each reset pin into the
   other domain's synchronizer. Those paths are therefore checked as ordinary
   paths of one cycle, which is tighter than the block's own constraints.
+
+``make views`` holds each model to the routed block within 2 ps or 1%,
+whichever is larger (``scripts/check_models.tcl``, ``runs/view_models.rst``).
+On r22 every figure agrees except the hold at s_axis_tvalid, where the check
+fails at every corner. The model asks for 3.7 to 8.5 ps more hold than the
+block needs, because the layout tool's delay for one AO33x2 arc on that path
+is shorter than the sign-off timer's. The error is pessimistic. The table
+gives the block's figures, which are the sign-off timer's, for that port and
+for the two ports nearest the tolerance, which pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - quantity
+     - SS block / model (ps)
+     - TT block / model (ps)
+     - FF block / model (ps)
+   * - s_axis_tvalid, falling
+     - hold
+     - 55.34 / 63.86
+     - 57.52 / 62.76
+     - 55.34 / 58.99
+   * - s_axis_tvalid, rising
+     - hold
+     - 44.51 / 52.84
+     - 45.75 / 51.45
+     - 45.69 / 49.45
+   * - s_axis_tready
+     - late clock-to-output
+     - 494.28 / 497.96
+     - 352.31 / 354.91
+     - 274.61 / 276.96
+   * - m_axis_tready
+     - setup
+     - 60.12 / 60.26
+     - 23.99 / 23.97
+     - 7.18 / 7.13
+
+You can replace the model's hold at s_axis_tvalid with the block's figure.
+The model writer also drops a full adder's arc from one output of the cell
+to the other, and it adds your output load at the driver rather than at the
+end of the port's wire. On r22 neither moves a figure past the tolerance.
+The arc lies on the path with the second-worst setup at m_axis_tready,
+20.6 ps behind the worst, and the late clock-to-output at s_axis_tready is
+2.4 to 3.7 ps high. After any new layout, take these figures from the
+check's report rather than from the model.
 
 SRAM macros
 -----------
@@ -352,3 +583,41 @@ empty cell of its own name, and the chip's GDS merge must supply its layout.
    * - fakeram7_64x28
      - 2
      - detector profiles
+
+What the chip must supply or check
+----------------------------------
+
+The block cannot check the following items itself. Each is given in this
+guide, and you must supply or check it at the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what you do
+     - where
+   * - SRAM layouts
+     - Supply the layout of each macro in the GDS merge, because the block's
+       GDS holds every macro as an empty cell of its own name.
+     - `SRAM macros`_
+   * - IR drop
+     - Join every M9 strap, and hold the chip grid's own drop up to the
+       block's pins within the chip's limit less the block's 2% per rail.
+     - `Power`_
+   * - sine tables
+     - Load both sine tables after power-up and after every core reset. Blocks
+       wait until both are loaded, and SRAM contents survive no reset.
+     - `Resets`_
+   * - scan chains
+     - Take the chain lengths and output polarities of the final layout into
+       the chip's test patterns. They can change with each layout.
+     - `Scan chains`_
+   * - clock latency
+     - Balance the chip's registers that exchange data with the block to the
+       latency table, or take the difference out of the port budgets.
+     - `Port register latency`_
+   * - timing models
+     - Read each corner's model with that corner's libraries, replace the
+       hold at s_axis_tvalid with the block's figure, and time the shift
+       mode with the netlist, the SPEF and ``shift.sdc``.
+     - `Timing models`_
