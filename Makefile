@@ -51,19 +51,109 @@ route: $(FLOW_RESULTS)/1_2_yosys.v
 finish: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW) finish
 
-routed-picture: $(FLOW_RESULTS)/6_final.def
+# ECO on the routed layout
+# A round starts from the routed database that make finish leaves, which stays as it is. Sign-off's
+# own parasitics of the start layout time each mode and corner in a session of its own, and the round
+# edits, places and routes in that database. The flow's final report and GDS merge then run on the
+# result as the flow variant eco, whose 6_final files are the release.
+ECO_RESULTS = $(abspath $(BUILD))/results/asap7/kerava_srt/eco
+ECO_DIR = $(BUILD)/eco
+ECO_START = $(FLOW_RESULTS)/6_final.odb
+ECO_MODES = func shift
+ECO_CORNERS = SS TT FF
+ECO_EDITS = flow/eco_hold.tcl
+ECO_SEQ_LIBS = $(foreach vt,L R SL,$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+# Hold target and the cell that mends it, in ps and um
+# The guard widens the target by 1 ps, because rerouting the split nets moves their neighbours' slack
+# a little.
+ECO_HOLD_TARGET_PS = 6
+ECO_HOLD_GUARD_PS = 1
+ECO_HOLD_LIST_PS = 10
+ECO_SETUP_LIST_PS = 200
+ECO_SETUP_KEEP_PS = 40
+ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
+ECO_ROOM_UM = 1.0
+export ECO_HOLD_TARGET_PS ECO_HOLD_GUARD_PS ECO_HOLD_LIST_PS ECO_SETUP_LIST_PS ECO_SETUP_KEEP_PS ECO_DELAY_CELL ECO_ROOM_UM
+
+.PHONY: eco eco-report
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Copy the sequential libraries for the ECO's timing
+# Their clock gates lose the enable condition on the clock arc. OpenSTA takes it literally, so that
+# shift, which holds SE at 1, would leave every register behind a clock gate untimed.
+$(ECO_DIR)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# Time a layout in each mode and corner
+# $(1) is the DEF, $(2) the folder of the endpoint lists, $(3) the folder of the corners' SPEF files.
+define ECO_TIMING
+mkdir -p $(2)
+pids=""; \
+for mode in $(ECO_MODES); do \
+  for corner in $(ECO_CORNERS); do \
+    ECO_DEF=$(1) ECO_SPEF=$(3)/$$corner.spef ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode ECO_CORNER=$$corner \
+      ECO_SEQ_LIB_DIR=$(ECO_DIR)/lib ECO_ENDS=$(2)/ends_$${mode}_$$corner.tsv \
+      openroad -no_init -exit -threads 1 flow/eco_timing.tcl > $(2)/timing_$${mode}_$$corner.log 2>&1 & \
+    pids="$$pids $$!"; \
+  done; \
+done; \
+status=0; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+grep -h '^eco timing: .* worst' $(2)/timing_*.log; \
+test $$status -eq 0 || { echo "eco: a timing session failed, logs in $(2)"; exit 1; }
+endef
+
+# List the start layout's endpoints near a hold miss
+$(ECO_DIR)/start/ends.done: $(FLOW_RESULTS)/6_final.def $(ECO_SEQ_LIBS) flow/eco_timing.tcl constraints/func.sdc \
+  constraints/shift.sdc
+	rm -f $@
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D layout=base --only parasitics \
+	  --out $(ECO_DIR)/start/signoff -j $(SIGNOFF_JOBS)
+	$(call ECO_TIMING,$(FLOW_RESULTS)/6_final.def,$(ECO_DIR)/start,$(ECO_DIR)/start/signoff/parasitics)
+	touch $@
+
+# Run the round on the routed database
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_DIR)/start/ends.done flow/eco.tcl $(ECO_EDITS)
+	rm -f $@
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/round
+	ECO_START=$(ECO_START) ECO_RESULT=$@ ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SDC=$(abspath constraints/func.sdc) \
+	  ECO_ENDS="$$(ls $(ECO_DIR)/start/ends_*.tsv)" ECO_FIX_REPORT=$(ECO_DIR)/round/fixes.tsv \
+	  ECO_REPORTS=$(abspath $(ECO_DIR)/round) \
+	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# Write the final files and the GDS of the result
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_final.*
+	$(FLOW) FLOW_VARIANT=eco do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW) FLOW_VARIANT=eco do-gds
+
+# Time the result as the start was timed
+eco-report: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/start/ends.done
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D layout=eco --only parasitics \
+	  --out $(ECO_DIR)/final/signoff -j $(SIGNOFF_JOBS)
+	$(call ECO_TIMING,$(ECO_RESULTS)/6_final.def,$(ECO_DIR)/final,$(ECO_DIR)/final/signoff/parasitics)
+	python3 scripts/eco_table.py --fixes $(ECO_DIR)/round/fixes.tsv --before $(ECO_DIR)/start --after $(ECO_DIR)/final \
+	  --target $(ECO_HOLD_TARGET_PS)
+
+routed-picture: $(ECO_RESULTS)/6_final.def
 	PICTURE_DEF=$< PICTURE_PNG=runs/routed.png PICTURE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 .PHONY: pictures
-pictures: $(FLOW_RESULTS)/6_final.def picture routed-picture
+pictures: $(ECO_RESULTS)/6_final.def picture routed-picture
 	python3 flow/layout_pictures.py $< --units runs/floorplan.png --clock runs/clock_tree.png
 
 # Equivalence of the last netlist with the RTL
 # The newest database of the flow gives the netlist, or the synthesized netlist where the flow has not run.
 # The scan outputs are taken off both sides and scan_en is held at 0, because the RTL ties the outputs low
 # while the chains drive them in the layout.
-FLOW_DATABASES = $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
+FLOW_DATABASES = $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb) $(ECO_RESULTS)/6_final.odb)
 LAST_DATABASE = $(if $(FLOW_DATABASES),$(firstword $(shell ls -t $(FLOW_DATABASES))))
 EQUIV_NETLIST = $(if $(LAST_DATABASE),$(LAST_DATABASE).v,$(SYNTH_NETLIST))
 EQUIV_DIR = $(BUILD)/equiv
@@ -73,7 +163,8 @@ PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 
 equiv: $(SYNTH_NETLIST)
 	$(if $(LAST_DATABASE),test $(LAST_DATABASE) -nt $(SYNTH_NETLIST) || { echo "equiv: $(LAST_DATABASE) is older than the synthesized netlist"; exit 1; })
-	$(if $(LAST_DATABASE),$(WRITE_FROM_DATABASE) $(notdir $(LAST_DATABASE)).v)
+	$(if $(LAST_DATABASE),$(WRITE_FROM_DATABASE) $(if $(findstring /eco/,$(LAST_DATABASE)),FLOW_VARIANT=eco) \
+	  $(notdir $(LAST_DATABASE)).v)
 	$(EQUIV_CHECK)
 
 # Sign-off runs
@@ -111,7 +202,7 @@ check-install:
 # CI_FLOW is the last stage of the flow that CI runs. A step whose input step failed is counted as
 # failed without being run.
 CI_FLOW ?= finish
-CI_STEPS = check-install model-test bench throughput synth $(CI_FLOW) equiv early routed-check check-floorplan
+CI_STEPS = check-install model-test bench throughput synth $(CI_FLOW) eco equiv early routed-check check-floorplan
 CI_LOGS = $(BUILD)/ci
 
 ci:
@@ -120,7 +211,8 @@ ci:
 	for step in $(CI_STEPS); do \
 	  case $$step in \
 	    $(CI_FLOW)|equiv|early) needed=synth ;; \
-	    check-floorplan) needed=$(CI_FLOW) ;; \
+	    eco|check-floorplan) needed=$(CI_FLOW) ;; \
+	    routed-check) needed=eco ;; \
 	    *) needed=none ;; \
 	  esac; \
 	  if [[ "$$failed_steps" == *" $$needed "* ]]; then \
@@ -145,13 +237,16 @@ ci:
 # It takes the final netlist once the flow has written one, and until then the newest layout database.
 SCAN_DIR = build/scan
 SCAN_DATABASE = $(lastword $(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb)))
-SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(if $(SCAN_DATABASE),$(SCAN_DATABASE).v) $(FLOW_RESULTS)/6_final.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.v) $(if $(SCAN_DATABASE),$(SCAN_DATABASE).v) $(ECO_RESULTS)/6_final.v)
 SIMULATE = tools/simulate.sh
 
 .PHONY: scan-sim xcheck
 
 $(FLOW_RESULTS)/%.odb.v: $(FLOW_RESULTS)/%.odb
 	$(WRITE_FROM_DATABASE) $(notdir $@)
+
+$(ECO_RESULTS)/%.odb.v: $(ECO_RESULTS)/%.odb
+	$(WRITE_FROM_DATABASE) FLOW_VARIANT=eco $(notdir $@)
 
 scan-sim: $(SCAN_NETLIST)
 	NETLIST=$(SCAN_NETLIST) SCAN_DIR=$(SCAN_DIR) SIMULATE=$(SIMULATE) scripts/scan_sim.sh
@@ -197,11 +292,11 @@ throughput:
 	test $$failed -eq 0
 
 # Hand-off views
-# They are taken from the final layout that make finish leaves in the flow's results.
+# They are taken from the final layout that make eco leaves in the flow's results.
 VIEWS = $(BUILD)/views
 VIEW_WORK = $(BUILD)/view_work
 VIEW_CORNERS = slow typical fast
-FINAL = $(FLOW_RESULTS)/6_final
+FINAL = $(ECO_RESULTS)/6_final
 VIEW_FILES = $(addprefix $(VIEWS)/,$(TOP).gds $(TOP).lef $(TOP).v func.sdc shift.sdc port_register_latency.csv \
   $(foreach corner,$(VIEW_CORNERS),$(TOP).$(corner).spef $(TOP).$(corner).lib))
 
@@ -289,8 +384,8 @@ routed-check:
 # Rebuilds the layout to the GDS and its views, runs the whole sign-off, then the own target scripts,
 # the throughput runs and the views' read-back. The read-back comes last, so that a fault of a view
 # does not keep the sign-off from running.
-FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+FINAL_DEF = $(ECO_RESULTS)/6_final.def
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 
 .PHONY: routed-check signoff own-checks
 
@@ -305,7 +400,7 @@ own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
 
-signoff: finish $(VIEW_FILES)
+signoff: eco $(VIEW_FILES)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(TOP) -j 4
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory throughput

@@ -54,8 +54,8 @@ foreach name {DESIGN FLOORPLAN} {
 }
 
 # Measure hold buffers and thresholds after repair
-# Hold buffers are found by name. Hold repair names each one hold followed by a number, and no other
-# step of the flow uses that name.
+# Hold buffers are found by name. Hold repair names each one hold followed by a number, the ECO's delay
+# cells are eco_hold followed by a number, and no other step of the flow uses these names.
 set block [open_layout $::env(DESIGN)]
 set cells 0
 set cell_area 0.0
@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
   if {![logic_cell $inst]} continue
   incr cells
   set cell_area [expr {$cell_area + [area $inst $block]}]
-  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+  if {[regexp {(^|/)(eco_)?hold\d+$} [$inst getName]]} {
     incr hold_buffers
     set hold_area [expr {$hold_area + [area $inst $block]}]
   }

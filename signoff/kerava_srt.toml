@@ -3,14 +3,29 @@ include = "signoff/kerava_srt.limits.toml"
 design = "design.json"
 patience = 3
 
-# The make build folder; a run of another folder gives -D build=FOLDER
+# The make build folder and the flow variant of the layout
+# A run of another folder gives -D build=FOLDER. The release is the ECO's result; -D layout=base takes
+# the routed layout that the ECO starts from.
 [vars]
 build = "build/kerava_srt"
+layout = "eco"
 
 [files]
 synth = "$build/synth/kerava_srt.v"
-def = "$build/results/asap7/kerava_srt/base/6_final.def"
-gds = "$build/results/asap7/kerava_srt/base/6_final.gds"
+def = "$build/results/asap7/kerava_srt/$layout/6_final.def"
+gds = "$build/results/asap7/kerava_srt/$layout/6_final.gds"
+
+# Hold margin for the chip's flat timing
+# Hold inside a block reads 4 to 6 ps worse in flat timing than in the block alone.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+# The ECO on the routed layout of release 1.0
+[frozen]
+start = "$build/results/asap7/kerava_srt/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+reason = "the ECO only adds delay cells in front of load pins, which splits those nets; the check takes such buffers as a logic change that keeps the function, and fill cells are not counted, so nothing is excepted"
 
 # Modes
 [[mode]]
