@@ -53,3 +53,4 @@ endef
 # The abstract and the timing views are written by the layout tool, which reads its own final database.
 VIEW_THREADS ?= 4
 VIEW_SESSION = $(LAYOUT_TOOL) -exit -no_init -threads $(VIEW_THREADS)
+VIEW_TIMER_SETTINGS := tools/timing_view.tcl
