@@ -334,14 +334,15 @@ $(VIEWS)/$(TOP).lef: $(FINAL).odb scripts/abstract.tcl
 
 # Write each corner's timing view in a session of its own
 # The constraints lose set_driving_cell first, because the model would count the clock port's driver into
-# every arc.
+# every arc. The layout tool's timer settings make its delays those of the sign-off timer.
 $(VIEW_WORK)/func_undriven.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS)/$(TOP).%.lib: $(FINAL).odb $(VIEWS)/$(TOP).%.spef $(VIEW_WORK)/func_undriven.sdc scripts/timing_view.tcl
+$(VIEWS)/$(TOP).%.lib: $(FINAL).odb $(VIEWS)/$(TOP).%.spef $(VIEW_WORK)/func_undriven.sdc scripts/timing_view.tcl \
+  $(VIEW_TIMER_SETTINGS)
 	DESIGN=$(FINAL).odb CORNER=$* SPEF=$(VIEWS)/$(TOP).$*.spef SDC=$(VIEW_WORK)/func_undriven.sdc LIBERTY=$@ \
-	  $(VIEW_SESSION) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_$*.log; test $${PIPESTATUS[0]} -eq 0
+	  TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(VIEW_SESSION) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # Write the clock latency at the port registers
 # The clock report also fails on a miss of the insertion or skew target, and still writes the table. Such a

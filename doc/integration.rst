@@ -508,12 +508,13 @@ the latest. Note the following when you use the models:
 
 ``make views`` holds each model to the routed block within 2 ps or 1%,
 whichever is larger (``scripts/check_models.tcl``, ``runs/view_models.rst``).
-On r22 every figure agrees except the hold at s_axis_tvalid, where the check
-fails at every corner. The model asks for 3.7 to 8.5 ps more hold than the
-block needs, because the layout tool's delay for one AO33x2 arc on that path
-is shorter than the sign-off timer's. The error is pessimistic. The table
-gives the block's figures, which are the sign-off timer's, for that port and
-for the two ports nearest the tolerance, which pass:
+On r22 every figure agrees within 0.78 ps at every corner. The layout tool
+writes the models with each input of a gate timed alone, as the sign-off
+timer times it. Its default times the inputs that carry one signal as
+switching together, which made the model's hold at s_axis_tvalid up to
+8.5 ps larger than the block's. The table gives the block's figures, which
+are the sign-off timer's, and the model's for the ports that came nearest
+the tolerance:
 
 .. list-table::
    :header-rows: 1
@@ -525,33 +526,29 @@ for the two ports nearest the tolerance, which pass:
      - FF block / model (ps)
    * - s_axis_tvalid, falling
      - hold
-     - 55.34 / 63.86
-     - 57.52 / 62.76
-     - 55.34 / 58.99
+     - 55.34 / 55.35
+     - 57.52 / 57.55
+     - 55.34 / 55.35
    * - s_axis_tvalid, rising
      - hold
-     - 44.51 / 52.84
-     - 45.75 / 51.45
-     - 45.69 / 49.45
+     - 44.51 / 44.46
+     - 45.75 / 45.78
+     - 45.69 / 45.71
    * - s_axis_tready
      - late clock-to-output
-     - 494.28 / 497.96
-     - 352.31 / 354.91
-     - 274.61 / 276.96
+     - 494.28 / 493.50
+     - 352.31 / 351.71
+     - 274.61 / 274.41
    * - m_axis_tready
      - setup
      - 60.12 / 60.26
      - 23.99 / 23.97
      - 7.18 / 7.13
 
-You can replace the model's hold at s_axis_tvalid with the block's figure.
-The model writer also drops a full adder's arc from one output of the cell
-to the other, and it adds your output load at the driver rather than at the
-end of the port's wire. On r22 neither moves a figure past the tolerance.
-The arc lies on the path with the second-worst setup at m_axis_tready,
-20.6 ps behind the worst, and the late clock-to-output at s_axis_tready is
-2.4 to 3.7 ps high. After any new layout, take these figures from the
-check's report rather than from the model.
+The model writer drops a full adder's arc from one output of the cell to the
+other. On r22 that arc lies on the path with the second-worst setup at
+m_axis_tready, 20.6 ps behind the worst, so it moves no figure. After any
+new layout, read the check's report before you use the models.
 
 SRAM macros
 -----------
@@ -617,7 +614,6 @@ guide, and you must supply or check it at the chip:
        latency table, or take the difference out of the port budgets.
      - `Port register latency`_
    * - timing models
-     - Read each corner's model with that corner's libraries, replace the
-       hold at s_axis_tvalid with the block's figure, and time the shift
-       mode with the netlist, the SPEF and ``shift.sdc``.
+     - Read each corner's model with that corner's libraries, and time the
+       shift mode with the netlist, the SPEF and ``shift.sdc``.
      - `Timing models`_

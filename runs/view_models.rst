@@ -83,8 +83,8 @@ check keeps its tolerance, and the model check was brought back to the
 layout tool's definitions. The copy of the constraints without ``set_load``
 was dropped with OpenSTA's writer.
 
-Final run on r22
-----------------
+Layout tool's writer on r22
+---------------------------
 
 The run took the final layout of r22 in ``build/kerava_srt``::
 
@@ -196,6 +196,127 @@ derates:
    FAIL: fast: setup at s_axis_tdata (clk_ingress) differs at 128 of 128 bits and edges, worst s_axis_tdata[60] fall: block 8.82 ps, model 0.02 ps, block's worst at u_ingress_port.wr_data[60]$_DFF_P_/D
    check models: 30 failures
 
+Third run, with each gate input timed alone
+-------------------------------------------
+
+The hold at ``s_axis_tvalid`` was traced once more at FF, this time through
+the delay calculation of each cell on the path, in both timers on the
+release 1.0 layout (r22). The two timers agree within 0.01 ps on each cell
+ahead of the AO33x2 ``u_ingress_port._361_``. For its ``B2`` to ``Y``
+falling arc both start from the same input slew, reduced load and table, but
+the layout tool then takes 3.74 ps off the table's delay. The cell's inputs
+``B2`` and ``A2`` carry one signal, ``A2`` through an inverter, and the
+layout tool's timer times such inputs as switching together. OpenSTA, which
+the sign-off command runs, times each arc alone, as the cell tables were
+characterized. The path therefore gave 17.10 ps for that arc in the layout
+tool and 20.66 ps in OpenSTA, and the model took the shorter delay into its
+hold.
+
+The fix is a timer setting of the layout tool in ``tools/timing_view.tcl``,
+which has it time each input of a gate alone. ``scripts/timing_view.tcl``
+sources that file after the constraints, and ``make views`` passes it in
+through ``VIEW_TIMER_SETTINGS``. In a trial session with the setting, the
+layout tool gave the arc 20.65 ps. This attempt keeps the layout tool's
+writer, with its early clock-to-output arcs and its derates, and moves its
+delay calculation to the sign-off timer's. It needs no second source of
+figures, as a generator that adds early arcs to OpenSTA's model from the
+block's timing would, and no change to the check.
+
+The run took the release 1.0 layout (r22) in a copy of its build folder::
+
+    make views BUILD=BUILD_FOLDER
+
+It took 5 min 57 s. Each model session took about 7 s, ``check_views.tcl`` and
+``check_abstract.tcl`` passed, and the model check's sessions took 189 s side
+by side. The check passes at every corner:
+
+.. code-block:: text
+
+   slow     s_axis_tvalid    hold                  clk_ingress      1      55.34      55.35     +0.01
+   typical  s_axis_tvalid    hold                  clk_ingress      1      57.52      57.55     +0.03
+   fast     s_axis_tvalid    hold                  clk_ingress      1      55.34      55.35     +0.01
+   slow     s_axis_tready    clock-to-output max   clk_ingress      1     494.28     493.50     -0.78
+   check models: pass
+
+All 38 groups now agree within 0.78 ps at every corner. Just before, the
+same make call with the earlier ``scripts/timing_view.tcl`` had given the
+three failures of the previous run, equal to the hundredth of a picosecond.
+Four groups changed, all of them at the ingress port. In ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - quantity
+     - corner
+     - block
+     - model before
+     - model after
+     - before less block
+     - after less block
+     - limit
+   * - s_axis_tvalid
+     - hold
+     - SS, TT, FF
+     - 55.34, 57.52, 55.34
+     - 63.86, 62.76, 58.99
+     - 55.35, 57.55, 55.35
+     - +8.52, +5.24, +3.65
+     - +0.01, +0.03, +0.01
+     - 2.00
+   * - s_axis_tready
+     - clock-to-output max
+     - SS, TT, FF
+     - 494.28, 352.31, 274.61
+     - 497.96, 354.91, 276.96
+     - 493.50, 351.71, 274.41
+     - +3.68, +2.60, +2.35
+     - -0.78, -0.60, -0.20
+     - 4.94, 3.52, 2.75
+   * - s_axis_tlast
+     - hold
+     - SS, TT, FF
+     - 69.29, 61.92, 56.49
+     - 69.77, 62.32, 56.64
+     - 69.30, 61.95, 56.49
+     - +0.48, +0.40, +0.15
+     - +0.01, +0.03, +0.00
+     - 2.00
+   * - s_axis_tdata
+     - setup
+     - SS, TT
+     - 67.46, 30.31
+     - 67.40, 30.31
+     - 67.39, 30.30
+     - -0.06, +0.00
+     - -0.07, -0.01
+     - 2.00
+
+The rising edge at ``s_axis_tvalid``, which the group's worst hides, went
+from 52.84, 51.45 and 49.45 ps to 44.46, 45.78 and 45.71 ps, against the
+block's 44.51, 45.75 and 45.69 ps.
+
+The late clock-to-output at ``s_axis_tready``, which the earlier runs put
+down to the chip's load at the driver, had the same cause. Its worst path
+runs from the ingress reset synchronizer through an AO32x1 whose ``A2`` and
+``A3`` share one net. The earlier models marked that pin with an attribute
+of the layout tool's own for such paths, and the new models carry no such
+mark (``tools/log_excerpts.rst``). The earlier run on r22 was therefore
+wrong to place these faults beyond the project's reach. The full adder's arc
+that the writer drops is still missing, but on r22 it lies 20.6 ps behind
+the worst setup path at ``m_axis_tready``.
+
+``scripts/check_models.tcl`` is unchanged, so the runs on a bad model above
+still stand for it. The models written before the fix are a bad input too,
+and the check failed on them with three failures and exit code 1.
+
+Not run: the sign-off command, since the layout is unchanged and the models
+are not among its checks, and ``make signoff``. The arc was traced at FF
+only. The SRAM macros have typical views only, so every figure at SS and FF
+of a path that starts or ends at a macro is an estimate, in the block as in
+the model. The worst paths of the four groups above start or end at
+registers of the ingress port and its FIFO, and none passes a macro.
+
 Not checked
 -----------
 
@@ -206,5 +327,11 @@ Not checked
   clock launches at an output fails the check.
 - scan_en and test_mode, which the functional constraints hold at 0. They
   have no figure in the block or the model.
+- The minimum period and minimum pulse width arcs. With the fix, the
+  minimum period of ``clk_ingress`` fell by 2.5 to 4.0 ps at each corner and
+  that of ``clk_core`` by up to 0.4 ps. At FF, OpenSTA's
+  ``report_clock_min_period`` on the block, with the timing view's
+  constraints, gives 481.45 and 411.63 ps against 481.56 and 410.94 ps in
+  the new model.
 - The hold at ``s_axis_tvalid`` at TT was not traced in the layout tool's
-  timer. Only SS and FF were.
+  timer before the fix, and the third run traced the arc at FF only.

@@ -57,6 +57,13 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 puts "timing view: [file tail $::env(SDC)] read, clocks [lmap clock [all_clocks] {get_name $clock}]"
 
+# Apply the timer settings of the layout tool
+# They are kept with the tool, so that this script stays with the common commands.
+if {[info exists ::env(TIMER_SETTINGS)] && $::env(TIMER_SETTINGS) ne ""} {
+  source $::env(TIMER_SETTINGS)
+  puts "timing view: timer settings from $::env(TIMER_SETTINGS)"
+}
+
 # Report the slack that the model stands for
 report_worst_slack -max
 report_worst_slack -min
