@@ -13,24 +13,27 @@ PLACED_DATABASE = $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF = $(PLACED_DATABASE).def
 
 include tools/tools.mk
+include flow/stages.mk
 
 .PHONY: synth floorplan place picture cts route finish routed-picture equiv early bench model-test check-install check-floorplan ci
 
-synth: $(SYNTH_NETLIST)
+# Synthesis and layout stages
+# The flow runs each stage through its do- targets, which skip the flow's own date checks, so the stamps
+# alone decide what runs and a checkout that only changes file dates redoes nothing. The GDS has no such
+# target, and its rule gets the final DEF as an old file (-o) to keep make from following the dates back
+# through the earlier stages.
+synth:
+	$(call STAGE_RUN,synth,$(SYNTHESIZE))
 
 # Hand the netlist to the layout flow
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/func.sdc
-	mkdir -p $(FLOW_RESULTS)
-	cp $(SYNTH_NETLIST) $@
-	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
-	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+HANDOFF = mkdir -p $(FLOW_RESULTS) && cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
+  && cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v
-	$(FLOW) floorplan
+floorplan: synth
+	$(call STAGE_RUN,floorplan,$(HANDOFF) && $(FLOW) do-1_synth do-floorplan)
 
-place: $(FLOW_RESULTS)/1_2_yosys.v
-	$(FLOW) place
-	$(FLOW) 3_place.odb.def
+place: floorplan
+	$(call STAGE_RUN,place,$(FLOW) do-place && $(FLOW) 3_place.odb.def)
 
 $(PLACED_DEF): $(PLACED_DATABASE)
 	$(WRITE_FROM_DATABASE) 3_place.odb.def
@@ -42,14 +45,14 @@ picture: $(PLACED_DEF)
 	python3 flow/layout_pictures.py $(PLACED_DEF) --units runs/placed.png
 
 # Clock tree, routing and the final layout with its GDS and DEF
-cts: $(FLOW_RESULTS)/1_2_yosys.v
-	$(FLOW) cts
+cts: place
+	$(call STAGE_RUN,cts,$(FLOW) do-cts)
 
-route: $(FLOW_RESULTS)/1_2_yosys.v
-	$(FLOW) route
+route: cts
+	$(call STAGE_RUN,route,$(FLOW) do-route)
 
-finish: $(FLOW_RESULTS)/1_2_yosys.v
-	$(FLOW) finish
+finish: route
+	$(call STAGE_RUN,finish,$(FLOW) do-finish && $(FLOW) gds -o $(FLOW_RESULTS)/6_final.def)
 
 # ECO on the routed layout
 # A round starts from the routed database that make finish leaves, which stays as it is. Sign-off's
@@ -76,9 +79,15 @@ ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 ECO_ROOM_UM = 1.0
 export ECO_HOLD_TARGET_PS ECO_HOLD_GUARD_PS ECO_HOLD_LIST_PS ECO_SETUP_LIST_PS ECO_SETUP_KEEP_PS ECO_DELAY_CELL ECO_ROOM_UM
 
-.PHONY: eco eco-report
+.PHONY: eco eco-layout eco-report
 
-eco: $(ECO_RESULTS)/6_final.gds
+# Run the ECO stage when its inputs have changed
+# The stage's files are made anew each time it runs, whatever their dates.
+eco: finish
+	$(call STAGE_RUN,eco,rm -f $(ECO_DIR)/start/ends.done $(ECO_RESULTS)/6_1_fill.odb \
+	  && $(MAKE) --no-print-directory eco-layout)
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
 
 # Copy the sequential libraries for the ECO's timing
 # Their clock gates lose the enable condition on the clock arc. OpenSTA takes it literally, so that
@@ -134,7 +143,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-gds
 
 # Time the result as the start was timed
-eco-report: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/start/ends.done
+eco-report: eco
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D layout=eco --only parasitics \
 	  --out $(ECO_DIR)/final/signoff -j $(SIGNOFF_JOBS)
 	$(call ECO_TIMING,$(ECO_RESULTS)/6_final.def,$(ECO_DIR)/final,$(ECO_DIR)/final/signoff/parasitics)
@@ -161,7 +170,7 @@ SCAN_ENABLE = scan_en
 SCAN_OUTPUTS = scan_out
 PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 
-equiv: $(SYNTH_NETLIST)
+equiv: synth
 	$(if $(LAST_DATABASE),test $(LAST_DATABASE) -nt $(SYNTH_NETLIST) || { echo "equiv: $(LAST_DATABASE) is older than the synthesized netlist"; exit 1; })
 	$(if $(LAST_DATABASE),$(WRITE_FROM_DATABASE) $(if $(findstring /eco/,$(LAST_DATABASE)),FLOW_VARIANT=eco) \
 	  $(notdir $(LAST_DATABASE)).v)

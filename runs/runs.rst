@@ -210,6 +210,15 @@ freeze.
      - 0
      - 14,374
      - chain ends moved after the tree; r20's tree kept
+   * - s1 (``stage_redo.rst``)
+     - GDS
+     - +10.5 (flow)
+     - 0
+     - +2.5 (sign-off on r22, the same layout)
+     - 1
+     - 0
+     - 14,374 (r22, the same layout)
+     - stages are redone by the content of their inputs; the layout is r22's byte for byte
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.
