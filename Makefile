@@ -156,7 +156,7 @@ routed-picture: $(ECO_RESULTS)/6_final.def
 
 .PHONY: pictures
 pictures: $(ECO_RESULTS)/6_final.def picture routed-picture
-	python3 flow/layout_pictures.py $< --units runs/floorplan.png --clock runs/clock_tree.png
+	python3 flow/layout_pictures.py $< --units runs/floorplan.png --clock runs/clock_tree.png --eco runs/eco_cells.png
 
 # Equivalence of the last netlist with the RTL
 # The newest database of the flow gives the netlist, or the synthesized netlist where the flow has not run.

@@ -15,8 +15,11 @@ Hand-off views
 
 You build the views from the final layout with::
 
-    make finish
+    make eco
     make views
+
+``make eco`` runs the flow to the routed layout first, if it has not run,
+and then the ECO round of `ECOs`_, whose result is the final layout.
 
 They are written to ``build/kerava_srt/views/``, or to ``$(BUILD)/views``
 when you give another ``BUILD``.
@@ -79,7 +82,7 @@ on M4 on the east and west edges and on M5 on the north and south edges.
 ``make views`` holds the abstract to the final database
 (``scripts/check_abstract.tcl``): every signal and supply pin with its layer
 and shapes, the outline against the die, and an obstruction on every layer
-that the layout uses. It passed on r22 with all 190 pins
+that the layout uses. It passed on r22 and on release 1.1 with all 190 pins
 (``runs/view_abstract.rst``).
 
 .. list-table::
@@ -194,8 +197,8 @@ latency at its port registers at each corner, how far they lie under the
 worst hold slack inside the block at FF between the port and its registers
 (func mode, and shift mode for the scan ports). It is written by
 ``scripts/port_latency_table.py`` from ``port_register_latency.csv`` and the
-timing of the whole sign-off run on r22 (``runs/signoff_r22.rst``), with
-the latency from the flow's extraction::
+timing of the whole sign-off run r23 on the layout of release 1.1
+(``runs/release_1_1.rst``), with the latency from the flow's extraction::
 
     python3 scripts/port_latency_table.py build/kerava_srt/views/port_register_latency.csv OUT
 
@@ -327,7 +330,7 @@ the latency from the flow's extraction::
      - 224.6 to 228.5
      - 184.4 to 188.0
      - 78.5 to 85.8
-     - +2.5
+     - +8.6
 
 The block's registers are clocked earlier than a neighbour's at 380 ps: by
 74 to 86 ps on clk_core and by about 212 ps on clk_ingress at SS. A
@@ -508,7 +511,7 @@ the latest. Note the following when you use the models:
 
 ``make views`` holds each model to the routed block within 2 ps or 1%,
 whichever is larger (``scripts/check_models.tcl``, ``runs/view_models.rst``).
-On r22 every figure agrees within 0.78 ps at every corner. The layout tool
+On r22 and on release 1.1 every figure agrees within 0.78 ps at every corner. The layout tool
 writes the models with each input of a gate timed alone, as the sign-off
 timer times it. Its default times the inputs that carry one signal as
 switching together, which made the model's hold at s_axis_tvalid up to
@@ -546,7 +549,7 @@ the tolerance:
      - 7.18 / 7.13
 
 The model writer drops a full adder's arc from one output of the cell to the
-other. On r22 that arc lies on the path with the second-worst setup at
+other. On r22 and release 1.1 that arc lies on the path with the second-worst setup at
 m_axis_tready, 20.6 ps behind the worst, so it moves no figure. After any
 new layout, read the check's report before you use the models.
 
@@ -580,6 +583,44 @@ empty cell of its own name, and the chip's GDS merge must supply its layout.
    * - fakeram7_64x28
      - 2
      - detector profiles
+
+ECOs
+----
+
+The final layout is the routed layout of ``make finish`` with a round of
+engineering changes on top. ``make eco`` starts from that routed database
+(``results/asap7/kerava_srt/base/6_final.odb`` in the build folder), which
+it leaves as it is, and writes the result as the flow variant ``eco``
+(``results/asap7/kerava_srt/eco/``). A round runs these steps:
+
+1. The sign-off command extracts the start layout (``signoff run ...
+   --only parasitics``), and ``flow/eco_timing.tcl`` times it on that SPEF
+   in each mode (func, shift) and corner (SS, TT, FF), one session each.
+   Each session lists the endpoints under 10 ps of hold and under 200 ps of
+   setup.
+2. The edits file, ``flow/eco_hold.tcl`` by default (``ECO_EDITS``), makes
+   the changes. It puts a ``BUFx2_ASAP7_75t_R`` in front of each load pin
+   whose hold at TT or FF is under 7 ps (the 6 ps target and 1 ps of
+   guard), unless the endpoint has less than 40 ps of setup at SS.
+3. ``flow/eco.tcl`` removes the fill cells next to each new cell, locks every
+   other instance, legalizes the new cells, takes the old wires off the
+   changed nets and routes them again in an incremental global route and a
+   detailed route. It then fills the gaps and connects the supplies.
+4. The flow's final report and GDS merge run on the result.
+
+``make eco-report`` extracts and times the result in the same way and prints
+the worst hold by path class before and after. The sign-off configuration
+holds the start layout under ``[frozen]``. The ports, pins, outline, the
+place of every existing instance and the clock tree must stay as they
+were, and the logic may differ only by buffers. ``runs/eco_hold.rst``
+records the round of release 1.1.
+
+A later functional change can take the same round. Write its netlist patch
+as an edits file that adds and connects the cells with OpenROAD's database
+commands, and that appends every new instance to ``eco_cells`` and every net
+whose pins it changed to ``eco_nets``. Keep the file and the RTL change in
+``eco/``, and give it as ``ECO_EDITS``. The edits file is the only part that
+changes. No functional patch has been run through the round so far.
 
 What the chip must supply or check
 ----------------------------------

@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--units", help="PNG with the cells coloured by unit")
 parser.add_argument("--clock", help="PNG with the clock nets over a faint layout")
+parser.add_argument("--eco", help="PNG with the ECO's delay cells marked over a faint layout")
 parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
 parser.add_argument("--lef", nargs="*", help="LEF files, by default every LEF of the ASAP7 platform")
 arguments = parser.parse_args()
@@ -431,3 +432,30 @@ if arguments.clock:
             entries.append((f"{clock} {tier}", styles[clock, tier]))
     picture.legend(entries, picture.style(0x202020))
     picture.save(arguments.clock)
+
+# Mark the ECO's delay cells over a faint layout
+if arguments.eco:
+    picture = Picture()
+    outline = picture.style(0xFFFFFF, 0x404040, 2)
+    rows = picture.style(0xF4F4F4)
+    faint = picture.style(0xDCDCDC)
+    picture.box(outline, die)
+    picture.box(rows, core)
+    eco_cells = [(name, box) for name, unit, box in cells if re.fullmatch(r"eco_hold\d+", name)]
+    for name, unit, box in cells:
+        if not re.fullmatch(r"eco_hold\d+", name):
+            picture.box(faint, box)
+    macro_layer = picture.style(0xFAFAFA, 0x808080, 2)
+    faint_labels = picture.style(0x9A9A9A)
+    for function, label, box in macros:
+        picture.box(macro_layer, box)
+        picture.label(faint_labels, function, box)
+
+    # Ring each delay cell so that it shows at the picture's scale
+    marker = picture.style(0xFFFFFF, 0xC00000, 3)
+    core_cell = picture.style(0xC00000)
+    for name, box in eco_cells:
+        picture.box(marker, box.enlarged(picture.pixels(9), picture.pixels(9)))
+        picture.box(core_cell, box.enlarged(picture.pixels(2), picture.pixels(2)))
+    picture.legend([(f"ECO delay cells ({len(eco_cells)})", core_cell)], picture.style(0x202020))
+    picture.save(arguments.eco)

@@ -219,6 +219,15 @@ freeze.
      - 0
      - 14,374 (r22, the same layout)
      - stages are redone by the content of their inputs; the layout is r22's byte for byte
+   * - r23 (``eco_hold.rst``, ``release_1_1.rst``)
+     - ECO on r22, full sign-off
+     - +15.2 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 1
+     - 0
+     - 14,375
+     - ten delay cells give every hold endpoint 6 ps at TT and FF; placement and tree of r22 kept
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.

@@ -172,6 +172,41 @@ once:
 
 A file ``flow/eco_trial.tcl`` was taken as an ECO input and redid nothing.
 
+ECO stage
+---------
+
+Once the ECO stage was in the Makefile (commit ``25c6663`` with the edits
+of ``flow/eco_hold.tcl`` at that time), ``make eco BUILD=BUILD_FOLDER``
+ran on an empty scratch folder with the flow's default of 8 threads. It
+redid all seven stages in 9 min 31 s, and the ECO stage took 383 s of it,
+most of that in the sign-off command's extraction and the six timing
+sessions. Its base and ECO DEF files are byte for byte those of the main
+build folder. Two further runs on the same folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was changed
+     - stages redone
+     - time
+   * - e1
+     - nothing
+     - none
+     - 1.3 s
+   * - e2
+     - a space at the end of the first line of ``flow/eco_hold.tcl``
+     - eco
+     - 6 min 24 s
+
+.. code-block:: text
+
+    stage finish: kept
+    stage eco: redo, flow/eco_hold.tcl changed
+    stage eco: stamped after 383 s
+
+The ECO DEF of run e2 equals that of the first run byte for byte.
+
 Not checked
 -----------
 
