@@ -317,6 +317,27 @@ of a path that starts or ends at a macro is an estimate, in the block as in
 the model. The worst paths of the four groups above start or end at
 registers of the ingress port and its FIFO, and none passes a macro.
 
+Release 1.1
+-----------
+
+``make views`` on the layout of release 1.1 (the ECO's result, run r23)
+took 8 min 33 s, with a sign-off run beside it, and passed every check. The
+four groups above have the same block and model figures as on r22, since
+the ECO touched none of their paths, and the worst of all 38 groups is
+again the late clock-to-output at ``s_axis_tready`` at SS, 0.78 ps under
+the block:
+
+.. code-block:: text
+
+   slow     s_axis_tready    clock-to-output max   clk_ingress      1     494.28     493.50     -0.78
+   fast     timestamp        hold                  clk_core        32     157.69     157.76     +0.07
+   check models: pass
+
+Of the three attempts, the layout tool's writer with its default timer
+failed at s_axis_tvalid by up to 8.5 ps, OpenSTA's writer lacked the early
+clock-to-output arcs, and the layout tool's writer with each gate input
+timed alone passes within 0.78 ps.
+
 Not checked
 -----------
 
