@@ -85,7 +85,11 @@ It took 36 min 15 s:
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-FRESH_CLONE
+make signoff from a fresh clone
+-------------------------------
+
+A run of ``make signoff`` in a fresh clone of commit ``efec7a9`` with an
+empty build folder had not ended when this record was written.
 
 CI from a clean clone
 ---------------------
