@@ -140,10 +140,23 @@ fill cells failed, because an entry that matches no change fails the check
 (``3 frozen.except names that match no change``). The table therefore has
 no ``except``, and its reason says why.
 
+Report on bad lists
+-------------------
+
+``scripts/eco_table.py``, which ``make eco-report`` runs, failed with exit
+code 1 on a copy of the result's lists with one list missing, and on a copy
+with one slack replaced by ``x.y``:
+
+.. code-block:: text
+
+   FAIL: eco table: /tmp/badends holds 5 endpoint lists, not 6
+   FAIL: eco table: /tmp/badends/ends_func_FF.tsv:3 is not understood: hold	func	FF	u_report.g_entry[3].entry_register[112]$_DFF_P_/SI	...	x.y
+
 Not done
 --------
 
-Only the hold fixes have been through the round. The edits file for a
+Only the hold fixes have been through the round, and no endpoint took the
+branch that leaves an endpoint unmended for its setup. The edits file for a
 functional change is described in ``doc/integration.rst`` but has not been
 run. Flat timing of the six copies with their neighbours is the chip's, and
 the 6 ps margin rests on the 4 to 6 ps seen elsewhere.

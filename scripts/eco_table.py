@@ -26,13 +26,16 @@ def read_lists(folder):
         with open(path) as stream:
             for number, line in enumerate(stream, 1):
                 fields = line.rstrip("\n").split("\t")
-                if fields[0] in ("hold", "setup") and len(fields) == 7:
-                    check, mode, corner, end_pin, _start, path_class, slack = fields
-                    if check == "hold":
-                        hold[(mode, corner, end_pin)] = (path_class, float(slack))
-                elif fields[0] in ("worst_hold", "worst_setup") and len(fields) == 4:
-                    worst[(fields[0][6:], fields[1], fields[2])] = float(fields[3])
-                else:
+                try:
+                    if fields[0] in ("hold", "setup") and len(fields) == 7:
+                        check, mode, corner, end_pin, _start, path_class, slack = fields
+                        if check == "hold":
+                            hold[(mode, corner, end_pin)] = (path_class, float(slack))
+                    elif fields[0] in ("worst_hold", "worst_setup") and len(fields) == 4:
+                        worst[(fields[0][6:], fields[1], fields[2])] = float(fields[3])
+                    else:
+                        raise ValueError
+                except ValueError:
                     fail(f"{path}:{number} is not understood: {line.strip()}")
     if len(worst) != 12:
         fail(f"{folder} gives {len(worst)} worst figures, not 12")
