@@ -88,8 +88,28 @@ It took 36 min 15 s:
 make signoff from a fresh clone
 -------------------------------
 
-A run of ``make signoff`` in a fresh clone of commit ``efec7a9`` with an
-empty build folder had not ended when this record was written.
+``make signoff`` ran in a fresh clone of commit ``efec7a9`` beside the
+locked limits, with an empty build folder, on a machine shared with CI for
+part of the time. It ended with exit status 0 after 87 min 23 s:
+
+.. code-block:: text
+
+    stage finish: stamped after 21 s
+    stage eco: redo, no stamp
+    stage eco: stamped after 334 s
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    clock_report: pass
+    cells: 9171 hold buffers, 718.8 um2, 5.00% of 14375.2 um2 of cells (limit 7%)
+    check_floorplan: pass
+    xcheck: pass, no control output unknown once the reset has acted
+    throughput: 2 passed, 0 failed
+    check views: pass
+    check abstract: pass
+    check models: pass
+
+The base and ECO DEF files equal those of the main build folder byte for
+byte, and the sign-off figures, the clock report, the cell counts and the
+scan chains agree with the README's status table.
 
 CI from a clean clone
 ---------------------
