@@ -14,6 +14,7 @@ SYNTHESIZE = mkdir -p $(SYNTH_DIR) && { $(SYNTHESIS_TOOL) --run-record $(SYNTH_D
 # the tree's skew to the flow setting. The $$ references are filled in from flow/config.mk by the flow's make.
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
   OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+  PLATFORM_TCL=$(abspath tools/flow_timer.tcl) \
   CTS_ARGS='-buf_list {$$(CLOCK_BUFFER_CELLS)} -root_buf $$(CLOCK_TRUNK_CELL) -max_skew $$(CLOCK_MAX_SKEW_PS) -latency_as_skew -apply_ndr none' \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
