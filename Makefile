@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 TOP = kerava_srt
 BUILD ?= build/kerava_srt
-LANES ?= 4
+LANES ?= 3
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR = $(BUILD)/synth

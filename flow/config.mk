@@ -34,8 +34,8 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export CORE_UTILIZATION_TARGET = 0.63
 export CORE_MARGIN_UM = 2.16
-# Outline fixed at RTL freeze (run r11): core 302.940 x 201.960 um, die 309.420 x 208.440 um
-export FROZEN_CORE_UM = 302.940 201.960
+# Outline fixed for release 2.0 at three lanes: core 299.700 x 199.800 um, die 306.180 x 206.280 um
+export FROZEN_CORE_UM = 299.700 199.800
 export STORE_PIN_CHANNEL_UM = 8.0
 export MACRO_HALO_UM = 1.0
 export BAND_DENSITY_PCT = 50

@@ -1,7 +1,7 @@
 // Kerava-SRT top level
 
 module kerava_srt #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -93,7 +93,10 @@ if {$slvt_share > 25.0} {
 }
 
 # Measure the starting utilization
-# The floorplan sizes the core to 63% of cells and macros, and rounds it to whole sites and rows.
+# The floorplan sizes the core to 63% of cells and macros, and rounds it to whole sites and rows. The
+# height moves in steps of eight rows (2.16 um), which keep the store tiers' pins on M4 tracks, and the
+# width follows at 3:2. One step changes the core area by about 2.2% near 200 um, so the nearest step can
+# leave the utilization up to 0.7 points from 63%.
 set block [open_layout $::env(FLOORPLAN)]
 set area 0.0
 set placed 0
@@ -114,8 +117,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100 * $area / $core_area}]
 puts [format "cells: starting utilization %.2f%% (%.0f um2 over a core of %.0f um2, target 63%%)" \
   $utilization $area $core_area]
-if {abs($utilization - 63.0) > 0.5} {
-  fail [format "the starting utilization is %.2f%%, not 63%% within 0.5 points" $utilization]
+if {abs($utilization - 63.0) > 0.7} {
+  fail [format "the starting utilization is %.2f%%, not 63%% within 0.7 points" $utilization]
 }
 
 if {$failures} {
