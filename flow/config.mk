@@ -74,10 +74,14 @@ export CLOCK_MACRO_LEAD_PS = 35
 export CLOCK_MAX_SKEW_PS = 25
 
 # Timing repair, in ps
+# Hold is repaired on estimated wires after the tree and after global routing, 2 ps above the 6 ps goal.
+# The extracted tree still moves some branches by up to 9 ps against the estimate, so a few ends fall
+# under 6 ps after routing, and the ECO mends those (runs/flow_timing.rst).
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 6
+export HOLD_SLACK_MARGIN = 8
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*
 export NUM_CORES = 8
