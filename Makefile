@@ -55,9 +55,9 @@ finish: route
 	$(call STAGE_RUN,finish,$(FLOW) do-finish && $(FLOW) gds -o $(FLOW_RESULTS)/6_final.def)
 
 # ECO on the routed layout
-# A round starts from the routed database that make finish leaves, which stays as it is. Sign-off's
-# own parasitics of the start layout time each mode and corner in a session of its own, and the round
-# edits, places and routes in that database. The flow's final report and GDS merge then run on the
+# A round starts from the routed database that make finish leaves, which stays as it is. The finish
+# stage's OpenRCX parasitics of the start layout time each mode and corner in a session of its own, and
+# the round edits, places and routes in that database. The flow's final report and GDS merge then run on the
 # result as the flow variant eco, whose 6_final files are the release.
 ECO_RESULTS = $(abspath $(BUILD))/results/asap7/kerava_srt/eco
 ECO_DIR = $(BUILD)/eco
@@ -97,13 +97,14 @@ $(ECO_DIR)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
 # Time a layout in each mode and corner
-# $(1) is the DEF, $(2) the folder of the endpoint lists, $(3) the folder of the corners' SPEF files.
+# $(1) is the DEF, $(2) the folder of the endpoint lists, $(3) the SPEF file. The ASAP7 extraction rules
+# have one corner, so every corner reads the same file.
 define ECO_TIMING
 mkdir -p $(2)
 pids=""; \
 for mode in $(ECO_MODES); do \
   for corner in $(ECO_CORNERS); do \
-    ECO_DEF=$(1) ECO_SPEF=$(3)/$$corner.spef ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode ECO_CORNER=$$corner \
+    ECO_DEF=$(1) ECO_SPEF=$(3) ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode ECO_CORNER=$$corner \
       ECO_SEQ_LIB_DIR=$(ECO_DIR)/lib ECO_ENDS=$(2)/ends_$${mode}_$$corner.tsv \
       openroad -no_init -exit -threads 1 flow/eco_timing.tcl > $(2)/timing_$${mode}_$$corner.log 2>&1 & \
     pids="$$pids $$!"; \
@@ -116,12 +117,11 @@ test $$status -eq 0 || { echo "eco: a timing session failed, logs in $(2)"; exit
 endef
 
 # List the start layout's endpoints near a hold miss
+# The finish stage's OpenRCX SPEF is the sign-off extraction's but for its date (runs/flow_timing.rst).
 $(ECO_DIR)/start/ends.done: $(FLOW_RESULTS)/6_final.def $(ECO_SEQ_LIBS) flow/eco_timing.tcl constraints/func.sdc \
   constraints/shift.sdc
 	rm -f $@
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D layout=base --only parasitics \
-	  --out $(ECO_DIR)/start/signoff -j $(SIGNOFF_JOBS)
-	$(call ECO_TIMING,$(FLOW_RESULTS)/6_final.def,$(ECO_DIR)/start,$(ECO_DIR)/start/signoff/parasitics)
+	$(call ECO_TIMING,$(FLOW_RESULTS)/6_final.def,$(ECO_DIR)/start,$(FLOW_RESULTS)/6_final_open.spef)
 	touch $@
 
 # Run the round on the routed database
@@ -144,9 +144,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 # Time the result as the start was timed
 eco-report: eco
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D layout=eco --only parasitics \
-	  --out $(ECO_DIR)/final/signoff -j $(SIGNOFF_JOBS)
-	$(call ECO_TIMING,$(ECO_RESULTS)/6_final.def,$(ECO_DIR)/final,$(ECO_DIR)/final/signoff/parasitics)
+	$(call ECO_TIMING,$(ECO_RESULTS)/6_final.def,$(ECO_DIR)/final,$(ECO_RESULTS)/6_final_open.spef)
 	python3 scripts/eco_table.py --fixes $(ECO_DIR)/round/fixes.tsv --before $(ECO_DIR)/start --after $(ECO_DIR)/final \
 	  --target $(ECO_HOLD_TARGET_PS)
 
