@@ -17,8 +17,12 @@ module kerava_srt_tb;
   localparam logic [63:0] REPORT_EMPTY = '1;
   localparam logic [63:0] MASK_EMPTY = 64'hdead_0bad_0bad_beef;
 
-  localparam int UPDATE_CYCLES_BOUND = 66000;
-  localparam int UPDATE_CYCLES_LEAST = 49152;
+  // Update cycles of the built lane count
+  localparam int LANES_BUILT = 3;
+  localparam int MAC_CYCLES_ONE_LANE = 196608;
+  localparam int UPDATE_CYCLES_SLACK = 16848;
+  localparam int UPDATE_CYCLES_LEAST = MAC_CYCLES_ONE_LANE / LANES_BUILT;
+  localparam int UPDATE_CYCLES_BOUND = UPDATE_CYCLES_LEAST + UPDATE_CYCLES_SLACK;
 
   // Throughput runs
   localparam longint SOUNDING_PERIOD = 352500;
@@ -26,9 +30,9 @@ module kerava_srt_tb;
   localparam longint SETUP_CYCLES = 200000;
   localparam int OCCASION_DEPTH = 64;
 
-  // One update at four lanes, 49,152 MAC cycles plus the fill and the detector scan. The end watch takes the longest
-  // update seen in a report instead when that is longer, so it also holds at three lanes.
-  localparam int UPDATE_CYCLES = 49400;
+  // One update at three lanes, 65,536 MAC cycles plus the fill and the detector scan. The end watch takes the longest
+  // update seen in a report instead when that is longer, so it also holds at one and two lanes.
+  localparam int UPDATE_CYCLES = 65784;
 
   // Stimulus flags, one byte ahead of each beat
   localparam int FLAG_LAST = 0;
@@ -86,8 +90,8 @@ module kerava_srt_tb;
 
   // The lane count comes from +lanes=N, because the bench leaves the design's parameters as built. An update takes
   // its MAC cycles and at most 16,848 cycles more for the fill, the detector scans and the bank rewrites below three
-  // lanes, so a build with another lane count fails on the update cycles. The goal at four lanes is sign-off's.
-  int          lanes = 4;
+  // lanes, so a build with another lane count fails on the update cycles. The goal at three lanes is sign-off's.
+  int          lanes = LANES_BUILT;
   int          update_least = UPDATE_CYCLES_LEAST;
   int          update_bound = UPDATE_CYCLES_BOUND;
 
@@ -835,8 +839,12 @@ module kerava_srt_tb;
     ingress_state = xorshift(seed * 32'h9e37_79b9 + 32'h1234_5677) | 32'h1;
     core_state = xorshift(seed * 32'h85eb_ca6b + 32'h7f4a_7c15) | 32'h1;
     if ($value$plusargs("lanes=%d", lanes)) begin
-      update_least = 4 * UPDATE_CYCLES_LEAST / lanes;
-      update_bound = update_least + UPDATE_CYCLES_BOUND - UPDATE_CYCLES_LEAST;
+      if (lanes < 1 || lanes > 4) begin
+        fail($sformatf("+lanes=%0d is outside 1 to 4", lanes));
+        $finish;
+      end
+      update_least = MAC_CYCLES_ONE_LANE / lanes;
+      update_bound = update_least + UPDATE_CYCLES_SLACK;
     end
     throughput = test_name == $sformatf("throughput_g%0d", lanes);
     case (test_name)
