@@ -3,9 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Price clock wires on M5, the lowest clock layer
-set_wire_rc -clock -layer M5
-
 # Define the clock wiring rule
 # Clock wires get double spacing on M5 to M7, and the way down to the register pins keeps the layers'
 # own rules. Their width stays the layers' own, because the kit's width tables allow no double width on

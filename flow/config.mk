@@ -75,8 +75,8 @@ export CLOCK_MAX_SKEW_PS = 25
 
 # Timing repair, in ps
 # Hold is repaired on estimated wires after the tree and after global routing, 2 ps above the 6 ps goal.
-# The extracted tree still moves some branches by up to 9 ps against the estimate, so a few ends fall
-# under 6 ps after routing, and the ECO mends those (runs/flow_timing.rst).
+# Routing still moves an end's hold by up to 5 ps against the estimate, and the ECO mends the few ends
+# that land under its own 7 ps aim (runs/flow_timing.rst).
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 8
 
