@@ -324,8 +324,9 @@ $(VIEWS)/$(TOP).v: $(FINAL).v
 	mkdir -p $(@D)
 	cp $< $@
 
-# The kit has one set of extraction rules, so each corner gets the flow's own extraction.
-$(VIEWS)/$(TOP).%.spef: $(FINAL).spef
+# The kit has one set of extraction rules, so each corner gets the finish stage's OpenRCX extraction, which
+# is sign-off's.
+$(VIEWS)/$(TOP).%.spef: $(FINAL)_open.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -393,7 +394,7 @@ routed-check:
 # the throughput runs and the views' read-back. The read-back comes last, so that a fault of a view
 # does not keep the sign-off from running.
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
-FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+FINAL_SPEF = $(ECO_RESULTS)/6_final_open.spef
 
 .PHONY: routed-check signoff own-checks
 
