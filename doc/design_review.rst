@@ -42,7 +42,7 @@ Findings
    * - R5
      - A bank rebuild of 512 x G cycles in each update puts the update above 196,608/G cycles.
      - medium
-     - Banks depend only on the lane's hypotheses and are written after each ingress table load, and before each pass only at G below 3. The update goal at the built four lanes is 50,000 cycles.
+     - Banks depend only on the lane's hypotheses and are written after each ingress table load, and before each pass only at G below 3. The update goal at the built three lanes is 66,000 cycles, against 65,536 MAC cycles.
      - ``workload`` prints ``FIGURE update_cycles``, held by the goal of the sign-off limits.
    * - R6
      - Port 3 of one occasion is lost. The slot still looks valid, so 16 updates sum an old port 3 sample with the wrong phasor.
@@ -73,7 +73,7 @@ Findings
      - The band between the store tiers, about 26 um high, cannot hold a phasor bank and the lane logic at a placeable density.
      - high
      - Only the last bus stage, the operand register and the selector stay in the band. Lanes, banks, profile macros, detector and controller go east.
-     - Runs p3, p4 and r1 to r19 (``runs/runs.rst``): the band was the global-route hot spot until the lanes were held east during placement; r19 routed with no DRC.
+     - Runs p3, p4 and r1 to r19 (``runs/runs.rst``): the band was the global-route hot spot until the lanes were held east during placement, and r19 routed at four lanes with no DRC. The three-lane outline narrows the band to 31.61 um. The release 2.0 layout (r28) routed globally with no overflow on any layer and in detail with no router DRC violation (sign-off routing, ``runs/floorplan_lanes3.rst``).
    * - R12
      - A load parked in the last bus stage reaches the operand register about 1,020 cycles after its address and can miss a later store write.
      - medium
@@ -83,7 +83,7 @@ Findings
      - Macro clock pins joined to a built tree delay everything below the joint by about 45 ps, so the macros cannot be early and the skew window breaks.
      - medium
      - Macro clock pins are sinks of the register tree from the start, with their load counted and a target 20 to 40 ps early.
-     - ``scripts/clock_report.tcl`` on r19: 330.1 ps insertion, 39.2 ps skew, macros 22.9 ps early at SS.
+     - ``scripts/clock_report.tcl`` on every layout. On r19, at four lanes with 48 macro clock pins, it gave 330.1 ps insertion, 39.2 ps skew and macros 22.9 ps early at SS. On r28, the release 2.0 layout at three lanes with 47 macro clock pins, it gives 262.7 to 312.5 ps, 49.9 ps of skew and macros 29.5 ps early at SS.
    * - R14
      - scan_en and test_mode at half the period must reach about 9,000 pins over 340 um in func mode.
      - medium
@@ -117,7 +117,7 @@ Findings
    * - S6
      - At G = 1 or 2 store writes wait behind updates, and the block accepts an occasion only every 282 to 564 us.
      - medium
-     - At G below 3 a queued update is dropped, with no track change and no report, once more than 352,500 cycles less its array time (198,200 cycles at G = 1, 99,885 at G = 2) have passed since its occasion's first header was taken. Of the rest, the least recently updated UE's update starts first, because queue order starved UE 1 at G = 1. The built design has G = 4 and is unchanged.
+     - At G below 3 a queued update is dropped, with no track change and no report, once more than 352,500 cycles less its array time (198,200 cycles at G = 1, 99,885 at G = 2) have passed since its occasion's first header was taken. Of the rest, the least recently updated UE's update starts first, because queue order starved UE 1 at G = 1. The built design has G = 3, where neither is built.
      - ``make throughput`` (runs ``throughput_g1`` and ``throughput_g2``).
 
 Found in layout

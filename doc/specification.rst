@@ -8,9 +8,9 @@ arrival time of the first path, the peak, the noise floor and the Doppler
 shift, keeps a track of them, and sends a report on an AXI4-Stream port.
 
 The block is one flat level, ``kerava_srt``, in ASAP7 with a 1.41 GHz core
-clock and 44 SRAM macros at the built lane count of four. The SoC carries six copies,
-one per carrier. This document is the specification. ``doc/interface.rst``
-gives what is seen at the ports, and ``doc/design_review.rst`` the faults
+clock and 43 SRAM macros at the built lane count of three. The SoC carries
+six copies, one per carrier. This document is the specification.
+``doc/interface.rst`` gives what is seen at the ports, and ``doc/design_review.rst`` the faults
 found in the plan and their fixes.
 
 Parameters
@@ -25,7 +25,7 @@ Parameters
      - meaning
    * - ``LANES`` (G)
      - 1 to 4
-     - 4
+     - 3
      - Doppler lanes, each with two complex multipliers and one phasor bank
    * - ``SCAN_CHAINS``
      - fixed
@@ -485,11 +485,13 @@ The update runs in ``Q`` hypothesis passes with ``H`` hypotheses a lane:
      - 49,152
 
 In pass q, lane l holds hypotheses ``q G H + l H`` to ``q G H + l H + H - 1``.
-For each bin the lanes step through their hypotheses, and for each hypothesis
-through the four ports, eight cycles a port. Multiplier A takes age ``2i`` and
-multiplier B age ``2i+1`` in cycle i. Both products and the accumulator meet in
-a carry-save adder, so the accumulate loop closes in one cycle, and one
-carry-propagate add ends each eight-cycle sum.
+The built three lanes run one pass, and each lane holds 32 of the 96
+hypotheses, as many as its bank can hold. For each bin the lanes step
+through their hypotheses, and for each hypothesis through the four ports,
+eight cycles a port. Multiplier A takes age ``2i`` and multiplier B age
+``2i+1`` in cycle i. Both products and the accumulator meet in a carry-save
+adder, so the accumulate loop closes in one cycle, and one carry-propagate
+add ends each eight-cycle sum.
 
 A phasor bank word holds four phasors ``{Q8, I8}`` of one hypothesis, ages
 ``4j`` to ``4j+3`` from the low bits up, at address ``4 hl + j`` for the lane's
@@ -570,14 +572,14 @@ Sizes and margins
      - 262,400 cycles, 186 us of 250 us
      - 16 blocks
    * - MAC cycles per update
-     - 49,152 at G = 4
+     - 65,536 at G = 3
      - 64 bins x 96 hypotheses x 4 ports x 8 cycles / G
    * - update, start to detector result
-     - at most 50,000 cycles (35.5 us)
+     - at most 66,000 cycles (46.8 us)
      - MAC cycles, pipeline fill and the two detector scans
    * - array time per occasion
-     - 4 x 49,315 cycles, 140 us
-     - four UEs at G = 4
+     - 4 x 65,699 cycles, 186 us
+     - four UEs at G = 3, each update as long as in the workload run at three lanes on the frozen RTL (``runs/lanes.rst``)
    * - operand load latency
      - 4 cycles
      - address, macro, two bus stages, operand register
@@ -585,17 +587,34 @@ Sizes and margins
      - 16 clk_ingress cycles
      - see below
 
-The lane count was set from the first synthesis of the whole design. Three
-lanes gave 62,661 cells and four gave 67,909 (``runs/lanes.rst``). Four come
-nearest the planned size of about 82,000 cells as placed, and also give the
-update the most margin against its goal.
+Release 2.0 is built at the planned three lanes. Releases 1.0 and 1.1 were
+built at four, chosen when a synthesis of the frozen RTL gave 62,661 cells at
+three lanes and 67,909 at four (``runs/lanes.rst``), because four came nearer
+the planned 82,000 cells as placed. Four lanes then placed 85,640 cells
+(sign-off placement of release 1.1, run r23) and needed a 44th macro and a
+48th macro clock pin. Synthesis of release 2.0 at three lanes gives 62,381
+cells, of which 19,181 are registers, and 35,389 um2 with the macros
+(commit ``574960a``). The final layout places 77,375 cells without taps and
+fill, 5.6% under the plan, where four lanes were 4.4% over it
+(``runs/lanes.rst``).
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``5ae5237``. From then on an RTL change needs a
-reason from a sign-off report, a review or a failing test. The outline was
-fixed at the freeze from the 63% starting utilization and the 3:2 shape:
+reason from a sign-off report, a review or a failing test.
+
+The outline is derived from the built netlist at 63% starting utilization
+of cells and macros, 3:2 and wider east-west. It was first fixed at the
+freeze from the four-lane netlist, with a die of 309.42 x 208.44 um
+(64,496 um2), and releases 1.0 and 1.1 kept it. For release 2.0 it is fixed
+again by the same rule from the three-lane netlist. Its 11,801 um2 of cells,
+with all 19,181 flops counted at their scan size, and 25,557 um2 of macros
+need a core of 59,298 um2, which is 198.8 um high at 3:2. The core height
+moves in steps of eight rows (2.16 um), which keep the store tiers' pins on
+M4 tracks, so the nearest height is 199.80 um (740 rows) and the starting
+utilization is 62.4%. A margin of 3.24 um on every side holds the pins. The
+die must not exceed 64,500 um2.
 
 .. list-table::
    :header-rows: 1
@@ -605,13 +624,13 @@ fixed at the freeze from the 63% starting utilization and the 3:2 shape:
      - height (um)
      - area (um2)
    * - die
-     - 309.42
-     - 208.44
-     - 64,496
+     - 306.18
+     - 206.28
+     - 63,159
    * - core
-     - 302.94
-     - 201.96
-     - 61,182
+     - 299.70
+     - 199.80
+     - 59,880
 
 Changes since the freeze:
 
@@ -627,6 +646,9 @@ Changes since the freeze:
    * - ``7cc70c2``
      - the parser tests a block's early or missing end ahead of ``final_taken`` in ``PARSE_STREAM``
      - a surviving mutant showed that the test of ``final_taken`` ahead of the branch that loads ``abort_to_drain`` decided nothing; a proof of the parser against its frozen copy finds every register and output equal
+   * - ``574960a``
+     - the built lane count from four to three
+     - three lanes is the planned size and gives the planned 43 macros and the planned update of 65,536 MAC cycles. No RTL line changes except the default of ``LANES`` in the top module.
 
 Clocks, resets and modes
 ------------------------
@@ -697,21 +719,30 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle, wider east-west, at 63% starting utilization of
-cells and macros over the core. The west region holds the ingress logic, the
-ingress sine table, the four RE buffers and the IDFT with its sine table. The
-symbol store sits in a north and a south tier of 16 macros, each tier four
-column pairs two macros high, with the left column mirrored so that both
-columns' pins face a shared channel. The band between the tiers holds the
-last bus stage, the operand register and the selector. The east region holds
-the lanes beside their phasor banks, the profile macros, the detector, the
-track controller and the report port.
+cells and macros over the core, with the outline given under RTL freeze. The
+symbol store sits in the middle in a north and a south tier of 16 macros,
+each tier four column pairs two macros high, with the left column mirrored
+so that both columns' pins face a shared 8 um channel. The tiers are
+165.76 um wide and flush with the core's north and south edges. The band
+between them is 31.61 um high and holds the last bus stage, the operand
+register and the selector.
+
+The rest of the core width is shared between the west and east regions in
+proportion to the cell and macro area of their units, which gives 51.9 um
+west and 82.0 um east at three lanes. The west region holds the ingress
+logic, the ingress sine table, the four RE buffers and the IDFT with its
+sine table. The east region holds the three phasor banks in one column, each
+centred on a third of the core height with its pins toward its lane to the
+west. The lanes are held between the store and their banks. The profile
+macros face the detector, the track controller and the report port, which
+share a strip along the east edge.
 
 Clock tree
 ----------
 
 clk_core enters at the middle of the north edge. A trunk on M5 and above
 reaches the centre of the band and branches to the tiers and the regions.
-The tree has 48 macro clock pins at G = 4 (both ports of each RE
+The tree has 47 macro clock pins at G = 3 (both ports of each RE
 buffer count). Every flop and macro clock pin sees at most 380 ps of
 insertion delay at SS, within a 60 ps window. The macro clock pins are sinks
 of the register tree from the start and are clocked ahead of the register
@@ -725,10 +756,10 @@ The lead is the register mean's clock arrival minus the macros' mean. It adds
 to the slack of SRAM read paths at SS and of SRAM input hold at FF, and it
 takes the same amount from register-to-SRAM setup at SS and from SRAM read
 hold at FF. It comes from fewer buffer stages ahead of the macros, so it
-shrinks with the buffers' delay. In four trial trees with 20 to 43 ps of
-lead at SS, the lead at TT was 0.72 to 0.78 of the SS figure and at FF 0.58
-to 0.67 (``runs/clock_tree.rst``). A fixed lead at every corner is therefore
-not possible, and the rule is set for each corner:
+shrinks with the buffers' delay. In four trial trees at four lanes with 20
+to 43 ps of lead at SS, the lead at TT was 0.72 to 0.78 of the SS figure and
+at FF 0.58 to 0.67 (``runs/clock_tree.rst``). A fixed lead at every corner is
+therefore not possible, and the rule is set for each corner:
 
 .. list-table::
    :header-rows: 1
@@ -746,10 +777,11 @@ not possible, and the rule is set for each corner:
      - at least 11 ps
      - 20 ps scaled by 0.58, above the 7 ps that SRAM input hold needs
 
-The needs come from the sign-off slack of each kind of SRAM path on the final
-layout (run r22, ``runs/worst_paths.rst``), where the lead is 29.8, 21.5 and
-17.1 ps at SS, TT and FF, and on r20, which has the same placement and tree
-but an earlier repair:
+The needs come from the sign-off slack of each kind of SRAM path on the
+four-lane layout of release 1.0 (run r22, ``runs/worst_paths.rst``), whose
+placement and tree release 1.1 kept, where the lead is 29.8, 21.5 and 17.1 ps
+at SS, TT and FF, and on r20, which has the same placement and tree but an
+earlier repair:
 
 - SRAM read setup at SS. The worst read path, from the IDFT sine table to
   the twiddle operand register, has +75.7 ps in r22 and +28.4 ps in r20, so
@@ -767,6 +799,14 @@ but an earlier repair:
 The SS floor of 20 ps leaves 8 ps over the 12 ps need for later hold repair
 and ECOs. ``scripts/clock_report.tcl`` checks the lead at each corner and
 fails outside the rule. The tree is asked for 35 ps (``CLOCK_MACRO_LEAD_PS``).
+
+The rule is kept at three lanes, where the tree reaches 47 macro clock pins
+in a smaller core. On the release 2.0 layout (r28) the lead is 29.5, 21.3
+and 17.0 ps at SS, TT and FF, with 49.9 ps of skew at SS. SRAM read setup at
+SS has +53.7 ps, register-to-SRAM setup +53.8 ps, SRAM input hold at FF
++13.6 ps and SRAM read hold +141.1 ps (``runs/worst_paths.rst``), so each
+need above holds with margin. These figures rest on the typical-only SRAM
+views and are estimates.
 
 Power grid
 ----------
