@@ -86,6 +86,50 @@ if {$hold_share >= 7.0} {
   fail [format "hold buffers take %.2f%% of the cell area" $hold_share]
 }
 
+# Split the hold buffers into scan links and data paths
+# A buffer serves a scan link when every pin that it reaches, through further hold buffers, is a scan
+# flop's SI pin. The split is reported and not judged.
+proc hold_buffer {inst} {
+  regexp {(^|/)(eco_)?hold\d+$} [$inst getName]
+}
+
+proc scan_link_only {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[hold_buffer $load]} {
+      if {![scan_link_only $load]} {
+        return 0
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+set scan_buffers 0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  if {[logic_cell $inst] && [hold_buffer $inst] && [scan_link_only $inst]} {
+    incr scan_buffers
+    set scan_area [expr {$scan_area + [area $inst $block]}]
+  }
+}
+puts [format "cells: hold buffers on scan links %d (%.1f um2, %.2f%%), on data paths %d (%.1f um2, %.2f%%)" \
+  $scan_buffers $scan_area [expr {100 * $scan_area / $cell_area}] [expr {$hold_buffers - $scan_buffers}] \
+  [expr {$hold_area - $scan_area}] [expr {100 * ($hold_area - $scan_area) / $cell_area}]]
+
 set slvt_share [expr {100.0 * $slvt / $cells}]
 puts [format "cells: %d of %d cells SLVT, %.2f%% (limit 25%%)" $slvt $cells $slvt_share]
 if {$slvt_share > 25.0} {
