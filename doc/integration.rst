@@ -49,8 +49,10 @@ when you give another ``BUILD``.
      - clock latency at every port register, at each corner
 
 The kit has one set of extraction rules, so the three SPEF files hold the
-same extraction. They are named by corner so that you can read each with
-that corner's libraries.
+same extraction. It is the OpenRCX extraction of the final layout that the
+flow's final report writes (``flow/extract.tcl``), and it equals the
+sign-off extraction but for its date line. The files are named by corner so
+that you can read each with that corner's libraries.
 
 ``make views`` ends by reading every view back. It reads the abstract and
 the netlist with the kit's LEF and Liberty files, each SPEF onto the
@@ -67,7 +69,7 @@ compares it with the timing models (`Timing models`_).
 Outline and pins
 ----------------
 
-The block is a rectangle of 309.42 um by 208.44 um, wider east-west, with
+The block is a rectangle of 306.18 um by 206.28 um, wider east-west, with
 its origin at the lower left corner. The abstract blocks M1 to M8 over the
 whole outline, because the block's own wires use each of them: signals on
 M1 to M7, rails and straps on M1 to M3 and M5 to M8, and the cells and
@@ -82,8 +84,10 @@ on M4 on the east and west edges and on M5 on the north and south edges.
 ``make views`` holds the abstract to the final database
 (``scripts/check_abstract.tcl``): every signal and supply pin with its layer
 and shapes, the outline against the die, and an obstruction on every layer
-that the layout uses. It passed on r22 and on release 1.1 with all 190 pins
-(``runs/view_abstract.rst``).
+that the layout uses. It passed on r28, the layout of release 2.0 (the flow
+of commit ``6c02bac`` and the views of commit ``03732d6``), with all 190
+pins and their 244 shapes. ``runs/view_abstract.rst`` describes the check
+and its first runs.
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +95,27 @@ that the layout uses. It passed on r22 and on release 1.1 with all 190 pins
    * - ports
      - side
      - layer
-     - position on the current layout (um)
+     - position in r28 (um)
    * - clk_core
      - north
      - M5
-     - x = 154.7
+     - x = 153.1
    * - timestamp[31:0], rst_core_n
      - north
      - M5
-     - x = 171.6 to 174.6
+     - x = 169.9 to 173.0
    * - clk_ingress, rst_ingress_n, s_axis_tdata[63:0], s_axis_tvalid, s_axis_tlast, s_axis_tready
      - west
      - M4
-     - y = 95.0 to 101.6
+     - y = 93.9 to 100.4
    * - m_axis_tdata[63:0], m_axis_tvalid, m_axis_tlast, m_axis_tready
      - east
      - M4
-     - y = 84.3 to 124.2
+     - y = 83.1 to 123.1
    * - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
      - south
      - M5
-     - x = 134.8 to 174.6
+     - x = 133.2 to 173.0
 
 The floorplan keeps each group in a window of 40 um. The core clock sits at
 the middle of the north edge, the core group within 20 um of it, the ingress
@@ -123,7 +127,7 @@ Power
 -----
 
 The supply pins are on M9 alone. They are straps 1.6 um wide that run
-north-south from y = 3.231 um to y = 205.209 um.
+north-south from y = 3.231 um to y = 203.049 um.
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +201,12 @@ latency at its port registers at each corner, how far they lie under the
 worst hold slack inside the block at FF between the port and its registers
 (func mode, and shift mode for the scan ports). It is written by
 ``scripts/port_latency_table.py`` from ``port_register_latency.csv`` and the
-timing of the whole sign-off run r23 on the layout of release 1.1
-(``runs/release_1_1.rst``), with the latency from the flow's extraction::
+timing at FF of a sign-off run, whose output folder is given as ``OUT``::
 
     python3 scripts/port_latency_table.py build/kerava_srt/views/port_register_latency.csv OUT
+
+The figures are those of r28, the layout of release 2.0, with the latency
+and the hold both timed on the SPEF of the views.
 
 .. list-table::
    :header-rows: 1
@@ -214,126 +220,126 @@ timing of the whole sign-off run r23 on the layout of release 1.1
      - hold at FF (ps)
    * - m_axis_tdata
      - clk_core
-     - 297.0 to 300.6
-     - 225.8 to 231.0
-     - 186.6 to 193.0
-     - 79.4 to 83.0
-     - +58.5
+     - 307.3 to 309.2
+     - 234.7 to 239.2
+     - 194.1 to 199.9
+     - 70.8 to 72.7
+     - +63.4
    * - m_axis_tlast
      - clk_core
-     - 297.3 to 297.3
-     - 226.2 to 226.2
-     - 186.9 to 186.9
-     - 82.7 to 82.7
-     - +61.2
+     - 308.1 to 308.1
+     - 236.5 to 236.5
+     - 196.8 to 196.8
+     - 71.9 to 71.9
+     - +74.8
    * - m_axis_tready
      - clk_core
-     - 294.3 to 300.6
-     - 224.6 to 231.0
-     - 185.6 to 193.0
-     - 79.4 to 85.7
-     - +36.4
+     - 304.7 to 309.2
+     - 233.4 to 239.2
+     - 193.6 to 199.9
+     - 70.8 to 75.3
+     - +31.9
    * - m_axis_tvalid
      - clk_core
-     - 297.3 to 297.3
-     - 226.2 to 226.2
-     - 186.9 to 186.9
-     - 82.7 to 82.7
-     - +69.4
+     - 307.6 to 307.6
+     - 236.0 to 236.0
+     - 196.2 to 196.2
+     - 72.4 to 72.4
+     - +73.2
    * - rst_core_n
      - clk_core
-     - 299.7 to 299.7
-     - 227.6 to 227.6
-     - 187.8 to 187.8
-     - 80.3 to 80.3
-     - +32.1
+     - 301.0 to 301.0
+     - 225.5 to 225.5
+     - 182.8 to 182.8
+     - 79.0 to 79.0
+     - +31.1
    * - rst_core_n
      - clk_ingress
-     - 169.3 to 169.3
-     - 129.9 to 129.9
-     - 107.8 to 107.8
-     - 210.7 to 210.7
-     - +32.1
+     - 188.9 to 188.9
+     - 148.2 to 148.2
+     - 125.8 to 125.8
+     - 191.1 to 191.1
+     - +31.1
    * - rst_ingress_n
      - clk_core
-     - 300.5 to 300.5
-     - 228.4 to 228.4
-     - 188.7 to 188.7
-     - 79.5 to 79.5
-     - +37.8
+     - 308.8 to 308.8
+     - 236.9 to 236.9
+     - 196.8 to 196.8
+     - 71.2 to 71.2
+     - +44.2
    * - rst_ingress_n
      - clk_ingress
-     - 168.0 to 168.0
-     - 128.9 to 128.9
-     - 107.5 to 107.5
-     - 212.0 to 212.0
-     - +37.8
+     - 189.5 to 189.5
+     - 148.6 to 148.6
+     - 126.1 to 126.1
+     - 190.5 to 190.5
+     - +44.2
    * - s_axis_tdata
      - clk_ingress
-     - 165.6 to 168.0
-     - 123.8 to 126.0
-     - 101.4 to 102.9
-     - 212.0 to 214.4
-     - +16.6
+     - 189.3 to 192.5
+     - 141.1 to 143.9
+     - 114.4 to 117.0
+     - 187.5 to 190.7
+     - +16.8
    * - s_axis_tlast
      - clk_ingress
-     - 166.3 to 167.8
-     - 124.3 to 128.6
-     - 101.9 to 107.2
-     - 212.2 to 213.7
-     - +29.2
+     - 185.6 to 192.5
+     - 141.5 to 143.8
+     - 114.9 to 117.0
+     - 187.5 to 194.4
+     - +26.9
    * - s_axis_tready
      - clk_ingress
-     - 167.8 to 169.3
-     - 128.6 to 129.9
-     - 106.7 to 107.7
-     - 210.7 to 212.2
-     - +96.3
+     - 185.6 to 189.5
+     - 141.6 to 148.6
+     - 117.0 to 126.1
+     - 190.5 to 194.4
+     - +61.6
    * - s_axis_tvalid
      - clk_ingress
-     - 167.7 to 167.9
-     - 128.6 to 128.8
-     - 107.2 to 107.4
-     - 212.1 to 212.3
-     - +38.4
+     - 185.6 to 185.7
+     - 141.6 to 141.6
+     - 117.0 to 117.0
+     - 194.3 to 194.4
+     - +22.2
    * - scan_in
      - clk_core
-     - 293.5 to 303.8
-     - 223.6 to 229.5
-     - 181.5 to 189.9
-     - 76.2 to 86.5
-     - +21.1
+     - 295.5 to 308.9
+     - 224.5 to 237.3
+     - 185.7 to 197.2
+     - 71.1 to 84.5
+     - +22.9
    * - scan_in
      - clk_ingress
-     - 167.6 to 167.6
-     - 127.6 to 127.6
-     - 105.8 to 105.8
-     - 212.4 to 212.4
-     - +21.1
+     - 186.6 to 186.6
+     - 138.0 to 138.0
+     - 111.1 to 111.1
+     - 193.4 to 193.4
+     - +22.9
    * - scan_out
      - clk_core
-     - 293.5 to 306.4
-     - 223.4 to 230.7
-     - 181.3 to 188.0
-     - 73.6 to 86.5
-     - +57.6
+     - 298.5 to 307.8
+     - 227.6 to 233.0
+     - 188.5 to 192.1
+     - 72.2 to 81.5
+     - +59.2
    * - scan_out
      - clk_ingress
-     - 169.3 to 169.3
-     - 129.9 to 129.9
-     - 107.8 to 107.8
-     - 210.7 to 210.7
-     - +57.6
+     - 188.9 to 188.9
+     - 148.2 to 148.2
+     - 125.8 to 125.8
+     - 191.1 to 191.1
+     - +59.2
    * - timestamp
      - clk_core
-     - 294.2 to 301.5
-     - 224.6 to 228.5
-     - 184.4 to 188.0
-     - 78.5 to 85.8
-     - +8.6
+     - 298.5 to 303.9
+     - 229.0 to 232.0
+     - 189.1 to 192.2
+     - 76.1 to 81.5
+     - +23.2
 
 The block's registers are clocked earlier than a neighbour's at 380 ps: by
-74 to 86 ps on clk_core and by about 212 ps on clk_ingress at SS. A
+71 to 85 ps on clk_core and by 188 to 194 ps on clk_ingress at SS. A
 neighbour's register then launches into the block that much later and
 captures from it that much later. The port budgets count from the block's
 mean arrival (`Port budgets`_), so you must either balance the chip's tree
@@ -451,7 +457,7 @@ The block has eight chains of SDFH scan flops, stitched by location after
 placement. No chain crosses between the clocks, so the chains need no
 lockup latch. The lengths and polarities below are those that the scan
 trace of the scan shift simulation (``make scan-sim``) reads from the final
-layout of run r20. Because the flops have an inverting output, the polarity
+layout of run r28. Because the flops have an inverting output, the polarity
 of a chain can change with each layout.
 
 .. list-table::
@@ -467,13 +473,13 @@ of a chain can change with each layout.
      - scan_in[0] to scan_in[5]
      - scan_out[0] to scan_out[5]
      - clk_core
-     - 2,786 each
-     - as shifted in
+     - 2,643 each
+     - inverted
    * - 6
      - scan_in[6]
      - scan_out[6]
      - clk_core
-     - 2,784
+     - 2,642
      - as shifted in
    * - 7
      - scan_in[7]
@@ -511,13 +517,15 @@ the latest. Note the following when you use the models:
 
 ``make views`` holds each model to the routed block within 2 ps or 1%,
 whichever is larger (``scripts/check_models.tcl``, ``runs/view_models.rst``).
-On r22 and on release 1.1 every figure agrees within 0.78 ps at every corner. The layout tool
+On r28 the check passed at every corner, and the worst figure of every
+group in the models lies within 0.72 ps of the block's. The layout tool
 writes the models with each input of a gate timed alone, as the sign-off
 timer times it. Its default times the inputs that carry one signal as
-switching together, which made the model's hold at s_axis_tvalid up to
-8.5 ps larger than the block's. The table gives the block's figures, which
-are the sign-off timer's, and the model's for the ports that came nearest
-the tolerance:
+switching together, which on r22 made the model's hold at s_axis_tvalid up
+to 8.5 ps larger than the block's. The table gives the block's figures,
+which are the sign-off timer's, and the model's for the groups of r28 that
+came nearest the tolerance. Each figure is the worst over the group's bits
+and edges:
 
 .. list-table::
    :header-rows: 1
@@ -527,31 +535,31 @@ the tolerance:
      - SS block / model (ps)
      - TT block / model (ps)
      - FF block / model (ps)
-   * - s_axis_tvalid, falling
-     - hold
-     - 55.34 / 55.35
-     - 57.52 / 57.55
-     - 55.34 / 55.35
-   * - s_axis_tvalid, rising
-     - hold
-     - 44.51 / 44.46
-     - 45.75 / 45.78
-     - 45.69 / 45.71
-   * - s_axis_tready
+   * - clk_core
+     - earliest clock insertion
+     - 248.60 / 247.88
+     - 190.61 / 189.91
+     - 157.50 / 156.82
+   * - m_axis_tdata
      - late clock-to-output
-     - 494.28 / 493.50
-     - 352.31 / 351.71
-     - 274.61 / 274.41
-   * - m_axis_tready
-     - setup
-     - 60.12 / 60.26
-     - 23.99 / 23.97
-     - 7.18 / 7.13
+     - 576.71 / 577.08
+     - 408.30 / 408.43
+     - 314.72 / 315.21
+   * - m_axis_tvalid
+     - late clock-to-output
+     - 486.04 / 486.55
+     - 353.30 / 353.61
+     - 279.07 / 279.40
+   * - scan_out[7]
+     - late clock-to-output
+     - 377.27 / 376.87
+     - 276.07 / 275.90
+     - 220.07 / 220.11
 
 The model writer drops a full adder's arc from one output of the cell to the
-other. On r22 and release 1.1 that arc lies on the path with the second-worst setup at
-m_axis_tready, 20.6 ps behind the worst, so it moves no figure. After any
-new layout, read the check's report before you use the models.
+other. On r28 the worst setup path from m_axis_tready through that arc lies
+13.3 ps behind the worst path from that port at SS, so it moves no figure.
+After any new layout, read the check's report before you use the models.
 
 SRAM macros
 -----------
@@ -575,7 +583,7 @@ empty cell of its own name, and the chip's GDS merge must supply its layout.
      - 4
      - RE buffers of the IDFT, two ports
    * - fakeram7_128x64
-     - 4
+     - 3
      - phasor bank, one for each Doppler lane
    * - fakeram7_256x32
      - 2
@@ -593,10 +601,13 @@ engineering changes on top. ``make eco`` starts from that routed database
 it leaves as it is, and writes the result as the flow variant ``eco``
 (``results/asap7/kerava_srt/eco/``). A round runs these steps:
 
-1. The sign-off command extracts the start layout (``signoff run ...
-   --only parasitics``), and ``flow/eco_timing.tcl`` times it on that SPEF
-   in each mode (func, shift) and corner (SS, TT, FF), one session each.
-   Each session lists the endpoints under 10 ps of hold and under 200 ps of
+1. ``flow/eco_timing.tcl`` times the start layout in each mode (func,
+   shift) and corner (SS, TT, FF), one session each, on the SPEF that the
+   final report of ``make finish`` wrote
+   (``results/asap7/kerava_srt/base/6_final_open.spef``). That SPEF is the
+   OpenRCX extraction of ``flow/extract.tcl``, which ``flow/final_timing.tcl``
+   runs, and it equals the sign-off extraction but for its date line. Each
+   session lists the endpoints under 10 ps of hold and under 200 ps of
    setup.
 2. The edits file, ``flow/eco_hold.tcl`` by default (``ECO_EDITS``), makes
    the changes. It puts a ``BUFx2_ASAP7_75t_R`` in front of each load pin
@@ -608,12 +619,19 @@ it leaves as it is, and writes the result as the flow variant ``eco``
    detailed route. It then fills the gaps and connects the supplies.
 4. The flow's final report and GDS merge run on the result.
 
-``make eco-report`` extracts and times the result in the same way and prints
-the worst hold by path class before and after. The sign-off configuration
-holds the start layout under ``[frozen]``. The ports, pins, outline, the
+``make eco-report`` times the result in the same way, on the SPEF that the
+final report of the result wrote
+(``results/asap7/kerava_srt/eco/6_final_open.spef``), and prints the worst
+hold by path class before and after. The sign-off configuration holds the
+start layout under ``[frozen]``. The ports, pins, outline, the
 place of every existing instance and the clock tree must stay as they
-were, and the logic may differ only by buffers. ``runs/eco_hold.rst``
-records the round of release 1.1.
+were, and the logic may differ only by buffers.
+
+The round of release 2.0 (r28) added 2 cells. Both are on scan links whose
+hold at FF was 6.88 and 6.92 ps, above the target but under the guard, and
+the worst hold at FF rose from 6.88 to 7.38 ps in both modes. No other
+figure of ``make eco-report`` changed. ``runs/eco_hold.rst`` records the
+round of release 1.1, which added 10 cells to r22.
 
 A later functional change can take the same round. Write its netlist patch
 as an edits file that adds and connects the cells with OpenROAD's database
