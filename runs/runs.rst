@@ -5,9 +5,11 @@ One row for each layout run that decided something. WNS and TNS are the
 flow's own figures at SS in func mode unless the row says sign-off; hold is
 at FF. Overflow counts global-route edges over their adjusted capacity. Area
 is standard-cell area without fill. Figures through a macro rest on the
-typical-only SRAM views and are estimates. Every row is at LANES = 4 except
-the first. From l30 on, the rows carry the parser change made after the
-freeze.
+typical-only SRAM views and are estimates. The rows from p4 to r23 are at
+LANES = 4 and the others at three lanes. From l30 on, the rows carry the
+parser change made after the freeze. From r24 on, the layout has the
+release 2.0 outline, and area counts cells without taps, fill and decap
+(``scripts/check_cells.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +230,51 @@ freeze.
      - 0
      - 14,375
      - ten delay cells give every hold endpoint 6 ps at TT and FF; placement and tree of r22 kept
+   * - r24 (``flow_timing.rst``, ``floorplan_lanes3.rst``)
+     - GDS, sign-off slack
+     - +20.3 (sign-off), +16.1 (flow)
+     - 0
+     - +5.0 (sign-off), -4.1 (flow)
+     - 1
+     - 0
+     - 13,465
+     - three lanes place and route on the new outline with the flow of release 1.1; the flow's final figures differ from sign-off's
+   * - r25 (``flow_timing.rst``)
+     - GDS
+     - +3.9 (flow, own extraction)
+     - 0
+     - +7.8 (flow, own extraction)
+     - not kept
+     - not kept
+     - 13,610
+     - hold repair after detailed routing takes 3,653 buffers for 27 endpoints; dropped
+   * - r26 (``flow_timing.rst``)
+     - ECO, sign-off slack
+     - +16.4 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - not kept
+     - not kept
+     - 13,468
+     - the final report times on the sign-off extraction, corner by corner, within 0.05 ps of sign-off
+   * - r27 (``flow_timing.rst``)
+     - ECO
+     - +31.3 (sign-off timer)
+     - 0
+     - +7.7 (sign-off timer)
+     - 9
+     - 0
+     - 13,449
+     - estimates from the extraction rules after the tree stage; no ECO cell
+   * - r28 (``flow_timing.rst``, ``release_2_0.rst``)
+     - ECO, full sign-off
+     - +34.6 (sign-off timer)
+     - 0
+     - +6.9 (sign-off timer)
+     - 0
+     - 0
+     - 13,226
+     - estimates from the extraction rules in every stage; release 2.0
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.

@@ -1,12 +1,12 @@
 Worst paths of the signed-off layout
 ====================================
 
-These tables list what limits the final layout r22 (commit ``15e06b0``).
-They come from the timing facts of its whole sign-off run
-(``runs/signoff_r22.rst``), with the command's own extraction, in func mode:
-setup at SS and hold at FF. ``scripts/path_classes.py`` sorted the
-endpoints into classes and wrote the tables, given the run's output folder
-(its ``--out``)::
+These tables list what limits the final layout of release 2.0, r28 with its
+ECO (commit ``6c02bac``). They come from the timing facts of its whole
+sign-off run with ``--record`` (``runs/release_2_0.rst``), with the
+command's own extraction, in func mode: setup at SS and hold at FF.
+``scripts/path_classes.py`` sorted the endpoints into classes and wrote the
+tables, given the run's output folder (its ``--out``)::
 
     python3 scripts/path_classes.py OUT
 
@@ -30,46 +30,48 @@ Setup at SS
      - end point
      - slack (ps)
      - class
-   * - ``u_array.g_lane[2].g_used.u_lane.mult_sample_a[9]$_DFF_P_/QN``
-     - ``u_array.g_lane[2].g_used.u_lane.partial_a_re_sum[13]$_DFF_P_/D``
-     - +15.2
+   * - ``m_axis_tready``
+     - ``u_report.count[2]$_DFF_P_/D``
+     - +34.6
+     - port
+   * - ``u_array.g_lane[1].g_used.u_lane.square_second$_DFF_P_/QN``
+     - ``u_array.g_lane[1].g_used.u_lane.squared_row[71]$_DFF_P_/D``
+     - +40.7
      - multiplier or IDFT arithmetic
-   * - ``u_idft.product_low[3][8]$_DFF_P_/QN``
-     - ``u_idft.joined[3][33]$_DFF_P_/D``
-     - +18.4
-     - multiplier or IDFT arithmetic
-   * - ``u_array.g_lane[2].g_used.u_lane.mult_sample_a[5]$_DFF_P_/QN``
-     - ``u_array.g_lane[2].g_used.u_lane.partial_a_re_sum[7]$_DFF_P_/D``
-     - +19.2
-     - multiplier or IDFT arithmetic
-   * - ``u_array.g_lane[3].g_used.u_lane.power_sum[0]$_DFF_P_/QN``
-     - ``u_array.g_lane[3].g_used.u_lane.low_total[20]$_DFF_P_/D``
-     - +19.5
+   * - ``u_detector.floor_bits[2]$_DFF_P_/QN``
+     - ``u_detector.noise_linear[46]$_DFF_P_/D``
+     - +40.8
      - control and other
-   * - ``u_array.g_lane[1].g_used.u_lane.mult_sample_b[30]$_DFF_P_/QN``
-     - ``u_array.g_lane[1].g_used.u_lane.partial_b_im_sum[17]$_DFF_P_/D``
-     - +20.0
+   * - ``u_idft.sum_carries[2][5]$_DFF_P_/QN``
+     - ``u_idft.total[2][41]$_DFF_P_/D``
+     - +42.0
      - multiplier or IDFT arithmetic
-   * - ``u_array.g_lane[2].g_used.u_lane.power_sum[0]$_DFF_P_/QN``
-     - ``u_array.g_lane[2].g_used.u_lane.low_total[15]$_DFF_P_/D``
-     - +20.2
-     - control and other
-   * - ``u_array.g_lane[2].g_used.u_lane.acc_im_carry[2]$_DFF_P_/QN``
-     - ``u_array.g_lane[2].g_used.u_lane.sum_q[15]$_DFF_P_/D``
-     - +20.4
+   * - ``u_array.g_lane[2].g_used.u_lane.mult_sample_b[13]$_DFF_P_/QN``
+     - ``u_array.g_lane[2].g_used.u_lane.partial_b_im_sum[17]$_DFF_P_/D``
+     - +42.3
      - multiplier or IDFT arithmetic
-   * - ``u_idft.product_low[3][8]$_DFF_P_/QN``
-     - ``u_idft.joined[3][32]$_DFF_P_/D``
-     - +20.7
+   * - ``u_idft.sum_carries[0][0]$_DFF_P_/QN``
+     - ``u_idft.total[0][40]$_DFF_P_/D``
+     - +42.4
      - multiplier or IDFT arithmetic
-   * - ``u_detector.linear_entry[1]$_DFF_P_/QN``
-     - ``u_detector.u_peak_gate.u_icg/ENA``
-     - +20.8
-     - control and other
-   * - ``u_array.g_lane[2].g_used.u_lane.mult_booth_a[21]$_DFF_P_/QN``
-     - ``u_array.g_lane[2].g_used.u_lane.partial_a_re_sum[9]$_DFF_P_/D``
-     - +20.8
+   * - ``u_idft.joined[1][0]$_DFF_P_/QN``
+     - ``u_idft.term[2][33]$_DFF_P_/D``
+     - +43.7
      - multiplier or IDFT arithmetic
+   * - ``u_despreader.high_sum[3][0]$_DFF_P_/QN``
+     - ``u_despreader.product_high[3][24]$_DFF_P_/D``
+     - +43.8
+     - multiplier or IDFT arithmetic
+   * - ``u_array.g_lane[1].g_used.u_lane.mult_sample_b[25]$_DFF_P_/QN``
+     - ``u_array.g_lane[1].g_used.u_lane.partial_b_im_sum[9]$_DFF_P_/D``
+     - +43.9
+     - multiplier or IDFT arithmetic
+   * - ``m_axis_tready``
+     - ``u_report.m_axis_tdata[62]$_DFFE_PP_/D``
+     - +44.3
+     - port
+
+By class:
 
 .. list-table::
    :header-rows: 1
@@ -79,41 +81,41 @@ Setup at SS
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +75.7
+     - +53.7
      - 0
-     - 2,374
+     - 2,284
    * - register to SRAM input
-     - +57.5
+     - +53.8
      - 0
-     - 3,392
+     - 3,319
    * - multiplier or IDFT arithmetic
-     - +15.2
+     - +40.7
      - 0
-     - 4,391
+     - 3,924
    * - accumulate loop
-     - +84.7
+     - +80.9
      - 0
-     - 456
+     - 342
    * - operand bus
-     - +83.6
+     - +76.2
      - 0
-     - 4,498
+     - 4,437
    * - crossing
-     - +261.8
+     - +314.5
      - 0
      - 77
    * - port
-     - +24.3
+     - +34.6
      - 0
-     - 323
+     - 329
    * - scan chain
-     - +201.7
+     - +116.2
      - 0
-     - 20,173
+     - 19,173
    * - control and other
-     - +19.5
+     - +40.8
      - 0
-     - 7,978
+     - 7,768
 
 Hold at FF
 ----------
@@ -125,46 +127,48 @@ Hold at FF
      - end point
      - slack (ps)
      - class
-   * - ``timestamp[21]``
-     - ``timestamp_register[21]$_DFF_P_/D``
-     - +2.5
-     - port
-   * - ``u_array.g_lane[0].g_used.u_lane.mult_hyp[4]$_DFF_P_/QN``
-     - ``u_array.g_lane[0].g_used.u_lane.partial_hyp[3]$_DFF_P_/SI``
-     - +5.5
+   * - ``u_track.g_ue[0].record_mask_register[62]$_DFF_P_/QN``
+     - ``u_track.g_ue[1].record_mask_register[62]$_DFF_P_/SI``
+     - +7.4
      - scan chain
-   * - ``u_track.g_ue[1].record_mask_register[21]$_DFF_P_/QN``
-     - ``u_track.g_ue[0].record_mask_register[16]$_DFF_P_/SI``
-     - +5.6
+   * - ``u_track.g_ue[0].record_mask_register[28]$_DFF_P_/QN``
+     - ``u_track.g_ue[1].record_mask_register[28]$_DFF_P_/SI``
+     - +7.5
      - scan chain
-   * - ``u_track.g_ue[1].record_mask_register[6]$_DFF_P_/QN``
-     - ``u_track.g_ue[0].record_mask_register[6]$_DFF_P_/SI``
-     - +6.0
+   * - ``u_track.g_ue[0].record_mask_register[55]$_DFF_P_/QN``
+     - ``u_track.g_ue[1].record_mask_register[55]$_DFF_P_/SI``
+     - +7.6
      - scan chain
-   * - ``u_track.detect_cycles[15]$_DFFE_PP_/QN``
-     - ``u_report.g_entry[3].entry_register[108]$_DFF_P_/SI``
-     - +6.3
+   * - ``u_report.g_entry[1].entry_register[48]$_DFF_P_/QN``
+     - ``u_report.g_entry[2].entry_register[213]$_DFF_P_/SI``
+     - +7.9
      - scan chain
-   * - ``u_track.g_ue[1].record_mask_register[2]$_DFF_P_/QN``
-     - ``u_track.g_ue[0].record_mask_register[2]$_DFF_P_/SI``
-     - +6.3
+   * - ``u_array.update_mask[45]$_DFF_P_/QN``
+     - ``u_track.g_ue[1].record_ports_register[3]$_DFF_P_/SI``
+     - +8.0
      - scan chain
-   * - ``u_parser.cut_count[5]$_DFFE_PP_/QN``
-     - ``u_report.g_entry[0].entry_register[11]$_DFF_P_/SI``
-     - +6.7
+   * - ``u_report.g_entry[3].entry_register[134]$_DFF_P_/QN``
+     - ``u_report.g_entry[2].entry_register[230]$_DFF_P_/SI``
+     - +8.2
      - scan chain
-   * - ``u_array.g_operand[2].slot_data[52]$_DFF_P_/QN``
-     - ``u_store.g_group[0].stage_two_register[252]$_DFF_P_/SI``
-     - +6.9
+   * - ``u_report.g_entry[3].entry_register[211]$_DFF_P_/QN``
+     - ``u_report.g_entry[2].entry_register[163]$_DFF_P_/SI``
+     - +8.3
      - scan chain
-   * - ``u_array.best_entry[1]$_DFFE_PP_/QN``
-     - ``u_array.pair_entry[1][26]$_DFFE_PP_/SI``
-     - +7.0
+   * - ``u_report.g_entry[1].entry_register[233]$_DFF_P_/QN``
+     - ``u_report.g_entry[2].entry_register[233]$_DFF_P_/SI``
+     - +8.3
      - scan chain
-   * - ``u_track.g_ue[1].record_mask_register[0]$_DFF_P_/QN``
-     - ``u_track.g_ue[0].record_mask_register[7]$_DFF_P_/SI``
-     - +7.0
+   * - ``u_track.g_ue[0].current_ramp_register[14]$_DFF_P_/QN``
+     - ``u_track.g_ue[1].current_ramp_register[14]$_DFF_P_/SI``
+     - +8.4
      - scan chain
+   * - ``u_detector.entry[2]$_DFF_P_/QN``
+     - ``u_detector.linear_value[7]$_DFF_P_/SI``
+     - +8.4
+     - scan chain
+
+By class:
 
 .. list-table::
    :header-rows: 1
@@ -174,71 +178,71 @@ Hold at FF
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +140.5
+     - +141.1
      - 0
      - 2,080
    * - register to SRAM input
-     - +14.7
+     - +13.6
      - 0
-     - 3,392
+     - 3,319
    * - multiplier or IDFT arithmetic
-     - +14.9
+     - +15.6
      - 0
-     - 4,682
+     - 4,128
    * - accumulate loop
-     - +53.3
+     - +51.7
      - 0
-     - 456
+     - 342
    * - operand bus
-     - +11.2
+     - +13.0
      - 0
-     - 4,560
+     - 4,496
    * - port
-     - +2.5
-     - 2
-     - 258
-   * - scan chain
-     - +5.5
-     - 234
-     - 20,173
-   * - control and other
-     - +13.1
+     - +16.8
      - 0
-     - 7,982
+     - 268
+   * - scan chain
+     - +7.4
+     - 74
+     - 19,173
+   * - control and other
+     - +12.1
+     - 0
+     - 7,768
 
 Crossings have no hold check: the constraints bound the paths between the
 clocks by a maximum delay of one period and take them out of hold, because
 the clocks are asynchronous.
+
+Against release 1.1
+-------------------
+
+Release 1.1 (r23, four lanes) had its least setup in the lanes' Booth rows
+(+15.2 ps) and its least hold at the timestamp inputs (+2.5 ps before the
+ECO). At three lanes, with the flow's estimates taken from the extraction
+rules, every class has at least +34.6 ps of setup, and the report stream's
+ready input into the report counter is now the worst setup path. The scan
+links hold the least hold margin (+7.4 ps, 74 endpoints under 10 ps against
+226 in release 1.1), and no other class comes under 12 ps.
 
 What to change first
 --------------------
 
 If a class needed margin, these are the first changes, cheapest first:
 
-- Multiplier or IDFT arithmetic (setup +15.2 ps). The lanes' Booth rows
-  into the carry-save partial sums and the IDFT's product halves into the
-  joined sum set the clock. Swap the cells on these cones to SLVT first,
-  because only 6.9% of the cells are SLVT against the 25% allowed, and no
-  RTL changes. A further compressor level before the partial register would
-  move logic to the next stage, at the cost of an RTL change.
-- Control and other (setup +19.5 ps). The worst are the lanes' power sum
-  into the exponent and mantissa of ``low_total``, and the detector's clock
-  gate enable. The same SLVT swap serves both, ahead of any RTL change.
-- Port paths (setup +24.3 ps, hold +2.5 ps). The hold at the timestamp
-  inputs is the block's least margin. Raise the early repair of the data
-  inputs in ``flow/post_cts.tcl`` from 10 ps to 15 ps: the cells go on the
-  input nets alone, and setup there has 24 ps.
-- Scan links (hold +5.5 ps, 234 endpoints under 10 ps). Neighbouring flops
-  on different leaf buffers make the shortest links. Give the SI pins a
-  larger hold margin in the repair, which costs delay cells on links that
-  shift mode times at 10 ns.
-- Operand bus (hold +11.2 ps). The stage-one to stage-two registers sit side
-  by side in the store's channels. A larger hold margin on these register
-  pairs would add delay cells in the channels, where room is short, so leave
-  them as long as the margin holds.
-- Register to SRAM input (setup +57.5 ps, hold +14.7 ps). The macro clock
-  lead sets both. Raise the lead toward 40 ps at SS if hold needs margin,
-  which the setup allows, within the skew window
-  (``doc/specification.rst``, macro clock lead).
-- SRAM read to register (setup +75.7 ps, hold +140.5 ps), accumulate loop
-  (setup +84.7 ps) and crossings have margin, and need nothing.
+- Port paths (setup +34.6 ps). ``m_axis_tready`` enters with 280 ps of its
+  period gone and reaches the report counter and the output data enables.
+  Keep the report output flops' region narrow (``REPORT_REGION_WIDTH_UM``)
+  and move the counter's flops into it before any RTL change.
+- Multiplier or IDFT arithmetic (setup +40.7 ps) and control and other
+  (+40.8 ps). Only 9.3% of the cells are SLVT against the 25% allowed, so a
+  threshold swap on these cones comes first, and no RTL changes.
+- Scan links (hold +7.4 ps). Neighbouring flops on different leaf buffers
+  make the shortest links. A larger hold margin on the SI pins costs delay
+  cells on links that shift mode times at 10 ns.
+- Operand bus (hold +13.0 ps) and register to SRAM input (hold +13.6 ps).
+  The macro clock lead sets the second. Raise the lead toward 40 ps at SS if
+  hold needs margin, which the setup of +53.8 ps allows, within the skew
+  window (``doc/specification.rst``, macro clock lead).
+- SRAM read to register (setup +53.7 ps, hold +141.1 ps), the accumulate
+  loop (setup +80.9 ps) and crossings have margin, and need nothing.

@@ -21,7 +21,7 @@ gds = "$build/results/asap7/kerava_srt/$layout/6_final.gds"
 figure = "hold_slack_ns"
 min = 0.006
 
-# The ECO on the routed layout of release 1.0
+# The ECO on the routed layout that make finish leaves
 [frozen]
 start = "$build/results/asap7/kerava_srt/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
