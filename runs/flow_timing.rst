@@ -111,21 +111,37 @@ layout=base``):
      - sign-off (r24)
      - flow after (r26)
      - sign-off (r26)
+     - flow, release 2.0 (r28 with its ECO)
+     - sign-off, release 2.0
    * - worst setup at SS
      - +16.05 ps
      - +20.26 ps
      - +16.33 ps
      - +16.35 ps
+     - +34.10 ps
+     - +34.61 ps
    * - worst hold at FF
      - -4.12 ps
      - +5.04 ps
      - +5.59 ps
      - +5.54 ps
+     - +7.42 ps
+     - +7.38 ps
    * - endpoints under 6 ps of hold at FF
      - not reported
      - 3
      - 1
      - 1
+     - not reported
+     - 0
+
+The release 2.0 columns come from the ECO variant's ``final timing:`` lines
+and from the whole sign-off run of ``runs/release_2_0.rst``. The worst setup
+path there starts at ``m_axis_tready``, whose budget counts from a reference
+register's clock arrival. A session of the layout tool with the slow corner
+alone gives it +34.34 ps on the same SPEF, so 0.27 ps of the 0.51 ps lies
+between the two timers and the rest comes from the final report's session,
+which holds both corners.
 
 Hold that routing took
 ----------------------
@@ -202,6 +218,6 @@ the platform's values. r28 leaves that line out.
 The hold change is counted over the ends that are under 15 ps at FF both at
 global route and after routing (1,151 in r26, 1,113 in r27, 1,213 in r28),
 with the global-route figures estimated as that run's flow estimated them.
-r28 is the release 2.0 flow. Its flow figures lie within 0.5 ps of the
+r28 is the release 2.0 flow. Its flow figures lie within 0.6 ps of the
 sign-off timer's: +34.10 ps of setup at SS and +6.93 ps of hold at FF
 against +34.61 and +6.88 ps, from the ECO's OpenSTA sessions on the same SPEF.
