@@ -59,6 +59,56 @@ that stock blocks break too. The bench's runs took 56 s together, over the
 command's 40 s guide, which it notes. Power, IR drop and every figure
 through an SRAM are estimates.
 
+Release run
+-----------
+
+The release run takes every check, compares the main figures with
+``runs/signoff.csv`` and asks that nothing be open. It ran on commit
+``202d769``, with ``signoff/pending`` empty, in a checkout beside the locked
+limits on the same build folder::
+
+    signoff run signoff/kerava_srt.toml -D build=BUILD_FOLDER --release --out OUT -j 8
+
+It took 41 min 55 s, beside the CI trial below:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 282 s
+    PASS  frozen       7 of 7 items passed, 334 s
+    PASS  clocks       16 of 16 items passed, 760 s
+    PASS  ir           2 of 2 items passed, 1535 s
+    PASS  drc          3 of 3 items passed, 2393 s
+    PASS  mutants      2 of 2 items passed, 2502 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the run with the record. The commits after
+``202d769`` change documents only.
+
+CI from a clean clone
+---------------------
+
+``.ci/run`` in a clean clone of commit ``202d769``, with an empty home
+folder and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in
+the environment, passed all eleven steps in 28 min 30 s, beside the release
+run:
+
+.. code-block:: text
+
+    ci: model-test PASS in 30 s
+    ci: bench PASS in 328 s
+    ci: throughput PASS in 351 s
+    ci: synth PASS in 13 s
+    ci: finish PASS in 204 s
+    ci: eco PASS in 187 s
+    ci: equiv PASS in 22 s
+    ci: early PASS in 166 s
+    ci: routed-check PASS in 390 s
+    ci: check-floorplan PASS in 17 s
+    ci: 11 passed, 0 failed
+
 Own scripts
 -----------
 
