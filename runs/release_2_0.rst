@@ -109,6 +109,32 @@ run:
     ci: check-floorplan PASS in 17 s
     ci: 11 passed, 0 failed
 
+make signoff from a fresh clone
+-------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``ee9cc05`` with an empty
+build folder. It rebuilt synthesis, the layout and the ECO, wrote the views,
+ran the whole sign-off (``-j 4``), the own scripts, the throughput runs and
+the views' checks, and ended with exit status 0 in 98 min 20 s, beside no
+other run for most of it:
+
+.. code-block:: text
+
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    clock_report: pass
+    check_cells: pass
+    check_floorplan: pass
+    scan: pass both clocks, 2771 shift cycles
+    xcheck: pass, no control output unknown once the reset has acted
+    throughput: 2 passed, 0 failed
+    check views: pass
+    check abstract: pass
+    check models: pass
+
+Its base and ECO DEFs equal the main build's byte for byte, and its SPEF
+files differ only in the date line. Its sign-off figures equal those of the
+status table in the README, which therefore holds for a fresh build.
+
 Own scripts
 -----------
 
@@ -215,3 +241,16 @@ gains most from the flow's new estimates: the lanes' arithmetic,
 which limited release 1.1, now has +40.7 ps. Power and IR drop rest on the
 macro powers of the requirements and on typical-only SRAM views, so both are
 estimates.
+
+Not run
+-------
+
+- No flat timing of the chip with its six copies was run, so the 6 ps hold
+  goal still rests on figures from other blocks.
+- The ECO ran with hold edits only. A functional patch in ``eco/`` is
+  described in ``doc/integration.rst`` and was not run.
+- Release 1.1 was rebuilt to its ECO layout and timed, and its views and
+  whole sign-off were not run again.
+- The power and IR-drop figures rest on the requirements' macro powers and
+  the typical-only SRAM views, and were not checked against any other
+  source.
