@@ -15,6 +15,24 @@ PLACED_DEF = $(PLACED_DATABASE).def
 include tools/tools.mk
 include flow/stages.mk
 
+# SRAM corner views
+# The kit gives each macro a typical view only. The generator scales it to SS and FF from the kit's own
+# cells, and every timing session reads the view of its corner from this folder.
+SRAM_VIEWS = $(abspath $(BUILD))/sram_views
+SRAM_MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64
+SRAM_VIEW_FILES = $(foreach macro,$(SRAM_MACROS),$(foreach corner,SS TT FF,$(SRAM_VIEWS)/$(macro)_$(corner).lib))
+export SRAM_VIEWS
+
+.PHONY: sram-views sram-views-test
+
+sram-views: $(SRAM_VIEW_FILES)
+
+$(SRAM_VIEW_FILES) &: scripts/sram_views.py
+	python3 scripts/sram_views.py --out $(SRAM_VIEWS)
+
+sram-views-test:
+	BUILD_DIR=$(abspath $(BUILD))/sram_views_test tests/views/run_sram_views.sh
+
 .PHONY: synth floorplan place picture cts route finish routed-picture equiv early bench model-test check-install check-floorplan ci
 
 # Synthesis and layout stages
@@ -29,7 +47,7 @@ synth:
 HANDOFF = mkdir -p $(FLOW_RESULTS) && cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
   && cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
-floorplan: synth
+floorplan: synth $(SRAM_VIEW_FILES)
 	$(call STAGE_RUN,floorplan,$(HANDOFF) && $(FLOW) do-1_synth do-floorplan)
 
 place: floorplan
@@ -83,7 +101,7 @@ export ECO_HOLD_TARGET_PS ECO_HOLD_GUARD_PS ECO_HOLD_LIST_PS ECO_SETUP_LIST_PS E
 
 # Run the ECO stage when its inputs have changed
 # The stage's files are made anew each time it runs, whatever their dates.
-eco: finish
+eco: finish $(SRAM_VIEW_FILES)
 	$(call STAGE_RUN,eco,rm -f $(ECO_DIR)/start/ends.done $(ECO_RESULTS)/6_1_fill.odb \
 	  && $(MAKE) --no-print-directory eco-layout)
 
@@ -118,7 +136,7 @@ endef
 
 # List the start layout's endpoints near a hold miss
 # The finish stage's OpenRCX SPEF is the sign-off extraction's but for its date (runs/flow_timing.rst).
-$(ECO_DIR)/start/ends.done: $(FLOW_RESULTS)/6_final.def $(ECO_SEQ_LIBS) flow/eco_timing.tcl constraints/func.sdc \
+$(ECO_DIR)/start/ends.done: $(FLOW_RESULTS)/6_final.def $(ECO_SEQ_LIBS) $(SRAM_VIEW_FILES) flow/eco_timing.tcl constraints/func.sdc \
   constraints/shift.sdc
 	rm -f $@
 	$(call ECO_TIMING,$(FLOW_RESULTS)/6_final.def,$(ECO_DIR)/start,$(FLOW_RESULTS)/6_final_open.spef)
@@ -179,11 +197,11 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 EARLY_INPUT = $(if $(wildcard $(PLACED_DATABASE)),$(PLACED_DEF),$(SYNTH_NETLIST))
 
-early:
+early: $(SRAM_VIEW_FILES)
 	$(if $(wildcard $(PLACED_DATABASE)),$(MAKE) --no-print-directory $(PLACED_DEF))
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
-bench:
+bench: $(SRAM_VIEW_FILES)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
 
 # Own checks
@@ -209,7 +227,7 @@ check-install:
 # CI_FLOW is the last stage of the flow that CI runs. A step whose input step failed is counted as
 # failed without being run.
 CI_FLOW ?= finish
-CI_STEPS = check-install model-test bench throughput synth $(CI_FLOW) eco equiv early routed-check check-floorplan
+CI_STEPS = check-install model-test sram-views-test bench throughput synth $(CI_FLOW) eco equiv early routed-check check-floorplan
 CI_LOGS = $(BUILD)/ci
 
 ci:
@@ -309,7 +327,7 @@ VIEW_FILES = $(addprefix $(VIEWS)/,$(TOP).gds $(TOP).lef $(TOP).v func.sdc shift
 
 .PHONY: views
 
-views: $(VIEW_FILES) $(VIEW_WORK)/func_undriven.sdc $(FINAL).def
+views: $(VIEW_FILES) $(VIEW_WORK)/func_undriven.sdc $(FINAL).def $(SRAM_VIEW_FILES)
 	VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)" openroad -no_init -exit -threads 1 scripts/check_views.tcl
 	DESIGN=$(FINAL).def LEF=$(VIEWS)/$(TOP).lef GDS=$(VIEWS)/$(TOP).gds \
 	  openroad -no_init -exit -threads 1 scripts/check_abstract.tcl
@@ -348,7 +366,7 @@ $(VIEW_WORK)/func_undriven.sdc: constraints/func.sdc
 	grep -v set_driving_cell $< > $@
 
 $(VIEWS)/$(TOP).%.lib: $(FINAL).odb $(VIEWS)/$(TOP).%.spef $(VIEW_WORK)/func_undriven.sdc scripts/timing_view.tcl \
-  $(VIEW_TIMER_SETTINGS)
+  $(VIEW_TIMER_SETTINGS) $(SRAM_VIEW_FILES)
 	DESIGN=$(FINAL).odb CORNER=$* SPEF=$(VIEWS)/$(TOP).$*.spef SDC=$(VIEW_WORK)/func_undriven.sdc LIBERTY=$@ \
 	  TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(VIEW_SESSION) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_$*.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -356,7 +374,7 @@ $(VIEWS)/$(TOP).%.lib: $(FINAL).odb $(VIEWS)/$(TOP).%.spef $(VIEW_WORK)/func_und
 # The clock report also fails on a miss of the insertion or skew target, and still writes the table. Such a
 # miss is left to sign-off, so it does not stop the hand-off, while a missing latency fails the view check.
 $(VIEWS)/port_register_latency.csv: $(FINAL).def $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP).$(corner).spef) \
-  constraints/func.sdc scripts/clock_report.tcl
+  constraints/func.sdc scripts/clock_report.tcl $(SRAM_VIEW_FILES)
 	mkdir -p $(VIEW_WORK)/clock
 	rm -f $(VIEW_WORK)/clock/port_register_latency.csv
 	DESIGN=$(FINAL).def CORNERS="$(VIEW_CORNERS)" SPEF_SLOW=$(VIEWS)/$(TOP).slow.spef \
@@ -386,7 +404,7 @@ ir-estimate:
 
 # Routed layout against its limits
 # Router DRC and slack in both modes; a miss fails unless signoff/pending lists it.
-routed-check:
+routed-check: $(SRAM_VIEW_FILES)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only routing,slack --out $(SIGNOFF_OUT)/routed -j $(SIGNOFF_JOBS)
 
 # Full sign-off from the RTL
@@ -401,7 +419,7 @@ FINAL_SPEF = $(ECO_RESULTS)/6_final_open.spef
 $(FLOW_RESULTS)/2_floorplan.odb.def: $(FLOW_RESULTS)/2_floorplan.odb
 	$(WRITE_FROM_DATABASE) $(notdir $@)
 
-own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def
+own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def $(SRAM_VIEW_FILES)
 	DESIGN=$(FINAL_DEF) SPEF_SLOW=$(FINAL_SPEF) SPEF_TYPICAL=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
 	  openroad -exit -no_init scripts/clock_report.tcl
 	DESIGN=$(FINAL_DEF) FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb.def openroad -exit -no_init scripts/check_cells.tcl

@@ -18,15 +18,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {rst_core_n rst_ingress_n}]
 
 # On-chip variation
+# The SRAM macros take the cells' 5%, because their slow and fast views already take the pessimistic end
+# of the kit's corner spread (doc/specification.rst, SRAM corner views).
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-
-# The SRAM macros have a typical view only, so they get 10% in place of 5%.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_128x64 */fakeram7_64x28 */fakeregfile_128x64}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -13,14 +13,17 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # Libraries: all three thresholds, slow and fast corners
+# Synthesis reads the macros' typical views, and the layout stages their SS and FF views, which the
+# project's make writes into SRAM_VIEWS.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+$(if $(SRAM_VIEWS),,$(error SRAM_VIEWS names no folder of macro corner views))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach m,$(MACRO_NAMES),$(SRAM_VIEWS)/$(m)_SS.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach m,$(MACRO_NAMES),$(SRAM_VIEWS)/$(m)_FF.lib)
 
 # The platform sets its own list after this file, so ours overrides it. DFFHQx4 has no scan twin.
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -7,6 +7,7 @@ foreach name {ECO_START ECO_RESULT ECO_EDITS ECO_SDC} {
   }
 }
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts macro_views.tcl]
 set step_start [clock seconds]
 proc step {text} {
   puts [format "eco: %4d s  %s" [expr {[clock seconds] - $::step_start}] $text]
@@ -23,8 +24,8 @@ foreach vt {L R SL} {
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
-foreach lib [lsort [glob $lib_dir/fake*.lib]] {
-  read_liberty $lib
+foreach master {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64} {
+  read_liberty [macro_view $master SS]
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

@@ -7,6 +7,7 @@ foreach name {ECO_DEF ECO_SPEF ECO_SDC ECO_MODE ECO_CORNER ECO_ENDS ECO_SEQ_LIB_
   }
 }
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts macro_views.tcl]
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 if {$corner ni {SS TT FF}} {
@@ -28,8 +29,7 @@ puts "eco timing: $mode $corner, read $::env(ECO_DEF)"
 # Read the corner's libraries
 # The sequential libraries are copies whose clock gates pass the clock whatever their enables hold.
 # OpenSTA takes the kit's condition on the gate's clock arc literally, so that shift, which holds SE at
-# 1, would leave every register behind a clock gate untimed. The macros have a typical view only, which
-# is read at every corner.
+# 1, would leave every register behind a clock gate untimed. The macros take their own view of the corner.
 set lib_dir $platform/lib/NLDM
 foreach vt {L R SL} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
@@ -45,7 +45,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 foreach master [lsort [dict keys $macro_masters]] {
-  read_liberty $lib_dir/$master.lib
+  read_liberty [macro_view $master $corner]
 }
 
 # Read the parasitics and the mode's constraints

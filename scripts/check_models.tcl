@@ -3,6 +3,7 @@
 set script [file normalize [info script]]
 set top kerava_srt
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts macro_views.tcl]
 set library_corners {slow SS typical TT fast FF}
 
 # Time one corner, in a session started below
@@ -32,7 +33,7 @@ if {[info exists ::env(MODEL_CHECK_CORNER)]} {
   link_design $top
 
   # Read the macro views
-  # The SRAM macros have a typical view only, which therefore stands in at every corner.
+  # Each SRAM macro has a view of its own at each corner.
   set macro_masters {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -40,7 +41,7 @@ if {[info exists ::env(MODEL_CHECK_CORNER)]} {
     }
   }
   foreach master [lsort [dict keys $macro_masters]] {
-    read_liberty $lib_dir/$master.lib
+    read_liberty [macro_view $master $process]
   }
   puts "models: $process libraries read, with [dict size $macro_masters] macro views"
 

@@ -130,6 +130,7 @@ puts "views: [llength $expected] files in $views"
 
 # Read the technology, the cells and the abstract
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts macro_views.tcl]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -210,7 +211,7 @@ foreach vt {L R SL} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
 foreach macro $macro_names {
-  read_liberty $lib_dir/$macro.lib
+  read_liberty [macro_view $macro SS]
 }
 read_verilog $views/$top.v
 link_design $top

@@ -3,6 +3,7 @@
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts macro_views.tcl]
 set library_corners {slow SS typical TT fast FF}
 
 # Measure one corner, in a session started below
@@ -27,7 +28,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   puts "clocks: read $design"
 
   # Read the corner's libraries
-  # The macros have a typical view only, which is read at every corner.
+  # Each SRAM macro has a view of its own at each corner.
   set process [dict get $library_corners $corner]
   set lib_dir $platform/lib/NLDM
   foreach vt {L R SL} {
@@ -44,7 +45,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
     }
   }
   foreach master [dict keys $macro_masters] {
-    read_liberty $lib_dir/$master.lib
+    read_liberty [macro_view $master $process]
   }
   puts "clocks: $process libraries read, with [dict size $macro_masters] macro views"
 

@@ -90,9 +90,18 @@ def main():
     parser.add_argument("run", type=Path, help="the sign-off run's output folder")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--checks", nargs="+", default=["setup:SS", "hold:FF"],
+                        help="checks and corners to list, such as setup:SS hold:FF hold:SS")
     arguments = parser.parse_args()
 
-    for side, corner in (("max", "SS"), ("min", "FF")):
+    checks = []
+    for item in arguments.checks:
+        check, _, corner = item.partition(":")
+        if check not in ("setup", "hold") or corner not in ("SS", "TT", "FF"):
+            fail(f"cannot read the check {item}")
+        checks.append(("max" if check == "setup" else "min", corner))
+
+    for side, corner in checks:
         path = arguments.run / "timing" / arguments.mode / corner / "sta.tsv"
         print(f"paths: reading {path}", file=sys.stderr)
         slacks, clock_of, macro_pins = read_facts(path)

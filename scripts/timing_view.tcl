@@ -14,6 +14,7 @@ if {![dict exists $processes $corner]} {
 }
 set process [dict get $processes $corner]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts macro_views.tcl]
 set lib_dir $platform/lib/NLDM
 
 # Read the routed layout
@@ -32,7 +33,7 @@ foreach vt {L R SL} {
 }
 
 # Read the macro views
-# The SRAM macros have a typical view only, which therefore stands in at every corner.
+# Each SRAM macro has a view of its own at each corner.
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -41,7 +42,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach master [lsort [dict keys $macro_masters]] {
-  read_liberty $lib_dir/$master.lib
+  read_liberty [macro_view $master $process]
 }
 puts "timing view: $process libraries read, with [dict size $macro_masters] macro views"
 

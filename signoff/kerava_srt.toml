@@ -37,24 +37,32 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Macros with simulation models of their own
+# The kit's views are typical only. scripts/sram_views.py writes the slow and fast views into the build
+# folder, scaled from the kit's own cells (doc/specification.rst, SRAM corner views), beside a copy of the
+# typical one.
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "$build/sram_views/fakeram_256x64_SS.lib", typical = "$build/sram_views/fakeram_256x64_TT.lib", fast = "$build/sram_views/fakeram_256x64_FF.lib" }
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "$build/sram_views/fakeram7_256x32_SS.lib", typical = "$build/sram_views/fakeram7_256x32_TT.lib", fast = "$build/sram_views/fakeram7_256x32_FF.lib" }
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = { slow = "$build/sram_views/fakeram7_128x64_SS.lib", typical = "$build/sram_views/fakeram7_128x64_TT.lib", fast = "$build/sram_views/fakeram7_128x64_FF.lib" }
 model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
+lib = { slow = "$build/sram_views/fakeram7_64x28_SS.lib", typical = "$build/sram_views/fakeram7_64x28_TT.lib", fast = "$build/sram_views/fakeram7_64x28_FF.lib" }
 model = ["tb/models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "$build/sram_views/fakeregfile_128x64_SS.lib", typical = "$build/sram_views/fakeregfile_128x64_TT.lib", fast = "$build/sram_views/fakeregfile_128x64_FF.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # Scan, added after synthesis
