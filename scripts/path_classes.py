@@ -18,7 +18,7 @@ CLASSES = [
     "control and other",
 ]
 
-ARITHMETIC = re.compile(r"u_lane\.(mult|partial|sum|square|power)|^u_idft\.|^u_despreader\.(product|joined|operand|ramp)")
+ARITHMETIC = re.compile(r"u_lane\.(mult|partial|sum|square|power|total_power)|^u_idft\.|^u_despreader\.(product|joined|operand|ramp)")
 ACCUMULATE = re.compile(r"u_lane\.acc_(re|im)_(sum|carry)")
 OPERAND_BUS = re.compile(r"^u_store\.g_group\[\d+\]\.stage_|^u_array\.(g_operand|bus_captured|select_operand|lane_operand)")
 
