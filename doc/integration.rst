@@ -498,8 +498,9 @@ the chip. The constraints are read without their ``set_driving_cell`` lines,
 because the model would otherwise count the clock port's driver into every
 arc.
 
-The setup and hold values at each input contain the block's 5% OCV derate
-and the 10% derate on the SRAM macros. The clock-to-output arcs and the
+The setup and hold values at each input contain the block's 5% OCV derate,
+which the SRAM macros take too, and each model reads the macros' view of its
+corner. The clock-to-output arcs and the
 minimum and maximum clock tree paths contain no derate. Each output has two
 clock-to-output arcs for each clock edge. The early arc carries
 ``sdf_cond : "1'b1"`` and holds the earliest arrival, and the late arc holds
@@ -564,11 +565,86 @@ After any new layout, read the check's report before you use the models.
 SRAM macros
 -----------
 
-Every macro of the block has a typical Liberty view only, which stands in at
-SS and FF with a 10% derate. The figures that rest on these views are
-estimates: the timing models at SS and FF, the slack of paths through the
-macros at those corners, and the IR drop. The GDS holds each macro as an
+The kit gives every macro one Liberty view, characterized at 0.7 V and 25 C.
+The block was signed off with that view at TT and with SS and FF views scaled
+from it by the kit's own cells, each with the 5% OCV derate of the cells
+(``doc/specification.rst``, SRAM timing views). ``make sram-views`` writes
+them into the build folder's ``sram_views/`` from the kit's view, and
+sign-off reads them through the ``[[macro]]`` entries of
+``signoff/kerava_srt.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - read (clock to rd_out)
+     - setup
+     - hold
+     - output transition, delay tables
+   * - SS
+     - 347.1 ps
+     - 100.4 ps
+     - 77.6 ps
+     - typical times 1.634
+   * - TT (the kit's view)
+     - 218 ps
+     - 50 ps
+     - 50 ps
+     - typical
+   * - FF
+     - 145.8 ps
+     - 50.0 ps
+     - 49.3 ps
+     - typical times 0.680
+
+The figures that rest on these views are estimates: the slack of paths
+through the macros, the timing models at SS and FF, and the IR drop, which
+takes the macro powers of the specification. The GDS holds each macro as an
 empty cell of its own name, and the chip's GDS merge must supply its layout.
+
+When the memories' own corner views arrive, put them in ``sram_views/`` under
+the same names (``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``), or point
+the ``[[macro]]`` entries at them, and time the block again with
+``signoff run signoff/kerava_srt.toml --only timing`` and
+``scripts/clock_report.tcl``. The table gives the margin that each class of
+SRAM path keeps on the release 2.1 layout, in func mode, against the scaled
+views. A real view that moves a figure by more than its margin needs a new
+layout, and a change of the macros' clock pin capacitance needs the clock
+report again, because the macro lead and the 60 ps window rest on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check, corner
+     - slack (ps)
+     - what it allows
+   * - SRAM read to register
+     - setup, SS
+     - +21.6
+     - a read about 20 ps longer than 347.1 ps, after the 5% derate
+   * - register to SRAM input
+     - setup, SS
+     - +20.7
+     - a setup of about 121 ps
+   * - register to SRAM input
+     - hold, SS
+     - +44.9
+     - a hold of about 122 ps
+   * - register to SRAM input
+     - hold, TT
+     - +36.2
+     - a hold of about 86 ps
+   * - register to SRAM input
+     - hold, FF
+     - +16.3
+     - a hold of about 65 ps
+   * - SRAM read to register
+     - hold, FF
+     - +79.9
+     - a read about 84 ps shorter than 145.8 ps, after the 5% derate
+
+The macros are:
 
 .. list-table::
    :header-rows: 1

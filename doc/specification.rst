@@ -614,7 +614,7 @@ need a core of 59,298 um2, which is 198.8 um high at 3:2. The core height
 moves in steps of eight rows (2.16 um), which keep the store tiers' pins on
 M4 tracks, so the nearest height is 199.80 um (740 rows) and the starting
 utilization is 62.4%. A margin of 3.24 um on every side holds the pins. The
-die must not exceed 64,500 um2.
+die must not exceed 63,160 um2, which holds this outline.
 
 .. list-table::
    :header-rows: 1
@@ -737,6 +737,123 @@ west. The lanes are held between the store and their banks. The profile
 macros face the detector, the track controller and the report port, which
 share a strip along the east edge.
 
+SRAM timing views
+-----------------
+
+The kit gives each SRAM macro one Liberty view, characterized at 0.7 V and
+25 C. Its read takes 218 ps and its setup and hold are 50 ps, whatever the
+slew and load. The block is timed at SS and FF with views scaled from that
+view by ``scripts/sram_views.py``. ``make sram-views`` writes them into the
+build folder as ``sram_views/NAME_SS.lib`` and ``NAME_FF.lib``, beside
+``NAME_TT.lib``, an unchanged copy of the kit's view, so that every timing
+session reads its corner's view from one folder. Each file names the script
+that wrote it. No view is committed.
+
+The factors come from the kit's own cells at SS, TT and FF. For each table
+the ratio of the corner's value to the TT value is taken at every point with
+an input slew up to 80 ps and a load up to 11.52 fF, the first five points of
+each index, which covers the clock slews and the read data loads that the
+macro pins see in the layout. Setup and hold tables use both slews up to
+80 ps. Points whose TT value is under 10 ps are left out, because a setup or
+hold near zero changes sign between corners and its ratio means nothing. The
+cells are DFFHQNx1_ASAP7_75t_R (clock-to-output, and setup and hold at D),
+BUFx2_ASAP7_75t_R and INVx1_ASAP7_75t_R. The table gives the range of the
+ratios over the rise and fall tables of each cell, with the number of points
+in parentheses. It is printed by ``python3 scripts/sram_views.py --table``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - table
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_R``
+     - factor
+   * - SS
+     - delay
+     - 1.414 to 1.533 (50)
+     - 1.305 to 1.523 (40)
+     - 1.268 to 1.592 (44)
+     - 1.592
+   * - SS
+     - transition
+     - 1.507 to 1.634 (50)
+     - 1.421 to 1.611 (37)
+     - 1.235 to 1.622 (46)
+     - 1.634
+   * - SS
+     - setup
+     - 0.969 to 2.008 (23)
+     -
+     -
+     - 2.008
+   * - SS
+     - hold
+     - 1.155 to 1.551 (21)
+     -
+     -
+     - 1.551
+   * - FF
+     - delay
+     - 0.700 to 0.731 (50)
+     - 0.709 to 0.770 (40)
+     - 0.669 to 0.781 (44)
+     - 0.669
+   * - FF
+     - transition
+     - 0.685 to 0.728 (50)
+     - 0.686 to 0.773 (37)
+     - 0.680 to 0.839 (46)
+     - 0.680
+   * - FF
+     - setup
+     - 0.528 to 0.999 (23)
+     -
+     -
+     - 0.999
+   * - FF
+     - hold
+     - 0.535 to 0.985 (21)
+     -
+     -
+     - 0.985
+
+Each factor is the end of the spread that is pessimistic for the check that
+the corner signs off:
+
+- SS is the setup corner. The largest delay, transition and setup ratios are
+  taken, because a later read, a slower edge into the read cone and a longer
+  setup each cut setup slack. The largest hold ratio is taken for hold at SS.
+  The large delay is optimistic for hold at SS only on SRAM read paths,
+  which keep more than 240 ps of hold slack there.
+- FF is the hold corner. The smallest delay and transition ratios are taken,
+  because an earlier read and a sharper edge cut the hold slack of the read
+  paths, and the largest setup and hold ratios, because a longer hold
+  requirement cuts the hold slack of the macro inputs.
+
+A view scales the delay tables and ``min_period`` by the delay factor, the
+transition tables by the transition factor and the setup and hold tables by
+their own. Power, leakage, pin capacitance and the transition limit stay
+typical. The SS views give a read of 347.1 ps, a setup of 100.4 ps and a
+hold of 77.6 ps, and the FF views a read of 145.8 ps, a setup of 50.0 ps and
+a hold of 49.3 ps. The script stops on a factor outside 1.0 to 2.5 at SS or
+0.5 to 1.0 at FF, and on any table, timing type or attribute that it cannot
+scale. ``make sram-views-test`` shows both stops on the inputs in
+``tests/cases/sram_views/``.
+
+With views of their own at each corner the macros take the same 5% early and
+late derate as every cell, in place of the 10% that stood in for the missing
+corners. The difference between corners is already covered by the
+pessimistic end of the kit's spread, and variation across the die at one
+corner acts on the macros' periphery as it does on the cells. The
+constraints set no derate of their own on the macros, and the sign-off
+command's constraint check passes with them.
+
+The views rest on the kit's cells, not on a characterization of the macros,
+so every figure through a macro is an estimate. The chip must time the
+block again with the memories' own views (``doc/integration.rst``).
+
 Clock tree
 ----------
 
@@ -753,13 +870,13 @@ Macro clock lead
 ~~~~~~~~~~~~~~~~
 
 The lead is the register mean's clock arrival minus the macros' mean. It adds
-to the slack of SRAM read paths at SS and of SRAM input hold at FF, and it
-takes the same amount from register-to-SRAM setup at SS and from SRAM read
-hold at FF. It comes from fewer buffer stages ahead of the macros, so it
-shrinks with the buffers' delay. In four trial trees at four lanes with 20
-to 43 ps of lead at SS, the lead at TT was 0.72 to 0.78 of the SS figure and
-at FF 0.58 to 0.67 (``runs/clock_tree.rst``). A fixed lead at every corner is
-therefore not possible, and the rule is set for each corner:
+to the slack of SRAM read setup and of SRAM input hold, and it takes the same
+amount from register-to-SRAM setup and from SRAM read hold. It comes from
+fewer buffer stages ahead of the macros, so it shrinks with the buffers'
+delay. On r29 the lead at TT is 0.71 and at FF 0.55 of the SS figure, and in
+four trial trees at four lanes these were 0.72 to 0.78 and 0.58 to 0.67
+(``runs/clock_tree.rst``). A fixed lead at every corner is therefore not
+possible, and the rule is set for each corner:
 
 .. list-table::
    :header-rows: 1
@@ -769,44 +886,65 @@ therefore not possible, and the rule is set for each corner:
      - set by
    * - SS
      - 20 to 40 ps
-     - at least the FF need below, scaled to SS, and the read setup; at most what the 60 ps window leaves
+     - at least the SRAM read setup need and 8 ps; at most what the 60 ps window and register-to-SRAM setup leave
    * - TT
      - at least 14 ps
-     - 20 ps scaled by 0.72
+     - 20 ps scaled by 0.71
    * - FF
      - at least 11 ps
-     - 20 ps scaled by 0.58, above the 7 ps that SRAM input hold needs
+     - 20 ps scaled by 0.55, above the 1 ps that SRAM input hold needs
 
-The needs come from the sign-off slack of each kind of SRAM path on the
-four-lane layout of release 1.0 (run r22, ``runs/worst_paths.rst``), whose
-placement and tree release 1.1 kept, where the lead is 29.8, 21.5 and 17.1 ps
-at SS, TT and FF, and on r20, which has the same placement and tree but an
-earlier repair:
+With the corner views the macros' checks differ by corner. At SS the setup
+is 100.4 ps and the hold 77.6 ps, and at FF 50.0 and 49.3 ps, against 50 ps
+at every corner before. The needs come from the sign-off slack of each kind
+of SRAM path on r29, the release 2.1 layout, where the lead is 31.0, 21.9 and
+17.0 ps at SS, TT and FF (``runs/release_2_1.rst``). A path whose slack is S
+at a lead L needs a lead of at least L - S where the lead adds to it, and
+allows at most L + S where the lead takes from it:
 
-- SRAM read setup at SS. The worst read path, from the IDFT sine table to
-  the twiddle operand register, has +75.7 ps in r22 and +28.4 ps in r20, so
-  it needs up to about 2 ps of lead.
-- SRAM input hold at FF. Each input needs 50 ps of hold and 8 ps of
-  uncertainty after the macro's edge. The worst input has +14.7 ps in r22
-  and +10.3 ps in r20, so with the delay cells as placed the inputs need up
-  to about 7 ps of lead at FF, which is 12 ps at SS.
-- Register-to-SRAM setup at SS has +57.5 ps and SRAM read hold at FF has
-  +140.5 ps, so neither bounds the lead before the window does.
-- The window. At SS the skew is 50.1 ps with 29.8 ps of lead, so the window
-  leaves about 39 ps. A trial tree with 39.6 ps of lead at SS had 62.1 ps of
-  skew.
+.. list-table::
+   :header-rows: 1
 
-The SS floor of 20 ps leaves 8 ps over the 12 ps need for later hold repair
-and ECOs. ``scripts/clock_report.tcl`` checks the lead at each corner and
-fails outside the rule. The tree is asked for 35 ps (``CLOCK_MACRO_LEAD_PS``).
+   * - path
+     - corner
+     - slack (ps)
+     - bound on the lead at that corner (ps)
+   * - SRAM read setup
+     - SS
+     - +21.6
+     - at least 9.4
+   * - register-to-SRAM setup
+     - SS
+     - +20.7
+     - at most 51.7
+   * - SRAM input hold
+     - SS
+     - +44.9
+     - none
+   * - SRAM input hold
+     - TT
+     - +36.2
+     - none
+   * - SRAM input hold
+     - FF
+     - +16.3
+     - at least 0.7
+   * - SRAM read hold
+     - FF
+     - +79.9
+     - at most 96.9
 
-The rule is kept at three lanes, where the tree reaches 47 macro clock pins
-in a smaller core. On the release 2.0 layout (r28) the lead is 29.5, 21.3
-and 17.0 ps at SS, TT and FF, with 49.9 ps of skew at SS. SRAM read setup at
-SS has +53.7 ps, register-to-SRAM setup +53.8 ps, SRAM input hold at FF
-+13.6 ps and SRAM read hold +141.1 ps (``runs/worst_paths.rst``), so each
-need above holds with margin. These figures rest on the typical-only SRAM
-views and are estimates.
+The SS floor of 20 ps keeps 8 ps over the 9.4 ps that the read paths need,
+for later repair and ECOs, and rounds up. The read paths now set it, where
+on the typical views SRAM input hold at FF did, and the FF floor of 11 ps
+stays far above the input hold need. Register-to-SRAM setup now bounds the
+lead from above, at 51.7 ps less the same 8 ps. The window binds first: at
+SS the skew is 55.7 ps with 31.0 ps of lead on r29, and a trial tree at four
+lanes with 39.6 ps of lead had 62.1 ps of skew. The rule therefore keeps its
+figures, with the read setup and the input setup as its reasons.
+``scripts/clock_report.tcl`` checks the lead at each corner and fails outside
+the rule. The tree is asked for 35 ps (``CLOCK_MACRO_LEAD_PS``). These
+figures rest on the scaled SRAM views and are estimates.
 
 Power grid
 ----------

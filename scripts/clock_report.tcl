@@ -276,7 +276,8 @@ foreach corner $corners {
 # Report insertion and skew by clock and corner
 # Insertion is held to 380 ps at the slow corner, and skew to 60 ps at every corner, macros included.
 # The macros must lead the register mean by 20 to 40 ps at the slow corner, and by at least 14 ps at the
-# typical and 11 ps at the fast corner, where the lead shrinks with the buffers' delay.
+# typical and 11 ps at the fast corner, where the lead shrinks with the buffers' delay. The floor holds
+# SRAM read setup at SS with 8 ps to spare, and the ceiling register-to-SRAM setup at SS and the window.
 set lead_rule {slow {20.0 40.0} typical {14.0 {}} fast {11.0 {}}}
 puts ""
 puts [format "%-12s %-8s %9s %7s %8s %8s %8s %8s %14s" \

@@ -6,7 +6,6 @@ import glob
 import gzip
 import os
 import re
-import statistics
 import sys
 
 MACROS = ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeram7_64x28", "fakeregfile_128x64"]
@@ -272,33 +271,26 @@ def choose_factors(rows):
 
 # Write the spread as a reStructuredText table
 def print_table(rows, factors):
+    cells = [cell for _, cell in REFERENCE_CELLS]
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
     print("   * - corner")
-    print("     - kind")
-    print("     - cell")
-    print("     - tables")
-    print("     - points")
-    print("     - ratio to TT, least")
-    print("     - median")
-    print("     - largest")
-    summary = {}
-    for corner, kind, cell, key, ratios in rows:
-        summary.setdefault((corner, kind, cell), []).append((key, ratios))
-    for (corner, kind, cell), entries in summary.items():
-        ratios = [r for _, rs in entries for r in rs]
-        print("   * - %s" % corner)
-        print("     - %s" % kind)
+    print("     - table")
+    for cell in cells:
         print("     - ``%s``" % cell)
-        print("     - %d" % len(entries))
-        print("     - %d" % len(ratios))
-        print("     - %.3f" % min(ratios))
-        print("     - %.3f" % statistics.median(ratios))
-        print("     - %.3f" % max(ratios))
-    print()
-    for corner in factors:
-        print("factors %s: %s" % (corner, ", ".join("%s %.3f" % item for item in factors[corner].items())))
+    print("     - factor")
+    for corner in CORNERS:
+        for kind in ("delay", "transition", "setup", "hold"):
+            print("   * - %s" % corner)
+            print("     - %s" % kind)
+            for cell in cells:
+                ratios = [r for c, k, name, _, rs in rows if c == corner and k == kind and name == cell for r in rs]
+                if ratios:
+                    print("     - %.3f to %.3f (%d)" % (min(ratios), max(ratios), len(ratios)))
+                else:
+                    print("     -")
+            print("     - %.3f" % factors[corner][kind])
 
 
 # Scale one macro view
