@@ -385,7 +385,7 @@ $(VIEWS)/port_register_latency.csv: $(FINAL).def $(foreach corner,$(VIEW_CORNERS
 
 # Own static IR-drop estimate of the final grid
 # It loads each macro and the standard cells with the powers that sign-off's power check gave in run r11
-# and fails above the 2% limit. The figures are estimates: the macros have typical views only. Only
+# and fails above the 2% limit. The figures are estimates, since the macros' powers are typical. Only
 # sign-off's own IR check signs the drop off.
 IR_MACRO_MW = fakeram_256x64 7.42 fakeram7_128x64 6.43 fakeram7_64x28 5.42 fakeregfile_128x64 10.22 fakeram7_256x32 5.5
 IR_CELLS_MW = 31
