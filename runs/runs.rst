@@ -4,8 +4,10 @@ Runs
 One row for each layout run that decided something. WNS and TNS are the
 flow's own figures at SS in func mode unless the row says sign-off; hold is
 at FF. Overflow counts global-route edges over their adjusted capacity. Area
-is standard-cell area without fill. Figures through a macro rest on the
-typical-only SRAM views and are estimates. The rows from p4 to r23 are at
+is standard-cell area without fill. Figures through a macro are estimates.
+Up to r28 they rest on the macros' typical views with a 10% derate, and from
+r28v on on the SS and FF views that ``scripts/sram_views.py`` scales from the
+kit's cells (``runs/sram_views_r28.rst``). The rows from p4 to r23 are at
 LANES = 4 and the others at three lanes. From l30 on, the rows carry the
 parser change made after the freeze. From r24 on, the layout has the
 release 2.0 outline, and area counts cells without taps, fill and decap
@@ -275,6 +277,24 @@ release 2.0 outline, and area counts cells without taps, fill and decap
      - 0
      - 13,226
      - estimates from the extraction rules in every stage; release 2.0
+   * - r28v (``sram_views_r28.rst``)
+     - sign-off timing of the r28 layout, unchanged
+     - -74.3 (sign-off)
+     - -3,083 (sign-off)
+     - +7.4 (sign-off)
+     - as r28
+     - as r28
+     - 13,226
+     - with the SRAM corner views, 96 endpoints from the sine tables' reads miss setup at SS
+   * - r29 (``sram_views_r28.rst``, ``release_2_1.rst``)
+     - ECO, full sign-off
+     - +13.1 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 1 edge by 1 track, with free tracks
+     - 0
+     - 13,399
+     - the flow repairs with the SRAM corner views and closes the sine reads without an RTL change; release 2.1
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.

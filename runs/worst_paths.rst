@@ -1,14 +1,15 @@
 Worst paths of the signed-off layout
 ====================================
 
-These tables list what limits the final layout of release 2.0, r28 with its
-ECO (commit ``6c02bac``). They come from the timing facts of its whole
-sign-off run with ``--record`` (``runs/release_2_0.rst``), with the
-command's own extraction, in func mode: setup at SS and hold at FF.
-``scripts/path_classes.py`` sorted the endpoints into classes and wrote the
-tables, given the run's output folder (its ``--out``)::
+These tables list what limits the final layout of release 2.1, r29 with its
+ECO (commit ``1236770``). They come from the timing facts of its whole
+sign-off run with ``--record`` (``runs/release_2_1.rst``), with the
+command's own extraction and the SRAM corner views, in func mode: setup at
+SS, and hold at FF, SS and TT. ``scripts/path_classes.py`` sorted the
+endpoints into classes and wrote the tables, given the run's output folder
+(its ``--out``)::
 
-    python3 scripts/path_classes.py OUT
+    python3 scripts/path_classes.py OUT --checks setup:SS hold:FF hold:SS hold:TT
 
 An endpoint is classed by its worst path: a macro output as start point is
 an SRAM read, a macro input as end point a register-to-SRAM path, a port at
@@ -18,7 +19,8 @@ are the accumulate loop, the store's bus stages and the array's operand
 registers and selector the operand bus, and the lanes' multiplier and power
 registers, the IDFT and the despreader's products the arithmetic. Everything
 else, the control and the detector among it, is control and other. Paths
-through a macro rest on its typical-only view and are estimates.
+through a macro rest on the SS and FF views that ``scripts/sram_views.py``
+scales from the kit's cells, and are estimates.
 
 Setup at SS
 -----------
@@ -30,46 +32,46 @@ Setup at SS
      - end point
      - slack (ps)
      - class
-   * - ``m_axis_tready``
-     - ``u_report.count[2]$_DFF_P_/D``
-     - +34.6
-     - port
-   * - ``u_array.g_lane[1].g_used.u_lane.square_second$_DFF_P_/QN``
-     - ``u_array.g_lane[1].g_used.u_lane.squared_row[71]$_DFF_P_/D``
-     - +40.7
+   * - ``u_array.g_lane[1].g_used.u_lane.high_carry[0]$_DFF_P_/QN``
+     - ``u_array.g_lane[1].g_used.u_lane.total_power[40]$_DFF_P_/D``
+     - +13.1
      - multiplier or IDFT arithmetic
-   * - ``u_detector.floor_bits[2]$_DFF_P_/QN``
-     - ``u_detector.noise_linear[46]$_DFF_P_/D``
-     - +40.8
-     - control and other
-   * - ``u_idft.sum_carries[2][5]$_DFF_P_/QN``
-     - ``u_idft.total[2][41]$_DFF_P_/D``
-     - +42.0
+   * - ``u_array.best_entry[0]$_DFFE_PP_/QN``
+     - ``u_array.u_profile_1.u_ram/we_in``
+     - +20.7
+     - register to SRAM input
+   * - ``u_idft.u_sine.u_ram/rd_out[17]``
+     - ``u_idft.operand_high_digits[3][4]$_DFF_P_/D``
+     - +21.6
+     - SRAM read to register
+   * - ``u_idft.u_sine.u_ram/rd_out[17]``
+     - ``u_idft.operand_high_digits[0][4]$_DFF_P_/D``
+     - +21.6
+     - SRAM read to register
+   * - ``u_idft.u_sine.u_ram/rd_out[17]``
+     - ``u_idft.operand_high_digits[0][7]$_DFF_P_/D``
+     - +21.9
+     - SRAM read to register
+   * - ``u_idft.u_sine.u_ram/rd_out[17]``
+     - ``u_idft.operand_high_digits[3][7]$_DFF_P_/D``
+     - +22.0
+     - SRAM read to register
+   * - ``u_despreader.u_sine.u_ram/rd_out[0]``
+     - ``u_despreader.operand_high_digits[2][10]$_DFF_P_/D``
+     - +25.2
+     - SRAM read to register
+   * - ``u_despreader.u_sine.u_ram/rd_out[0]``
+     - ``u_despreader.operand_high_digits[1][10]$_DFF_P_/D``
+     - +25.2
+     - SRAM read to register
+   * - ``u_despreader.u_sine.u_ram/rd_out[0]``
+     - ``u_despreader.operand_high_digits[3][10]$_DFF_P_/D``
+     - +26.8
+     - SRAM read to register
+   * - ``u_despreader.high_carry[1][0]$_DFF_P_/QN``
+     - ``u_despreader.product_high[1][24]$_DFF_P_/D``
+     - +26.8
      - multiplier or IDFT arithmetic
-   * - ``u_array.g_lane[2].g_used.u_lane.mult_sample_b[13]$_DFF_P_/QN``
-     - ``u_array.g_lane[2].g_used.u_lane.partial_b_im_sum[17]$_DFF_P_/D``
-     - +42.3
-     - multiplier or IDFT arithmetic
-   * - ``u_idft.sum_carries[0][0]$_DFF_P_/QN``
-     - ``u_idft.total[0][40]$_DFF_P_/D``
-     - +42.4
-     - multiplier or IDFT arithmetic
-   * - ``u_idft.joined[1][0]$_DFF_P_/QN``
-     - ``u_idft.term[2][33]$_DFF_P_/D``
-     - +43.7
-     - multiplier or IDFT arithmetic
-   * - ``u_despreader.high_sum[3][0]$_DFF_P_/QN``
-     - ``u_despreader.product_high[3][24]$_DFF_P_/D``
-     - +43.8
-     - multiplier or IDFT arithmetic
-   * - ``u_array.g_lane[1].g_used.u_lane.mult_sample_b[25]$_DFF_P_/QN``
-     - ``u_array.g_lane[1].g_used.u_lane.partial_b_im_sum[9]$_DFF_P_/D``
-     - +43.9
-     - multiplier or IDFT arithmetic
-   * - ``m_axis_tready``
-     - ``u_report.m_axis_tdata[62]$_DFFE_PP_/D``
-     - +44.3
-     - port
 
 By class:
 
@@ -81,41 +83,41 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +53.7
+     - +21.6
      - 0
-     - 2,284
+     - 2,682
    * - register to SRAM input
-     - +53.8
+     - +20.7
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +40.7
+     - +13.1
      - 0
-     - 3,924
+     - 3,686
    * - accumulate loop
-     - +80.9
+     - +89.5
      - 0
      - 342
    * - operand bus
-     - +76.2
+     - +54.6
      - 0
-     - 4,437
+     - 4,443
    * - crossing
-     - +314.5
+     - +325.3
      - 0
      - 77
    * - port
-     - +34.6
+     - +42.4
      - 0
      - 329
    * - scan chain
-     - +116.2
+     - +153.5
      - 0
      - 19,173
    * - control and other
-     - +40.8
+     - +30.2
      - 0
-     - 7,768
+     - 7,602
 
 Hold at FF
 ----------
@@ -127,45 +129,45 @@ Hold at FF
      - end point
      - slack (ps)
      - class
-   * - ``u_track.g_ue[0].record_mask_register[62]$_DFF_P_/QN``
-     - ``u_track.g_ue[1].record_mask_register[62]$_DFF_P_/SI``
-     - +7.4
+   * - ``u_track.detect_peak_pw[13]$_DFFE_PP_/QN``
+     - ``u_report.g_entry[1].entry_register[101]$_DFF_P_/SI``
+     - +7.0
      - scan chain
-   * - ``u_track.g_ue[0].record_mask_register[28]$_DFF_P_/QN``
-     - ``u_track.g_ue[1].record_mask_register[28]$_DFF_P_/SI``
-     - +7.5
+   * - ``u_store.g_group[7].stage_two_register[26]$_DFF_P_/QN``
+     - ``u_store.g_group[7].stage_two_register[154]$_DFF_P_/SI``
+     - +7.2
      - scan chain
-   * - ``u_track.g_ue[0].record_mask_register[55]$_DFF_P_/QN``
-     - ``u_track.g_ue[1].record_mask_register[55]$_DFF_P_/SI``
-     - +7.6
-     - scan chain
-   * - ``u_report.g_entry[1].entry_register[48]$_DFF_P_/QN``
-     - ``u_report.g_entry[2].entry_register[213]$_DFF_P_/SI``
-     - +7.9
-     - scan chain
-   * - ``u_array.update_mask[45]$_DFF_P_/QN``
-     - ``u_track.g_ue[1].record_ports_register[3]$_DFF_P_/SI``
+   * - ``u_store.g_group[1].stage_two_register[60]$_DFF_P_/QN``
+     - ``u_store.g_group[1].stage_one_register[108]$_DFF_P_/SI``
      - +8.0
      - scan chain
-   * - ``u_report.g_entry[3].entry_register[134]$_DFF_P_/QN``
-     - ``u_report.g_entry[2].entry_register[230]$_DFF_P_/SI``
-     - +8.2
+   * - ``u_report.g_entry[3].entry_register[193]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[193]$_DFF_P_/SI``
+     - +8.1
      - scan chain
-   * - ``u_report.g_entry[3].entry_register[211]$_DFF_P_/QN``
-     - ``u_report.g_entry[2].entry_register[163]$_DFF_P_/SI``
-     - +8.3
+   * - ``u_report.g_entry[3].entry_register[186]$_DFF_P_/QN``
+     - ``u_report.g_entry[0].entry_register[163]$_DFF_P_/SI``
+     - +8.5
      - scan chain
-   * - ``u_report.g_entry[1].entry_register[233]$_DFF_P_/QN``
-     - ``u_report.g_entry[2].entry_register[233]$_DFF_P_/SI``
-     - +8.3
+   * - ``u_report.g_entry[3].entry_register[125]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[125]$_DFF_P_/SI``
+     - +8.5
      - scan chain
-   * - ``u_track.g_ue[0].current_ramp_register[14]$_DFF_P_/QN``
-     - ``u_track.g_ue[1].current_ramp_register[14]$_DFF_P_/SI``
-     - +8.4
+   * - ``u_array.g_operand[1].slot_data[3]$_DFF_P_/QN``
+     - ``u_store.g_group[7].stage_two_register[206]$_DFF_P_/SI``
+     - +8.6
      - scan chain
-   * - ``u_detector.entry[2]$_DFF_P_/QN``
-     - ``u_detector.linear_value[7]$_DFF_P_/SI``
-     - +8.4
+   * - ``u_parser.g_buffer[1].buffer_register[8]$_DFF_P_/QN``
+     - ``u_parser.g_buffer[0].buffer_register[54]$_DFF_P_/SI``
+     - +8.6
+     - scan chain
+   * - ``u_report.g_entry[3].entry_register[126]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[126]$_DFF_P_/SI``
+     - +8.8
+     - scan chain
+   * - ``u_track.g_ue[2].record_mask_register[15]$_DFF_P_/QN``
+     - ``u_track.g_ue[0].record_mask_register[13]$_DFF_P_/SI``
+     - +8.8
      - scan chain
 
 By class:
@@ -178,71 +180,263 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +141.1
+     - +79.9
      - 0
-     - 2,080
+     - 2,184
    * - register to SRAM input
-     - +13.6
+     - +16.3
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +15.6
+     - +14.8
      - 0
-     - 4,128
+     - 4,150
    * - accumulate loop
-     - +51.7
+     - +54.3
      - 0
      - 342
    * - operand bus
-     - +13.0
+     - +9.0
+     - 1
+     - 4,496
+   * - port
+     - +23.7
+     - 0
+     - 267
+   * - scan chain
+     - +7.0
+     - 111
+     - 19,173
+   * - control and other
+     - +13.4
+     - 0
+     - 7,643
+
+Hold at SS
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - start point
+     - end point
+     - slack (ps)
+     - class
+   * - ``u_track.pending_ue[1]$_DFFE_PP_/QN``
+     - ``u_track.in_flight[2]$_DFFE_PP_/SI``
+     - +28.2
+     - scan chain
+   * - ``u_ingress_fifo.u_sync_to_ingress.stage[0]$_DFF_P_/QN``
+     - ``u_ingress_fifo.u_sync_to_ingress.q[2]$_DFF_P_/SI``
+     - +28.2
+     - scan chain
+   * - ``u_store.merged_word[45]$_DFF_P_/QN``
+     - ``u_store.merged_word[9]$_DFF_P_/SI``
+     - +28.8
+     - scan chain
+   * - ``u_track.job_ue[1]$_DFFE_PP_/QN``
+     - ``u_track.capture_ready[2]$_DFFE_PP_/SI``
+     - +29.8
+     - scan chain
+   * - ``u_parser.reg_wr_addr[4]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[0]$_DFFE_PP_/SI``
+     - +30.1
+     - scan chain
+   * - ``u_store.merged_word[49]$_DFF_P_/QN``
+     - ``u_store.merged_word[38]$_DFF_P_/SI``
+     - +30.4
+     - scan chain
+   * - ``u_store.merged_word[36]$_DFF_P_/QN``
+     - ``u_store.merged_word[35]$_DFF_P_/SI``
+     - +30.6
+     - scan chain
+   * - ``u_store.merged_word[12]$_DFF_P_/QN``
+     - ``u_array.g_operand[9].slot_data[121]$_DFF_P_/SI``
+     - +30.8
+     - scan chain
+   * - ``u_store.merged_word[63]$_DFF_P_/QN``
+     - ``u_array.g_operand[11].slot_data[17]$_DFF_P_/SI``
+     - +31.0
+     - scan chain
+   * - ``u_parser.reg_wr_addr[2]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[3]$_DFFE_PP_/SI``
+     - +31.0
+     - scan chain
+
+By class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst (ps)
+     - under 10 ps
+     - endpoints
+   * - SRAM read to register
+     - +241.4
+     - 0
+     - 2,080
+   * - register to SRAM input
+     - +44.9
+     - 0
+     - 3,319
+   * - multiplier or IDFT arithmetic
+     - +46.1
+     - 0
+     - 4,254
+   * - accumulate loop
+     - +115.0
+     - 0
+     - 342
+   * - operand bus
+     - +39.7
+     - 0
+     - 4,495
+   * - port
+     - +45.6
+     - 0
+     - 280
+   * - scan chain
+     - +28.2
+     - 0
+     - 19,173
+   * - control and other
+     - +41.0
+     - 0
+     - 7,631
+
+Hold at TT
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - start point
+     - end point
+     - slack (ps)
+     - class
+   * - ``u_store.merged_word[45]$_DFF_P_/QN``
+     - ``u_store.merged_word[9]$_DFF_P_/SI``
+     - +16.9
+     - scan chain
+   * - ``u_ingress_fifo.u_sync_to_ingress.stage[0]$_DFF_P_/QN``
+     - ``u_ingress_fifo.u_sync_to_ingress.q[2]$_DFF_P_/SI``
+     - +17.2
+     - scan chain
+   * - ``u_track.pending_ue[1]$_DFFE_PP_/QN``
+     - ``u_track.in_flight[2]$_DFFE_PP_/SI``
+     - +17.6
+     - scan chain
+   * - ``u_store.merged_word[49]$_DFF_P_/QN``
+     - ``u_store.merged_word[38]$_DFF_P_/SI``
+     - +18.1
+     - scan chain
+   * - ``u_store.merged_word[36]$_DFF_P_/QN``
+     - ``u_store.merged_word[35]$_DFF_P_/SI``
+     - +18.1
+     - scan chain
+   * - ``u_track.job_ue[1]$_DFFE_PP_/QN``
+     - ``u_track.capture_ready[2]$_DFFE_PP_/SI``
+     - +18.4
+     - scan chain
+   * - ``u_parser.reg_wr_addr[4]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[0]$_DFFE_PP_/SI``
+     - +18.6
+     - scan chain
+   * - ``u_despreader.operand_sample[1][0]$_DFF_P_/QN``
+     - ``u_store.g_group[7].stage_two_register[70]$_DFF_P_/SI``
+     - +18.9
+     - scan chain
+   * - ``u_track.detect_peak_pw[13]$_DFFE_PP_/QN``
+     - ``u_report.g_entry[1].entry_register[101]$_DFF_P_/SI``
+     - +18.9
+     - scan chain
+   * - ``u_parser.reg_wr_addr[2]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[3]$_DFFE_PP_/SI``
+     - +19.2
+     - scan chain
+
+By class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst (ps)
+     - under 10 ps
+     - endpoints
+   * - SRAM read to register
+     - +138.6
+     - 0
+     - 2,080
+   * - register to SRAM input
+     - +36.2
+     - 0
+     - 3,319
+   * - multiplier or IDFT arithmetic
+     - +27.7
+     - 0
+     - 4,254
+   * - accumulate loop
+     - +76.2
+     - 0
+     - 342
+   * - operand bus
+     - +22.9
      - 0
      - 4,496
    * - port
-     - +16.8
+     - +36.5
      - 0
-     - 268
+     - 278
    * - scan chain
-     - +7.4
-     - 74
+     - +16.9
+     - 0
      - 19,173
    * - control and other
-     - +12.1
+     - +22.4
      - 0
-     - 7,768
+     - 7,632
 
 Crossings have no hold check: the constraints bound the paths between the
 clocks by a maximum delay of one period and take them out of hold, because
 the clocks are asynchronous.
 
-Against release 1.1
+Against release 2.0
 -------------------
 
-Release 1.1 (r23, four lanes) had its least setup in the lanes' Booth rows
-(+15.2 ps) and its least hold at the timestamp inputs (+2.5 ps before the
-ECO). At three lanes, with the flow's estimates taken from the extraction
-rules, every class has at least +34.6 ps of setup, and the report stream's
-ready input into the report counter is now the worst setup path. The scan
-links hold the least hold margin (+7.4 ps, 74 endpoints under 10 ps against
-226 in release 1.1), and no other class comes under 12 ps.
+Release 2.0 (r28) gave every class at least +34.6 ps of setup at SS, on the
+kit's typical SRAM views with a 10% derate. Timed with the corner views, the
+same layout missed by 74.3 ps on the sine tables' reads
+(``runs/sram_views_r28.rst``). On r29 the flow's repair, which now reads the
+SS views, closed the reads at +21.6 ps and register-to-SRAM setup at
++20.7 ps, and the least setup is now in lane 1's power sum (+13.1 ps). The
+repair stops once its own estimate meets the clock, so the classes that did
+not bind before kept less margin than on r28. Hold at FF is least on the
+scan links (+7.0 ps, 111 endpoints under 10 ps against 74), and one operand
+bus endpoint (+9.0 ps) is the only other one under 10 ps.
+``runs/release_2_1.rst`` compares every class at SS, TT and FF.
 
 What to change first
 --------------------
 
 If a class needed margin, these are the first changes, cheapest first:
 
-- Port paths (setup +34.6 ps). ``m_axis_tready`` enters with 280 ps of its
-  period gone and reaches the report counter and the output data enables.
-  Keep the report output flops' region narrow (``REPORT_REGION_WIDTH_UM``)
-  and move the counter's flops into it before any RTL change.
-- Multiplier or IDFT arithmetic (setup +40.7 ps) and control and other
-  (+40.8 ps). Only 9.3% of the cells are SLVT against the 25% allowed, so a
-  threshold swap on these cones comes first, and no RTL changes.
-- Scan links (hold +7.4 ps). Neighbouring flops on different leaf buffers
+- Multiplier or IDFT arithmetic (setup +13.1 ps). The worst path runs from
+  lane 1's carry register into its power sum. 16.2% of the cells are SLVT
+  against the 25% allowed, so a threshold swap on this cone comes first.
+- SRAM read to register (setup +21.6 ps) and register to SRAM input (setup
+  +20.7 ps). These are the margins left for the memories' own views
+  (``doc/integration.rst``). The lead moves time from one to the other
+  within its rule, 20 to 40 ps at SS (31.0 ps now). Beyond that, place the
+  capture registers of the two sine tables at their pins before any RTL
+  change.
+- Scan links (hold +7.0 ps). Neighbouring flops on different leaf buffers
   make the shortest links. A larger hold margin on the SI pins costs delay
   cells on links that shift mode times at 10 ns.
-- Operand bus (hold +13.0 ps) and register to SRAM input (hold +13.6 ps).
-  The macro clock lead sets the second. Raise the lead toward 40 ps at SS if
-  hold needs margin, which the setup of +53.8 ps allows, within the skew
-  window (``doc/specification.rst``, macro clock lead).
-- SRAM read to register (setup +53.7 ps, hold +141.1 ps), the accumulate
-  loop (setup +80.9 ps) and crossings have margin, and need nothing.
+- Operand bus (hold +9.0 ps at FF) and register to SRAM input (hold +16.3 ps
+  at FF). A later ECO round with a 10 ps aim on data paths would cover the
+  first.
+- Control and other (setup +30.2 ps), ports (+42.4 ps), the operand bus
+  (+54.6 ps), the accumulate loop (+89.5 ps) and crossings have margin, and
+  need nothing.
