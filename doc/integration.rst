@@ -84,10 +84,9 @@ on M4 on the east and west edges and on M5 on the north and south edges.
 ``make views`` holds the abstract to the final database
 (``scripts/check_abstract.tcl``): every signal and supply pin with its layer
 and shapes, the outline against the die, and an obstruction on every layer
-that the layout uses. It passed on r28, the layout of release 2.0 (the flow
-of commit ``6c02bac`` and the views of commit ``03732d6``), with all 190
-pins and their 244 shapes. ``runs/view_abstract.rst`` describes the check
-and its first runs.
+that the layout uses. It passed on r29, the layout of release 2.1 (the flow
+and the views of commit ``1236770``), with all 190 pins and their 244
+shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +94,7 @@ and its first runs.
    * - ports
      - side
      - layer
-     - position in r28 (um)
+     - position in r29 (um)
    * - clk_core
      - north
      - M5
@@ -103,11 +102,11 @@ and its first runs.
    * - timestamp[31:0], rst_core_n
      - north
      - M5
-     - x = 169.9 to 173.0
+     - x = 160.8 to 173.0
    * - clk_ingress, rst_ingress_n, s_axis_tdata[63:0], s_axis_tvalid, s_axis_tlast, s_axis_tready
      - west
      - M4
-     - y = 93.9 to 100.4
+     - y = 60.6 to 100.4
    * - m_axis_tdata[63:0], m_axis_tvalid, m_axis_tlast, m_axis_tready
      - east
      - M4
@@ -205,7 +204,7 @@ timing at FF of a sign-off run, whose output folder is given as ``OUT``::
 
     python3 scripts/port_latency_table.py build/kerava_srt/views/port_register_latency.csv OUT
 
-The figures are those of r28, the layout of release 2.0, with the latency
+The figures are those of r29, the layout of release 2.1, with the latency
 and the hold both timed on the SPEF of the views.
 
 .. list-table::
@@ -220,133 +219,134 @@ and the hold both timed on the SPEF of the views.
      - hold at FF (ps)
    * - m_axis_tdata
      - clk_core
-     - 307.3 to 309.2
-     - 234.7 to 239.2
-     - 194.1 to 199.9
-     - 70.8 to 72.7
-     - +63.4
+     - 307.6 to 313.4
+     - 231.9 to 236.0
+     - 188.6 to 192.2
+     - 66.6 to 72.4
+     - +57.4
    * - m_axis_tlast
      - clk_core
-     - 308.1 to 308.1
-     - 236.5 to 236.5
-     - 196.8 to 196.8
-     - 71.9 to 71.9
-     - +74.8
+     - 309.0 to 309.0
+     - 232.1 to 232.1
+     - 188.8 to 188.8
+     - 71.0 to 71.0
+     - +61.0
    * - m_axis_tready
      - clk_core
-     - 304.7 to 309.2
-     - 233.4 to 239.2
-     - 193.6 to 199.9
-     - 70.8 to 75.3
-     - +31.9
+     - 307.6 to 313.4
+     - 231.7 to 236.0
+     - 188.3 to 192.2
+     - 66.6 to 72.4
+     - +34.2
    * - m_axis_tvalid
      - clk_core
-     - 307.6 to 307.6
-     - 236.0 to 236.0
-     - 196.2 to 196.2
-     - 72.4 to 72.4
-     - +73.2
+     - 309.0 to 309.0
+     - 232.1 to 232.1
+     - 188.8 to 188.8
+     - 71.0 to 71.0
+     - +60.6
    * - rst_core_n
      - clk_core
-     - 301.0 to 301.0
-     - 225.5 to 225.5
-     - 182.8 to 182.8
-     - 79.0 to 79.0
-     - +31.1
+     - 311.7 to 311.7
+     - 237.3 to 237.3
+     - 195.4 to 195.4
+     - 68.3 to 68.3
+     - +33.6
    * - rst_core_n
      - clk_ingress
-     - 188.9 to 188.9
-     - 148.2 to 148.2
-     - 125.8 to 125.8
-     - 191.1 to 191.1
-     - +31.1
+     - 309.6 to 309.6
+     - 234.0 to 234.0
+     - 191.0 to 191.0
+     - 70.4 to 70.4
+     - +33.6
    * - rst_ingress_n
      - clk_core
-     - 308.8 to 308.8
-     - 236.9 to 236.9
-     - 196.8 to 196.8
-     - 71.2 to 71.2
-     - +44.2
+     - 306.0 to 306.0
+     - 233.6 to 233.6
+     - 192.8 to 192.8
+     - 74.0 to 74.0
+     - +27.4
    * - rst_ingress_n
      - clk_ingress
-     - 189.5 to 189.5
-     - 148.6 to 148.6
-     - 126.1 to 126.1
-     - 190.5 to 190.5
-     - +44.2
+     - 310.2 to 310.2
+     - 234.3 to 234.3
+     - 191.3 to 191.3
+     - 69.8 to 69.8
+     - +27.4
    * - s_axis_tdata
      - clk_ingress
-     - 189.3 to 192.5
-     - 141.1 to 143.9
-     - 114.4 to 117.0
-     - 187.5 to 190.7
-     - +16.8
+     - 304.5 to 310.3
+     - 229.8 to 237.0
+     - 187.3 to 195.5
+     - 69.7 to 75.5
+     - +28.6
    * - s_axis_tlast
      - clk_ingress
-     - 185.6 to 192.5
-     - 141.5 to 143.8
-     - 114.9 to 117.0
-     - 187.5 to 194.4
-     - +26.9
+     - 305.8 to 309.6
+     - 232.3 to 236.7
+     - 191.0 to 195.2
+     - 70.4 to 74.2
+     - +32.8
    * - s_axis_tready
      - clk_ingress
-     - 185.6 to 189.5
-     - 141.6 to 148.6
-     - 117.0 to 126.1
-     - 190.5 to 194.4
-     - +61.6
+     - 309.4 to 311.2
+     - 233.8 to 235.1
+     - 190.8 to 191.7
+     - 68.8 to 70.6
+     - +73.1
    * - s_axis_tvalid
      - clk_ingress
-     - 185.6 to 185.7
-     - 141.6 to 141.6
-     - 117.0 to 117.0
-     - 194.3 to 194.4
-     - +22.2
+     - 309.6 to 310.6
+     - 234.1 to 234.7
+     - 191.3 to 191.7
+     - 69.4 to 70.4
+     - +27.9
    * - scan_in
      - clk_core
-     - 295.5 to 308.9
-     - 224.5 to 237.3
-     - 185.7 to 197.2
-     - 71.1 to 84.5
-     - +22.9
+     - 304.2 to 310.7
+     - 230.3 to 236.4
+     - 186.9 to 195.0
+     - 69.3 to 75.8
+     - +23.7
    * - scan_in
      - clk_ingress
-     - 186.6 to 186.6
-     - 138.0 to 138.0
-     - 111.1 to 111.1
-     - 193.4 to 193.4
-     - +22.9
+     - 309.7 to 309.7
+     - 235.3 to 235.3
+     - 192.9 to 192.9
+     - 70.3 to 70.3
+     - +23.7
    * - scan_out
      - clk_core
-     - 298.5 to 307.8
-     - 227.6 to 233.0
-     - 188.5 to 192.1
-     - 72.2 to 81.5
-     - +59.2
+     - 303.4 to 310.3
+     - 227.9 to 236.8
+     - 185.6 to 195.5
+     - 69.7 to 76.6
+     - +60.4
    * - scan_out
      - clk_ingress
-     - 188.9 to 188.9
-     - 148.2 to 148.2
-     - 125.8 to 125.8
-     - 191.1 to 191.1
-     - +59.2
+     - 309.1 to 309.1
+     - 235.2 to 235.2
+     - 193.1 to 193.1
+     - 70.9 to 70.9
+     - +60.4
    * - timestamp
      - clk_core
-     - 298.5 to 303.9
-     - 229.0 to 232.0
-     - 189.1 to 192.2
-     - 76.1 to 81.5
-     - +23.2
+     - 305.8 to 308.8
+     - 231.0 to 232.9
+     - 188.7 to 191.2
+     - 71.2 to 74.2
+     - +24.1
 
 The block's registers are clocked earlier than a neighbour's at 380 ps: by
-71 to 85 ps on clk_core and by 188 to 194 ps on clk_ingress at SS. A
+67 to 77 ps on clk_core and by 69 to 76 ps on clk_ingress at SS. A
 neighbour's register then launches into the block that much later and
 captures from it that much later. The port budgets count from the block's
 mean arrival (`Port budgets`_), so you must either balance the chip's tree
 to the block's latency or take the difference out of the budgets at the
-chip. The ingress tree is short because it serves 681 registers at the west
-edge. Its latency was not raised to 380 ps, since the insertion target is a
-limit and not a value to meet.
+chip. The ingress tree serves only 681 registers, but on r29 the ingress
+FIFO's 520 entry flops are placed from x = 41 to 199 um, so its latency is
+close to that of the core tree. Neither tree was raised to 380 ps, since
+the insertion target is a limit and not a value to meet.
 
 Port budgets
 ------------
@@ -457,7 +457,7 @@ The block has eight chains of SDFH scan flops, stitched by location after
 placement. No chain crosses between the clocks, so the chains need no
 lockup latch. The lengths and polarities below are those that the scan
 trace of the scan shift simulation (``make scan-sim``) reads from the final
-layout of run r28. Because the flops have an inverting output, the polarity
+layout of run r29. Because the flops have an inverting output, the polarity
 of a chain can change with each layout.
 
 .. list-table::
@@ -518,13 +518,13 @@ the latest. Note the following when you use the models:
 
 ``make views`` holds each model to the routed block within 2 ps or 1%,
 whichever is larger (``scripts/check_models.tcl``, ``runs/view_models.rst``).
-On r28 the check passed at every corner, and the worst figure of every
-group in the models lies within 0.72 ps of the block's. The layout tool
+On r29 the check passed at every corner, and the worst figure of every
+group in the models lies within 1.19 ps of the block's. The layout tool
 writes the models with each input of a gate timed alone, as the sign-off
 timer times it. Its default times the inputs that carry one signal as
 switching together, which on r22 made the model's hold at s_axis_tvalid up
 to 8.5 ps larger than the block's. The table gives the block's figures,
-which are the sign-off timer's, and the model's for the groups of r28 that
+which are the sign-off timer's, and the model's for the groups of r29 that
 came nearest the tolerance. Each figure is the worst over the group's bits
 and edges:
 
@@ -538,29 +538,30 @@ and edges:
      - FF block / model (ps)
    * - clk_core
      - earliest clock insertion
-     - 248.60 / 247.88
-     - 190.61 / 189.91
-     - 157.50 / 156.82
+     - 247.79 / 247.45
+     - 188.80 / 188.62
+     - 155.40 / 155.26
    * - m_axis_tdata
      - late clock-to-output
-     - 576.71 / 577.08
-     - 408.30 / 408.43
-     - 314.72 / 315.21
-   * - m_axis_tvalid
+     - 496.23 / 496.97
+     - 355.01 / 355.36
+     - 275.68 / 276.19
+   * - m_axis_tready
+     - setup
+     - 36.59 / 35.40
+     - 13.21 / 13.23
+     - 2.55 / 2.50
+   * - scan_out[6:0]
      - late clock-to-output
-     - 486.04 / 486.55
-     - 353.30 / 353.61
-     - 279.07 / 279.40
-   * - scan_out[7]
-     - late clock-to-output
-     - 377.27 / 376.87
-     - 276.07 / 275.90
-     - 220.07 / 220.11
+     - 493.12 / 493.71
+     - 363.08 / 363.25
+     - 290.88 / 291.29
 
 The model writer drops a full adder's arc from one output of the cell to the
-other. On r28 the worst setup path from m_axis_tready through that arc lies
-13.3 ps behind the worst path from that port at SS, so it moves no figure.
-After any new layout, read the check's report before you use the models.
+other. On r29 the worst setup path from m_axis_tready at SS passes that arc,
+and the model's setup at that port is 1.19 ps under the block's. The model
+is optimistic there by that much, which the check's tolerance allows. After any new layout, read the check's report before you
+use the models.
 
 SRAM macros
 -----------
@@ -703,11 +704,11 @@ start layout under ``[frozen]``. The ports, pins, outline, the
 place of every existing instance and the clock tree must stay as they
 were, and the logic may differ only by buffers.
 
-The round of release 2.0 (r28) added 2 cells. Both are on scan links whose
-hold at FF was 6.88 and 6.92 ps, above the target but under the guard, and
-the worst hold at FF rose from 6.88 to 7.38 ps in both modes. No other
-figure of ``make eco-report`` changed. ``runs/eco_hold.rst`` records the
-round of release 1.1, which added 10 cells to r22.
+The round of release 2.1 (r29) added 4 cells. All are on scan links whose
+hold at FF was 6.56, 6.61, 6.64 and 6.72 ps, above the target but under the
+guard, and the worst hold at FF rose from 6.56 to 7.05 ps in both modes. No
+other figure of ``make eco-report`` changed. ``runs/eco_hold.rst`` records
+the round of release 1.1, which added 10 cells to r22.
 
 A later functional change can take the same round. Write its netlist patch
 as an edits file that adds and connects the cells with OpenROAD's database
