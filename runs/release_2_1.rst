@@ -51,6 +51,14 @@ Each class that failed or came near was taken cheapest fix first:
      - No change. The RTL freeze table is unchanged, and no review was
        needed.
 
+Synthesis still reads the kit's typical view of each macro, now with the
+cells' 5% derate of the constraints. Trial r30 gave synthesis the SS views
+instead, and ran the same flow and ECO. The flow's final setup at SS was
++12.89 ps, against +13.13 ps on r29, and hold at FF +7.47 ps after one ECO
+cell. Its placer put the ingress FIFO's entry flops in a column at x = 196
+to 202 um, and clk_ingress reached them at 340 to 343 ps. Neither figure
+gained, so release 2.1 keeps r29's synthesis.
+
 The three paths that failed or nearly failed on r28v, on the same endpoints
 of r29, by sign-off's SS timing (func mode, ps):
 
@@ -426,9 +434,9 @@ ingress FIFO's 520 entry flops over the band, from x = 41 to 199 um, where
 on r28 they lay within x = 14 to 53 um beside the ingress port, and the
 tree followed them: 244 buffers in 10 to 12 levels and 7,432 um of wire,
 against 123 buffers in 6 to 7 levels and 2,496 um. No placement script
-changed. Synthesis and the placer now read the SS views, which changed the
-netlist and the placer's timing weights, and nothing holds the FIFO at the
-port. The latency now lies nearer the 380 ps to which the neighbouring
+changed. The netlist changed with the constraints, which no longer derate
+the macros by 10%, and the placer's timing weights changed with the SS
+views. Nothing holds the FIFO at the port. The latency now lies nearer the 380 ps to which the neighbouring
 blocks are built. Sign-off's port budgets pass, and the port register
 latencies of ``doc/integration.rst`` are r29's.
 
@@ -442,4 +450,5 @@ Not run or open
 - The lead rule keeps its figures. Its derivation changed, and at TT it
   protects no check of its own, since no SRAM path comes near a bound
   there.
+- Synthesis times the macros with the kit's typical view (trial r30).
 - No trial placed the ingress FIFO with a region of its own.

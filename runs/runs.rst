@@ -295,6 +295,15 @@ release 2.0 outline, and area counts cells without taps, fill and decap
      - 0
      - 13,399
      - the flow repairs with the SRAM corner views and closes the sine reads without an RTL change; release 2.1
+   * - r30 (``release_2_1.rst``)
+     - ECO
+     - +12.9 (flow)
+     - 0
+     - +7.5 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - synthesis with the SS SRAM views; the ingress FIFO lands in a column at x = 196 to 202 um and clk_ingress at 340 ps, so it was not taken
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.
