@@ -17,7 +17,7 @@ include flow/stages.mk
 
 # SRAM corner views
 # The kit gives each macro a typical view only. The generator scales it to SS and FF from the kit's own
-# cells, and every timing session reads the view of its corner from this folder.
+# cells, and every timing session after synthesis reads the view of its corner from this folder.
 SRAM_VIEWS = $(abspath $(BUILD))/sram_views
 SRAM_MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64
 SRAM_VIEW_FILES = $(foreach macro,$(SRAM_MACROS),$(foreach corner,SS TT FF,$(SRAM_VIEWS)/$(macro)_$(corner).lib))

@@ -746,8 +746,10 @@ slew and load. The block is timed at SS and FF with views scaled from that
 view by ``scripts/sram_views.py``. ``make sram-views`` writes them into the
 build folder as ``sram_views/NAME_SS.lib`` and ``NAME_FF.lib``, beside
 ``NAME_TT.lib``, an unchanged copy of the kit's view, so that every timing
-session reads its corner's view from one folder. Each file names the script
-that wrote it. No view is committed.
+session of the layout, the ECO, the views and sign-off reads its corner's
+view from one folder. Synthesis reads the kit's view, because a trial with
+the SS views gained no slack after layout (``runs/release_2_1.rst``). Each
+file names the script that wrote it. No view is committed.
 
 The factors come from the kit's own cells at SS, TT and FF. For each table
 the ratio of the corner's value to the TT value is taken at every point with
