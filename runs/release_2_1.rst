@@ -192,7 +192,30 @@ through an SRAM is an estimate.
 
 RELEASE_RUN
 
-CI_RUN
+CI from a clean clone
+---------------------
+
+``.ci/run`` in a clean clone of commit ``2c0b374``, with an empty home
+folder and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in
+the environment, passed all twelve steps in 31 min 29 s, beside the record
+run, the release run and trial r30. The later commits change documents, and the
+Makefile's comments only:
+
+.. code-block:: text
+
+    ci: check-install PASS in 1 s
+    ci: model-test PASS in 30 s
+    ci: sram-views-test PASS in 1 s
+    ci: bench PASS in 412 s
+    ci: throughput PASS in 334 s
+    ci: synth PASS in 9 s
+    ci: finish PASS in 205 s
+    ci: eco PASS in 222 s
+    ci: equiv PASS in 23 s
+    ci: early PASS in 194 s
+    ci: routed-check PASS in 436 s
+    ci: check-floorplan PASS in 20 s
+    ci: 12 passed, 0 failed
 
 FRESH_RUN
 
