@@ -190,7 +190,35 @@ The bench's runs took 61 s together, over the command's 40 s guide, which it
 notes. Power and IR drop take the macros' typical power, and every figure
 through an SRAM is an estimate.
 
-RELEASE_RUN
+Release run
+-----------
+
+The release run takes every check, compares the main figures with
+``runs/signoff.csv`` and asks that nothing be open. It ran on commit
+``6a85b0c``, with ``signoff/pending`` empty, in a checkout beside the locked
+limits on the same build folder::
+
+    signoff run signoff/kerava_srt.toml -D build=BUILD_FOLDER --release --out OUT -j 8
+
+It took 41 min 23 s, beside the CI trial, trial r30 and the start of the
+fresh build below:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 320 s
+    PASS  frozen       7 of 7 items passed, 304 s
+    PASS  clocks       16 of 16 items passed, 867 s
+    PASS  macros       23 of 23 items passed, 1668 s
+    PASS  ir           2 of 2 items passed, 1844 s
+    PASS  drc          3 of 3 items passed, 2310 s
+    PASS  mutants      2 of 2 items passed, 2483 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the run with the record. The commits after
+``6a85b0c`` change documents and comments only.
 
 CI from a clean clone
 ---------------------
