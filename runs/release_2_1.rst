@@ -491,6 +491,14 @@ views. Nothing holds the FIFO at the port. The latency now lies nearer the 380 p
 blocks are built. Sign-off's port budgets pass, and the port register
 latencies of ``doc/integration.rst`` are r29's.
 
+Trial r31 held the ingress FIFO and the ingress port's registers in an
+inclusive region of the west strip, from y = 50 to 110 um, on r29's
+netlist. The FIFO's entry flops stayed within x = 36 to 53 um, and the tree
+builder gave clk_ingress 241.6 to 275.4 ps. But the tree builder's own
+report put clk_core's skew at 60.8 ps, placed setup at SS fell to
+-230.6 ps, and the flow's final setup to +10.05 ps. The region would need
+the core tree balanced again, so release 2.1 keeps r29.
+
 Not run or open
 ---------------
 
@@ -502,4 +510,4 @@ Not run or open
   protects no check of its own, since no SRAM path comes near a bound
   there.
 - Synthesis times the macros with the kit's typical view (trial r30).
-- No trial placed the ingress FIFO with a region of its own.
+- The ingress FIFO has no region of its own (trial r31).

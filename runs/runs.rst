@@ -304,6 +304,15 @@ release 2.0 outline, and area counts cells without taps, fill and decap
      - not kept
      - not kept
      - synthesis with the SS SRAM views; the ingress FIFO lands in a column at x = 196 to 202 um and clk_ingress at 340 ps, so it was not taken
+   * - r31 (``release_2_1.rst``)
+     - GDS
+     - +10.1 (flow)
+     - 0
+     - +7.1 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - an inclusive region holds the ingress FIFO and port registers beside their pins; clk_core's tree skew rises to 60.8 ps and setup falls, so it was not taken
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.
