@@ -245,7 +245,33 @@ Makefile's comments only:
     ci: check-floorplan PASS in 20 s
     ci: 12 passed, 0 failed
 
-FRESH_RUN
+make signoff from a fresh clone
+-------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``f4380a1`` beside the
+locked limits, with an empty build folder. It rebuilt synthesis, the layout
+and the ECO, wrote the views, ran the whole sign-off (``-j 4``), the own
+scripts, the throughput runs and the views' checks, and ended with exit
+status 0 in 95 min 44 s, beside the release run and trial r31 for its first
+half hour:
+
+.. code-block:: text
+
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    clock_report: pass
+    check_cells: pass
+    check_floorplan: pass
+    scan: pass both clocks, 2771 shift cycles
+    xcheck: pass, no control output unknown once the reset has acted
+    throughput: 2 passed, 0 failed
+    check views: pass
+    check abstract: pass
+    check models: pass
+
+Its base and ECO DEFs and the final netlist equal the main build's byte for
+byte, and the finish stage's SPEF differs only in the date line. Its
+sign-off figures equal those of the run with the record, and therefore the
+status table of the README.
 
 Own scripts
 -----------
