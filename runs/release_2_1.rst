@@ -59,8 +59,17 @@ cell. Its placer put the ingress FIFO's entry flops in a column at x = 196
 to 202 um, and clk_ingress reached them at 340 to 343 ps. Neither figure
 gained, so release 2.1 keeps r29's synthesis.
 
-The three paths that failed or nearly failed on r28v, on the same endpoints
-of r29, by sign-off's SS timing (func mode, ps):
+The table follows the three paths that failed or nearly failed on r28v to
+the same end points of r29, in func mode at SS, in ps. Each was timed by
+``scripts/report_path.tcl`` on its run's sign-off database and SS
+extraction, and its slack equals sign-off's::
+
+    SRAM_VIEWS=$PWD/build/kerava_srt/sram_views SEQ_LIB_DIR=build/kerava_srt/eco/lib DESIGN=OUT/layout/final.odb \
+      SPEF=OUT/parasitics/SS.spef SDC=constraints/func.sdc ENDS='END ...' \
+      openroad -no_init -exit -threads 1 scripts/report_path.tcl
+
+r28v was timed again on the rebuild of release 2.0 described below.
+
 
 .. list-table::
    :header-rows: 1
