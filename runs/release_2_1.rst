@@ -227,7 +227,8 @@ fresh build below:
     SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Its figures equal those of the run with the record. The commits after
-``6a85b0c`` change documents and comments only.
+``6a85b0c`` change documents, comments and ``scripts/report_path.tcl``,
+which no sign-off check reads.
 
 CI from a clean clone
 ---------------------
@@ -235,8 +236,8 @@ CI from a clean clone
 ``.ci/run`` in a clean clone of commit ``2c0b374``, with an empty home
 folder and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in
 the environment, passed all twelve steps in 31 min 29 s, beside the record
-run, the release run and trial r30. The later commits change documents, and the
-Makefile's comments only:
+run, the release run and trial r30. The later commits change documents,
+comments and ``scripts/report_path.tcl``, which no step of the build runs:
 
 .. code-block:: text
 
