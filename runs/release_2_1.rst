@@ -255,6 +255,9 @@ comments and ``scripts/report_path.tcl``, which no step of the build runs:
     ci: check-floorplan PASS in 20 s
     ci: 12 passed, 0 failed
 
+A second trial, on commit ``b4d46b4`` and alone on the machine, passed the
+same twelve steps in 25 min 50 s.
+
 make signoff from a fresh clone
 -------------------------------
 
