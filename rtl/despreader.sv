@@ -101,16 +101,28 @@ module despreader (
   logic        finish;
   logic        block_gclk;
   logic        phase_gclk;
-  logic        builder_read;
-  logic        builder_gclk;
 
   // Table port
   logic        table_ce;
   logic        table_we;
   logic [7:0]  table_addr;
+  logic [31:0] table_wdata;
   logic [31:0] table_data;
+  logic        table_fetch;
+  logic        table_gclk;
+  logic [31:0] table_word;
 
   // Pipeline
+  logic        request_valid;
+  logic [15:0] request_i;
+  logic [15:0] request_q;
+  logic [1:0]  request_quadrant;
+  logic [8:0]  request_index;
+  logic        fetch_valid;
+  logic [15:0] fetch_i;
+  logic [15:0] fetch_q;
+  logic [1:0]  fetch_quadrant;
+  logic [8:0]  fetch_index;
   logic        read_valid;
   logic [15:0] read_i;
   logic [15:0] read_q;
@@ -148,7 +160,7 @@ module despreader (
   assign re_ready = active & ~aborted;
   assign accept = re_valid & re_ready;
   assign take = accept & (index != hand_count);
-  assign pipe_empty = ~(read_valid | operand_valid | rows_valid | product_valid | joined_valid | sum_valid
+  assign pipe_empty = ~(request_valid | fetch_valid | read_valid | operand_valid | rows_valid | product_valid | joined_valid | sum_valid
                         | rebuf_wr_en);
   assign finish = active & pipe_empty & (aborted | (ended & (index == hand_count)));
   assign hand_valid = finish & ~aborted;
@@ -221,56 +233,79 @@ module despreader (
   end
 
   // Share the table with the loader and the phasor builder
-  assign table_ce = pb_rd_en | itbl_wr_en | take;
-  assign table_we = itbl_wr_en & ~pb_rd_en;
-  assign table_addr = pb_rd_en ? pb_rd_addr : (itbl_wr_en ? itbl_wr_addr : theta[22:15]);
+  // Every pin is registered beside the table, so a read's word comes two cycles after its request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_ce <= 1'b0;
+      table_we <= 1'b0;
+    end else begin
+      table_ce <= pb_rd_en | itbl_wr_en | take;
+      table_we <= itbl_wr_en & ~pb_rd_en;
+    end
+    table_addr <= pb_rd_en ? pb_rd_addr : (itbl_wr_en ? itbl_wr_addr : theta[22:15]);
+    table_wdata <= itbl_wr_data;
+  end
 
   sram_256x32 u_sine (
     .clk  (clk),
     .ce   (table_ce),
     .we   (table_we),
     .addr (table_addr),
-    .wdata(itbl_wr_data),
+    .wdata(table_wdata),
     .rdata(table_data)
   );
 
-  // Register the builder's reads beside the table, since the builder sits
-  // across the die
+  // Register every read word beside the table
+  // The builder takes its words from this register too, since it sits across the die.
   always_ff @(posedge clk) begin
     if (rst) begin
-      builder_read <= 1'b0;
+      table_fetch <= 1'b0;
     end else begin
-      builder_read <= pb_rd_en;
+      table_fetch <= table_ce & ~table_we;
     end
   end
 
-  clock_gate u_builder_gate (
+  clock_gate u_table_gate (
     .clk      (clk),
-    .enable   (builder_read | rst),
+    .enable   (table_fetch | rst),
     .test_mode(test_mode),
-    .gclk     (builder_gclk)
+    .gclk     (table_gclk)
   );
 
-  always_ff @(posedge builder_gclk) begin
-    pb_rd_data <= table_data;
+  always_ff @(posedge table_gclk) begin
+    table_word <= table_data;
   end
 
-  // Register the RE beside its table read
+  assign pb_rd_data = table_word;
+
+  // Carry the RE along its table read
   always_ff @(posedge clk) begin
     if (rst) begin
+      request_valid <= 1'b0;
+      fetch_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      read_valid <= take;
+      request_valid <= take;
+      fetch_valid <= request_valid;
+      read_valid <= fetch_valid;
     end
-    read_i <= re_data[15:0];
-    read_q <= re_data[31:16];
-    read_quadrant <= theta[24:23];
-    read_index <= index[8:0];
+    request_i <= re_data[15:0];
+    request_q <= re_data[31:16];
+    request_quadrant <= theta[24:23];
+    request_index <= index[8:0];
+    fetch_i <= request_i;
+    fetch_q <= request_q;
+    fetch_quadrant <= request_quadrant;
+    fetch_index <= request_index;
+    read_i <= fetch_i;
+    read_q <= fetch_q;
+    read_quadrant <= fetch_quadrant;
+    read_index <= fetch_index;
   end
 
   // Fold the quadrant
-  assign table_cos = 17'(signed'(table_data[15:0]));
-  assign table_sin = 17'(signed'(table_data[31:16]));
+  assign table_cos = 17'(signed'(table_word[15:0]));
+  assign table_sin = 17'(signed'(table_word[31:16]));
 
   always_comb begin
     case (read_quadrant)

@@ -71,6 +71,12 @@ module detector (
   logic       read_pending;
   logic       read_pending_second;
   logic [5:0] read_pending_addr;
+  logic       read_fetch;
+  logic       read_fetch_second;
+  logic [5:0] read_fetch_addr;
+  logic       read_landed;
+  logic       read_landed_second;
+  logic [5:0] read_landed_addr;
   logic       drained;
   logic [17:0] cycles;
 
@@ -85,7 +91,7 @@ module detector (
   logic [27:0] linear_entry;
   logic [LINEAR_WIDTH-1:0] linear_value;
 
-  assign drained = !read_valid && !read_pending && !entry_valid && !linear_valid;
+  assign drained = !read_valid && !read_pending && !read_fetch && !read_landed && !entry_valid && !linear_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,6 +158,8 @@ module detector (
   assign profile_rd_addr = read_addr;
 
   // Capture each entry and its linear value
+  // A read reaches the profile's pin registers a cycle after it is issued, and its word the array's
+  // read register two cycles after that.
   logic entry_clock;
   logic linear_clock;
 
@@ -160,6 +168,12 @@ module detector (
       read_pending <= 1'b0;
       read_pending_second <= 1'b0;
       read_pending_addr <= '0;
+      read_fetch <= 1'b0;
+      read_fetch_second <= 1'b0;
+      read_fetch_addr <= '0;
+      read_landed <= 1'b0;
+      read_landed_second <= 1'b0;
+      read_landed_addr <= '0;
       entry_valid <= 1'b0;
       entry_second <= 1'b0;
       entry_w <= '0;
@@ -171,9 +185,15 @@ module detector (
       read_pending <= read_valid;
       read_pending_second <= read_second;
       read_pending_addr <= read_addr;
-      entry_valid <= read_pending;
-      entry_second <= read_pending_second;
-      entry_w <= read_pending_addr;
+      read_fetch <= read_pending;
+      read_fetch_second <= read_pending_second;
+      read_fetch_addr <= read_pending_addr;
+      read_landed <= read_fetch;
+      read_landed_second <= read_fetch_second;
+      read_landed_addr <= read_fetch_addr;
+      entry_valid <= read_landed;
+      entry_second <= read_landed_second;
+      entry_w <= read_landed_addr;
       linear_valid <= entry_valid;
       linear_second <= entry_second;
       linear_first <= entry_w == 6'd0;
@@ -183,7 +203,7 @@ module detector (
 
   clock_gate u_entry_gate (
     .clk      (clk),
-    .enable   (read_pending | rst),
+    .enable   (read_landed | rst),
     .test_mode(test_mode),
     .gclk     (entry_clock)
   );

@@ -110,9 +110,10 @@ module doppler_array #(
   assign last_element = seq_valid && seq_bin == 6'd63 && seq_hyp == 5'(HYPOTHESES - 1)
                      && seq_port == 2'd3 && seq_step == 3'd7;
 
-  // Load the next bin to reach the operand register as the selector ends this one
+  // Load the next bin to reach the operand register as the selector ends this one. The request
+  // reaches the store's pin registers a cycle later, and the operand register four cycles after that.
   assign load_next = seq_valid && seq_bin != 6'd63 && seq_hyp == 5'(HYPOTHESES - 1)
-                  && seq_port == 2'd3 && seq_step == 3'd4;
+                  && seq_port == 2'd3 && seq_step == 3'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,7 +189,7 @@ module doppler_array #(
         // Start the schedule as the first bin reaches the operand register
         ARRAY_PRIME: begin
           prime_count <= prime_count + 2'd1;
-          if (prime_count == 2'd2) begin
+          if (prime_count == 2'd3) begin
             state <= ARRAY_RUN;
             seq_valid <= 1'b1;
             seq_bin <= '0;
@@ -324,8 +325,6 @@ module doppler_array #(
   logic [1:0]  select_port;
   logic [2:0]  select_step;
   logic [63:0] select_operand;
-  logic        bank_read;
-  logic [6:0]  bank_read_addr;
   logic        select_clock;
 
   always_ff @(posedge clk) begin
@@ -334,15 +333,11 @@ module doppler_array #(
       select_hyp <= '0;
       select_port <= '0;
       select_step <= '0;
-      bank_read <= 1'b0;
-      bank_read_addr <= '0;
     end else begin
       select_valid <= index_valid;
       select_hyp <= index_hyp;
       select_port <= index_port;
       select_step <= index_step;
-      bank_read <= index_valid;
-      bank_read_addr <= {index_hyp, index_step[2:1]};
     end
   end
 
@@ -397,6 +392,13 @@ module doppler_array #(
 
   assign pass_base = 7'(result_pass * LANES * HYPOTHESES);
 
+  // Hold the builder's word for the banks' pin registers
+  logic [63:0] bank_write_data;
+
+  always_ff @(posedge clk) begin
+    bank_write_data <= bank_wr_data;
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_lane
     if (l < LANES) begin : g_used
       logic        bank_ce;
@@ -407,16 +409,26 @@ module doppler_array #(
       logic [20:0] result_power;
       logic [4:0]  result_hyp;
 
-      assign bank_ce = bank_read | bank_wr_en[l];
-      assign bank_we = bank_wr_en[l];
-      assign bank_addr = bank_wr_en[l] ? bank_wr_addr : bank_read_addr;
+      // Register the bank pins beside the bank
+      // A read is at the pins in the select cycle, so its word reaches the multiplier input register in
+      // the next cycle as before. Writes reach the bank a cycle after the builder gives them.
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          bank_ce <= 1'b0;
+          bank_we <= 1'b0;
+        end else begin
+          bank_ce <= index_valid | bank_wr_en[l];
+          bank_we <= bank_wr_en[l];
+        end
+        bank_addr <= bank_wr_en[l] ? bank_wr_addr : {index_hyp, index_step[2:1]};
+      end
 
       sram_128x64 u_bank (
         .clk  (clk),
         .ce   (bank_ce),
         .we   (bank_we),
         .addr (bank_addr),
-        .wdata(bank_wr_data),
+        .wdata(bank_write_data),
         .rdata(bank_rdata)
       );
 
@@ -446,7 +458,7 @@ module doppler_array #(
         lane_valid |-> $past(bank_ce && !bank_we) && $past(bank_addr) == {lane_hyp, lane_step[2:1]});
 
       bank_write_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        !(bank_wr_en[l] && bank_read));
+        !(bank_wr_en[l] && index_valid));
 `endif
     end else begin : g_unused
       assign lane_entry[l] = '0;
@@ -487,26 +499,26 @@ module doppler_array #(
   // Profile writes, with a compare against the earlier pass after the first
   // result_pass follows pass only once the earlier pass has written every bin.
   logic        compare_read;
+  logic        compare_fetch;
   logic        compare_decide;
-  logic [20:0] earlier_power;
   logic        write_profile;
-  logic        profile_ce;
-  logic        profile_we;
-  logic [5:0]  profile_addr;
-  logic [20:0] array_power;
-  logic [27:0] profile_0_rdata;
-  logic [27:0] profile_1_rdata;
+  logic        array_ce;
+  logic        array_we;
+  logic [5:0]  array_addr;
+  logic [20:0] earlier_power;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_pass <= '0;
       compare_read <= 1'b0;
+      compare_fetch <= 1'b0;
       compare_decide <= 1'b0;
       bins_done <= '0;
       write_profile <= 1'b0;
     end else begin
       compare_read <= best_valid && result_pass != 2'd0;
-      compare_decide <= compare_read;
+      compare_fetch <= compare_read;
+      compare_decide <= compare_fetch;
       if (state == ARRAY_PRIME) begin
         result_pass <= pass;
         bins_done <= '0;
@@ -519,41 +531,101 @@ module doppler_array #(
     end
   end
 
+  assign array_ce = best_valid || compare_decide;
+  assign array_we = (best_valid && result_pass == 2'd0) || (compare_decide && best_entry[20:0] > earlier_power);
+  assign array_addr = bins_done[5:0];
+
+  // Register the profile pins, the array on one macro and the detector on the other
+  logic        profile_0_ce;
+  logic        profile_0_we;
+  logic [5:0]  profile_0_addr;
+  logic        profile_1_ce;
+  logic        profile_1_we;
+  logic [5:0]  profile_1_addr;
+
   always_ff @(posedge clk) begin
-    if (compare_read) begin
-      earlier_power <= array_power;
+    if (rst) begin
+      profile_0_ce <= 1'b0;
+      profile_0_we <= 1'b0;
+      profile_1_ce <= 1'b0;
+      profile_1_we <= 1'b0;
+    end else begin
+      profile_0_ce <= write_profile ? profile_rd_en : array_ce;
+      profile_0_we <= write_profile ? 1'b0 : array_we;
+      profile_1_ce <= write_profile ? array_ce : profile_rd_en;
+      profile_1_we <= write_profile ? array_we : 1'b0;
     end
+    profile_0_addr <= write_profile ? profile_rd_addr : array_addr;
+    profile_1_addr <= write_profile ? array_addr : profile_rd_addr;
   end
 
-  assign profile_ce = best_valid || compare_decide;
-  assign profile_we = (best_valid && result_pass == 2'd0) || (compare_decide && best_entry[20:0] > earlier_power);
-  assign profile_addr = bins_done[5:0];
+  logic [27:0] profile_0_rdata;
+  logic [27:0] profile_1_rdata;
 
-  // Ping-pong between the array and the detector
   sram_64x28 u_profile_0 (
     .clk  (clk),
-    .ce   (write_profile ? profile_rd_en : profile_ce),
-    .we   (write_profile ? 1'b0 : profile_we),
-    .addr (write_profile ? profile_rd_addr : profile_addr),
+    .ce   (profile_0_ce),
+    .we   (profile_0_we),
+    .addr (profile_0_addr),
     .wdata(best_entry),
     .rdata(profile_0_rdata)
   );
 
   sram_64x28 u_profile_1 (
     .clk  (clk),
-    .ce   (write_profile ? profile_ce : profile_rd_en),
-    .we   (write_profile ? profile_we : 1'b0),
-    .addr (write_profile ? profile_addr : profile_rd_addr),
+    .ce   (profile_1_ce),
+    .we   (profile_1_we),
+    .addr (profile_1_addr),
     .wdata(best_entry),
     .rdata(profile_1_rdata)
   );
 
-  assign array_power = write_profile ? profile_1_rdata[20:0] : profile_0_rdata[20:0];
-  assign profile_rd_data = write_profile ? profile_0_rdata : profile_1_rdata;
+  // Register each macro's read word beside it
+  logic        profile_0_read;
+  logic        profile_1_read;
+  logic        profile_0_clock;
+  logic        profile_1_clock;
+  logic [27:0] profile_0_word;
+  logic [27:0] profile_1_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      profile_0_read <= 1'b0;
+      profile_1_read <= 1'b0;
+    end else begin
+      profile_0_read <= profile_0_ce & ~profile_0_we;
+      profile_1_read <= profile_1_ce & ~profile_1_we;
+    end
+  end
+
+  clock_gate u_profile_0_gate (
+    .clk      (clk),
+    .enable   (profile_0_read | rst),
+    .test_mode(test_mode),
+    .gclk     (profile_0_clock)
+  );
+
+  clock_gate u_profile_1_gate (
+    .clk      (clk),
+    .enable   (profile_1_read | rst),
+    .test_mode(test_mode),
+    .gclk     (profile_1_clock)
+  );
+
+  always_ff @(posedge profile_0_clock) begin
+    profile_0_word <= profile_0_rdata;
+  end
+
+  always_ff @(posedge profile_1_clock) begin
+    profile_1_word <= profile_1_rdata;
+  end
+
+  assign earlier_power = write_profile ? profile_1_word[20:0] : profile_0_word[20:0];
+  assign profile_rd_data = write_profile ? profile_0_word : profile_1_word;
 
 `ifndef SYNTHESIS
   // Bin held by the operand register
-  logic [5:0]    load_bin [3];
+  logic [5:0]    load_bin [4];
   logic [5:0]    operand_bin;
   logic [5:0]    index_bin;
   logic [2047:0] bus_captured;
@@ -562,19 +634,21 @@ module doppler_array #(
     load_bin[0] <= ld_w;
     load_bin[1] <= load_bin[0];
     load_bin[2] <= load_bin[1];
+    load_bin[3] <= load_bin[2];
     if (bus_valid) begin
-      operand_bin <= load_bin[2];
+      operand_bin <= load_bin[3];
       bus_captured <= bus_data;
     end
     index_bin <= seq_bin;
   end
 
-  // Every load reaches the operand register four cycles after its address
+  // Every load reaches the operand register four cycles after its address reaches the store's pins,
+  // which is a cycle after the request
   load_reaches_operand : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $past(ld_valid, 3) |-> bus_valid);
+    $past(ld_valid, 4) |-> bus_valid);
 
   load_not_parked : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    bus_valid |-> $past(ld_valid, 3));
+    bus_valid |-> $past(ld_valid, 4));
 
   // A store word that was never written is unknown in four-state simulation,
   // so the capture is compared with ===. The bus is copied only when it is
@@ -595,6 +669,15 @@ module doppler_array #(
 
   profile_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     scan_start |-> !scan_busy);
+
+  // The next entry for the profile comes at least one bin of hypotheses later, so a compare never
+  // meets a write of its own bin still on its way to the pins, and needs no bypass or stall.
+  profile_compare_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    best_valid |-> !compare_read && !compare_fetch && !compare_decide);
+
+  // The last write of an update reaches the macro before the detector takes it over
+  profile_written_before_scan : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    scan_start |-> !profile_0_we && !profile_1_we && !compare_read && !compare_fetch && !compare_decide);
 `endif
 
 endmodule

@@ -99,18 +99,47 @@ module idft (
   logic [1:0]     waiting;
   logic           issue;
   logic           issue_last;
+  logic [TAG-1:0] issued_tag;
+  logic [4:0]     issued_pass;
   logic [TAG-1:0] pass_tag;
   logic [4:0]     pass_number;
   logic           written;
 
   // RE buffers and table
+  logic [3:0]     rebuf_wen;
+  logic [6:0]     rebuf_waddr;
+  logic           rebuf_mask_high;
+  logic           rebuf_mask_low;
+  logic [31:0]    rebuf_wdata;
+  logic [3:0]     rebuf_ren;
+  logic [6:0]     rebuf_raddr;
   logic [63:0]    rebuf_rdata [4];
-  logic [63:0]    rebuf_wmask;
+  logic [3:0]     rebuf_fetch;
+  logic [63:0]    rebuf_word [4];
   logic           table_ce;
+  logic           table_we;
   logic [7:0]     table_addr;
+  logic [31:0]    table_wdata;
   logic [31:0]    table_data;
+  logic           table_fetch;
+  logic           table_gclk;
+  logic [31:0]    table_word;
 
   // Datapath pipeline
+  logic           request_valid;
+  logic           request_first;
+  logic           request_last;
+  logic           request_bin0;
+  logic [1:0]     request_buffer;
+  logic           request_high;
+  logic [1:0]     request_quadrant;
+  logic           fetch_valid;
+  logic           fetch_first;
+  logic           fetch_last;
+  logic           fetch_bin0;
+  logic [1:0]     fetch_buffer;
+  logic           fetch_high;
+  logic [1:0]     fetch_quadrant;
   logic           read_valid;
   logic           read_first;
   logic           read_last;
@@ -187,6 +216,7 @@ module idft (
   logic [15:0]    saturated [4];
   logic           half_gclk [2];
   logic           tag_gclk;
+  logic           pass_gclk;
 
   // Keep each half's block until its last bin is written
   for (genvar h = 0; h < 2; h++) begin : g_half
@@ -275,58 +305,144 @@ module idft (
   );
 
   always_ff @(posedge tag_gclk) begin
-    pass_tag <= tag;
-    pass_number <= pass;
+    issued_tag <= tag;
+    issued_pass <= pass;
+  end
+
+  // Move the tag on with the pass's last read
+  // A pass of eight REs issues its last read ten cycles before its total, so the tag of the issue
+  // would be overwritten by the next pass before the total takes it.
+  clock_gate u_pass_gate (
+    .clk      (clk),
+    .enable   ((read_valid & read_last) | rst),
+    .test_mode(test_mode),
+    .gclk     (pass_gclk)
+  );
+
+  always_ff @(posedge pass_gclk) begin
+    pass_tag <= issued_tag;
+    pass_number <= issued_pass;
+  end
+
+  // Register the RE buffers' pins beside them
+  // Writes reach a buffer a cycle after the despreader gives them, and a read's word is registered
+  // beside its buffer, so the pipeline from an issue to the operands is four cycles long.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rebuf_wen <= '0;
+      rebuf_ren <= '0;
+      rebuf_fetch <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        rebuf_wen[i] <= rebuf_wr_en & (rebuf_wr_buffer == 2'(i));
+        rebuf_ren[i] <= issue & ({half, index[8]} == 2'(i));
+      end
+      rebuf_fetch <= rebuf_ren;
+    end
+    rebuf_waddr <= rebuf_wr_word;
+    rebuf_mask_high <= rebuf_wr_high;
+    rebuf_mask_low <= ~rebuf_wr_high;
+    rebuf_wdata <= rebuf_wr_data;
+    rebuf_raddr <= index[7:1];
   end
 
   // RE buffers, two halves of two
-  assign rebuf_wmask = rebuf_wr_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-
   for (genvar i = 0; i < 4; i++) begin : g_rebuf
+    logic word_gclk;
+
     regfile_128x64 u_rebuf (
       .clk  (clk),
-      .wen  (rebuf_wr_en & (rebuf_wr_buffer == i)),
-      .waddr(rebuf_wr_word),
-      .wmask(rebuf_wmask),
-      .wdata({rebuf_wr_data, rebuf_wr_data}),
-      .ren  (issue & ({half, index[8]} == i)),
-      .raddr(index[7:1]),
+      .wen  (rebuf_wen[i]),
+      .waddr(rebuf_waddr),
+      .wmask({{32{rebuf_mask_high}}, {32{rebuf_mask_low}}}),
+      .wdata({rebuf_wdata, rebuf_wdata}),
+      .ren  (rebuf_ren[i]),
+      .raddr(rebuf_raddr),
       .rdata(rebuf_rdata[i])
     );
+
+    clock_gate u_word_gate (
+      .clk      (clk),
+      .enable   (rebuf_fetch[i] | rst),
+      .test_mode(test_mode),
+      .gclk     (word_gclk)
+    );
+
+    always_ff @(posedge word_gclk) begin
+      rebuf_word[i] <= rebuf_rdata[i];
+    end
   end
 
-  // Twiddle table
-  assign table_ce = issue | dtbl_wr_en;
-  assign table_addr = dtbl_wr_en ? dtbl_wr_addr : angle[7:0];
+  // Register the twiddle table's pins and read word beside it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_ce <= 1'b0;
+      table_we <= 1'b0;
+      table_fetch <= 1'b0;
+    end else begin
+      table_ce <= issue | dtbl_wr_en;
+      table_we <= dtbl_wr_en;
+      table_fetch <= table_ce & ~table_we;
+    end
+    table_addr <= dtbl_wr_en ? dtbl_wr_addr : angle[7:0];
+    table_wdata <= dtbl_wr_data;
+  end
 
   sram_256x32 u_sine (
     .clk  (clk),
     .ce   (table_ce),
-    .we   (dtbl_wr_en),
+    .we   (table_we),
     .addr (table_addr),
-    .wdata(dtbl_wr_data),
+    .wdata(table_wdata),
     .rdata(table_data)
   );
+
+  clock_gate u_table_gate (
+    .clk      (clk),
+    .enable   (table_fetch | rst),
+    .test_mode(test_mode),
+    .gclk     (table_gclk)
+  );
+
+  always_ff @(posedge table_gclk) begin
+    table_word <= table_data;
+  end
 
   // Carry the position and quadrant of the read
   always_ff @(posedge clk) begin
     if (rst) begin
+      request_valid <= 1'b0;
+      fetch_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      read_valid <= issue;
+      request_valid <= issue;
+      fetch_valid <= request_valid;
+      read_valid <= fetch_valid;
     end
-    read_first <= index == 10'd0;
-    read_last <= issue_last;
-    read_bin0 <= pass == 5'd31;
-    read_buffer <= {half, index[8]};
-    read_high <= index[0];
-    read_quadrant <= angle[9:8];
+    request_first <= index == 10'd0;
+    request_last <= issue_last;
+    request_bin0 <= pass == 5'd31;
+    request_buffer <= {half, index[8]};
+    request_high <= index[0];
+    request_quadrant <= angle[9:8];
+    fetch_first <= request_first;
+    fetch_last <= request_last;
+    fetch_bin0 <= request_bin0;
+    fetch_buffer <= request_buffer;
+    fetch_high <= request_high;
+    fetch_quadrant <= request_quadrant;
+    read_first <= fetch_first;
+    read_last <= fetch_last;
+    read_bin0 <= fetch_bin0;
+    read_buffer <= fetch_buffer;
+    read_high <= fetch_high;
+    read_quadrant <= fetch_quadrant;
   end
 
   // Select the RE and fold the quadrant
-  assign read_re = read_high ? rebuf_rdata[read_buffer][63:32] : rebuf_rdata[read_buffer][31:0];
-  assign table_cos = 17'(signed'(table_data[15:0]));
-  assign table_sin = 17'(signed'(table_data[31:16]));
+  assign read_re = read_high ? rebuf_word[read_buffer][63:32] : rebuf_word[read_buffer][31:0];
+  assign table_cos = 17'(signed'(table_word[15:0]));
+  assign table_sin = 17'(signed'(table_word[31:16]));
 
   always_comb begin
     case (read_quadrant)

@@ -74,6 +74,7 @@ module phasor_builder #(
   logic       fill_valid;
   logic [4:0] fill_index;
   logic       fill_read;
+  logic       fill_wait;
   logic       fill_data;
 
   // Phasor sequence
@@ -92,6 +93,7 @@ module phasor_builder #(
       fill_valid <= 1'b0;
       fill_index <= '0;
       fill_read <= 1'b0;
+      fill_wait <= 1'b0;
       fill_data <= 1'b0;
       gen_valid <= 1'b0;
       gen_lane <= '0;
@@ -101,7 +103,8 @@ module phasor_builder #(
       gen_angle <= '0;
     end else begin
       fill_read <= fill_valid;
-      fill_data <= fill_read;
+      fill_wait <= fill_read;
+      fill_data <= fill_wait;
 
       if (fill_valid) begin
         fill_index <= fill_index + 5'd1;
@@ -179,7 +182,32 @@ module phasor_builder #(
     end
   end
 
-  // Wait for the table's read register
+  // Wait for the table's pin and read registers
+  logic        settle_valid;
+  logic        settle_last;
+  logic [1:0]  settle_quadrant;
+  logic [1:0]  settle_lane;
+  logic [6:0]  settle_addr;
+  logic [1:0]  settle_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_valid <= 1'b0;
+      settle_last <= 1'b0;
+      settle_quadrant <= '0;
+      settle_lane <= '0;
+      settle_addr <= '0;
+      settle_slot <= '0;
+    end else begin
+      settle_valid <= fetch_valid;
+      settle_last <= fetch_last;
+      settle_quadrant <= fetch_quadrant;
+      settle_lane <= fetch_lane;
+      settle_addr <= fetch_addr;
+      settle_slot <= fetch_slot;
+    end
+  end
+
   logic        data_valid;
   logic        data_last;
   logic [1:0]  data_quadrant;
@@ -196,12 +224,12 @@ module phasor_builder #(
       data_addr <= '0;
       data_slot <= '0;
     end else begin
-      data_valid <= fetch_valid;
-      data_last <= fetch_last;
-      data_quadrant <= fetch_quadrant;
-      data_lane <= fetch_lane;
-      data_addr <= fetch_addr;
-      data_slot <= fetch_slot;
+      data_valid <= settle_valid;
+      data_last <= settle_last;
+      data_quadrant <= settle_quadrant;
+      data_lane <= settle_lane;
+      data_addr <= settle_addr;
+      data_slot <= settle_slot;
     end
   end
 
@@ -248,12 +276,14 @@ module phasor_builder #(
   if (CACHED) begin : g_copy
     logic [1023:0] copy;
     logic [4:0]    fetch_index;
+    logic [4:0]    settle_index;
     logic [4:0]    data_index;
     logic          copy_clock;
 
     always_ff @(posedge clk) begin
       fetch_index <= gen_angle[4:0];
-      data_index <= fetch_index;
+      settle_index <= fetch_index;
+      data_index <= settle_index;
     end
 
     clock_gate u_copy_gate (
@@ -354,7 +384,7 @@ module phasor_builder #(
       if (build_start) begin
         build_busy <= 1'b1;
         banks_ready <= 1'b0;
-      end else if (CACHED && fill_data && !fill_read) begin
+      end else if (CACHED && fill_data && !fill_wait) begin
         build_busy <= 1'b0;
         banks_ready <= 1'b1;
       end else if (!CACHED && write_last) begin
@@ -371,7 +401,7 @@ module phasor_builder #(
     build_start |-> !gen_valid && !fill_valid);
 
   pass_build_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    pass_build_start |-> !gen_valid && !fill_valid && !fill_read && !fill_data && !build_busy);
+    pass_build_start |-> !gen_valid && !fill_valid && !fill_read && !fill_wait && !fill_data && !build_busy);
 `endif
 
 endmodule

@@ -32,9 +32,11 @@ module symbol_store (
   typedef enum logic [2:0] {
     WRITE_IDLE,
     WRITE_READ,
+    WRITE_ADDRESS,
     WRITE_CAPTURE,
     WRITE_MERGE,
     WRITE_STORE,
+    WRITE_PINS,
     WRITE_DONE
   } write_state_t;
 
@@ -52,6 +54,7 @@ module symbol_store (
   logic        merge_enable;
   logic        merge_clock;
 
+  logic        load_pins;
   logic        load_d1;
   logic        load_d2;
   logic        load_d3;
@@ -71,16 +74,20 @@ module symbol_store (
           end
         WRITE_READ:
           if (!ld_valid) begin
-            write_state <= WRITE_CAPTURE;
+            write_state <= WRITE_ADDRESS;
           end
+        WRITE_ADDRESS:
+          write_state <= WRITE_CAPTURE;
         WRITE_CAPTURE:
           write_state <= WRITE_MERGE;
         WRITE_MERGE:
           write_state <= WRITE_STORE;
         WRITE_STORE:
           if (!ld_valid) begin
-            write_state <= WRITE_DONE;
+            write_state <= WRITE_PINS;
           end
+        WRITE_PINS:
+          write_state <= WRITE_DONE;
         default:
           write_state <= WRITE_IDLE;
       endcase
@@ -138,18 +145,20 @@ module symbol_store (
     if (rst) begin
       st_wr_ready <= 1'b0;
     end else begin
-      st_wr_ready <= write_state == WRITE_STORE && !ld_valid;
+      st_wr_ready <= write_state == WRITE_PINS;
     end
   end
 
-  // Track a load down the bus
+  // Track a load down the bus from the pin registers
   always_ff @(posedge clk) begin
     if (rst) begin
+      load_pins <= 1'b0;
       load_d1 <= 1'b0;
       load_d2 <= 1'b0;
       load_d3 <= 1'b0;
     end else begin
-      load_d1 <= ld_valid;
+      load_pins <= ld_valid;
+      load_d1 <= load_pins;
       load_d2 <= load_d1;
       load_d3 <= load_d2;
     end
@@ -158,23 +167,38 @@ module symbol_store (
   assign bus_valid = load_d3;
   assign bus_data = stage_two;
 
-  // Address the macros, loads first
+  // Register the macro pins, loads first
+  // A load request reaches the pins one cycle later, and the read address that the four-cycle limit
+  // counts from is the pin register. Each group of four macros has its own address register.
+  logic [7:0] group_address [8];
+
+  for (genvar g = 0; g < 8; g++) begin : g_address
+    always_ff @(posedge clk) begin
+      group_address[g] <= ld_valid ? {ld_ue, ld_w} : {request_ue, request_w};
+    end
+  end
+
   for (genvar m = 0; m < 32; m++) begin : g_macro
     logic        chip_enable;
     logic        write_enable;
-    logic [7:0]  address;
     logic [63:0] read_data;
 
-    assign chip_enable = ld_valid
-                       | (request_select[m] & (write_state == WRITE_READ || write_state == WRITE_STORE));
-    assign write_enable = !ld_valid && request_select[m] && write_state == WRITE_STORE;
-    assign address = ld_valid ? {ld_ue, ld_w} : {request_ue, request_w};
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        chip_enable <= 1'b0;
+        write_enable <= 1'b0;
+      end else begin
+        chip_enable <= ld_valid
+                     | (request_select[m] & (write_state == WRITE_READ || write_state == WRITE_STORE));
+        write_enable <= !ld_valid && request_select[m] && write_state == WRITE_STORE;
+      end
+    end
 
     sram_256x64 u_sram (
       .clk   (clk),
       .ce    (chip_enable),
       .we    (write_enable),
-      .addr  (address),
+      .addr  (group_address[m / 4]),
       .wdata (merged_word),
       .rdata (read_data)
     );
@@ -223,10 +247,10 @@ module symbol_store (
   end
 
   // Check the bus latency and the load priority
-  property bus_three_cycles_after_load;
-    @(posedge clk) disable iff (rst !== 1'b0) bus_valid == $past(ld_valid, 3);
+  property bus_three_cycles_after_pins;
+    @(posedge clk) disable iff (rst !== 1'b0) bus_valid == $past(load_pins, 3);
   endproperty
-  assert property (bus_three_cycles_after_load);
+  assert property (bus_three_cycles_after_pins);
 
   property held_ue_not_accepted;
     @(posedge clk) disable iff (rst !== 1'b0) (write_state == WRITE_IDLE && st_wr_valid && ue_hold[st_wr_ue]) |=> write_state == WRITE_IDLE;
