@@ -331,10 +331,14 @@ word. An operand load and a write can meet on one macro: the load goes
 first and the write follows.
 
 A full operand load applies one address to all 32 macros and returns one bin
-of one UE for 4 ports and 16 slots on a 2,048-bit bus. The bus has two
-pipeline stages between the macros and the operand register, so the operand
-register holds the bin four cycles after the address is applied. Loads are
-issued on the update's fixed schedule and never wait.
+of one UE for 4 ports and 16 slots on a 2,048-bit bus. The address, chip
+enable and write enable come from registers beside the macros, one address
+register for each group of four. The array's load request reaches them a
+cycle after it is issued, and a bin write's request is taken only in a
+cycle without a load request. The bus has two pipeline stages between the
+macros and the operand register, so the operand register holds the bin four
+cycles after the address is at the macros' pins. Loads are issued on the
+update's fixed schedule and never wait.
 
 Writes of a UE's blocks to the store wait while an update of that UE is
 queued or running, because the update reads all 16 of its slots.
@@ -502,7 +506,15 @@ in the read cycle. No lane relies on a held read output.
 At G below 3 the phasor builder rewrites the banks before each pass, and a
 pass compares its result with the entry of the earlier pass by
 read-modify-write of the profile: the new entry replaces the old only if its
-packed power is larger.
+packed power is larger. The read reaches the profile's pins a cycle after
+the lanes' result, its word is registered beside the macro two cycles
+later, and the write enable that the compare decides is registered again
+before the pins, four cycles after the result. The next result of the pass,
+for the next bin, comes at least 4 x 8 x H cycles later, and a pass begins
+only after every bin of the earlier pass has been written, so no access to
+a bin meets its own pending write. The profile therefore has neither a
+bypass nor a stall, and an assertion in the array fails if a result arrives
+while a compare is still in flight.
 
 The array writes the profile of update ``k`` into profile macro ``k mod 2`` and
 the detector scans it while the next update writes the other one. The array
@@ -578,11 +590,11 @@ Sizes and margins
      - at most 66,000 cycles (46.8 us)
      - MAC cycles, pipeline fill and the two detector scans
    * - array time per occasion
-     - 4 x 65,699 cycles, 186 us
-     - four UEs at G = 3, each update as long as in the workload run at three lanes on the frozen RTL (``runs/lanes.rst``)
+     - 4 x 65,704 cycles, 186 us
+     - four UEs at G = 3, each update as long as in the workload run at three lanes with registers at the SRAM pins
    * - operand load latency
      - 4 cycles
-     - address, macro, two bus stages, operand register
+     - address at the macros' pins, macro, two bus stages, operand register
    * - minimum reset length
      - 16 clk_ingress cycles
      - see below
@@ -649,6 +661,9 @@ Changes since the freeze:
    * - ``574960a``
      - the built lane count from four to three
      - three lanes is the planned size and gives the planned 43 macros and the planned update of 65,536 MAC cycles. No RTL line changes except the default of ``LANES`` in the top module.
+   * - ``f1523e9``
+     - a register at every SRAM macro pin whose latency is free, and a register after every such read (SRAM interfaces)
+     - ``runs/worst_paths.rst`` and the margin table of ``doc/integration.rst`` for release 2.1: the SRAM classes kept about 21 ps at SS on scaled views, in logic between macro pins and their registers, which a real view about 6% slower would take. The change was reviewed against the specification alone (``doc/design_review.rst``, rows P1 to P8)
 
 Clocks, resets and modes
 ------------------------
@@ -736,6 +751,176 @@ centred on a third of the core height with its pins toward its lane to the
 west. The lanes are held between the store and their banks. The profile
 macros face the detector, the track controller and the report port, which
 share a strip along the east edge.
+
+SRAM interfaces
+---------------
+
+Every macro input pin is driven by a register beside the macro, and every
+read word goes into a register with no logic between, except where the
+requirements fix a latency that leaves no cycle for it. Only wire and
+buffers lie between such a register and its pins. A register may drive the
+same pin of several macros of one interface, such as the store's write word
+or the address of a group of four store macros. The table gives, for each
+interface, the logic that release 2.1 (layout r29) had between a pin group
+and its register, and what release 2.2 has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pin group
+     - logic on r29
+     - release 2.2
+     - latency
+   * - symbol store (32 ``fakeram_256x64``)
+     - ``ce_in``, ``we_in``, ``addr_in``
+     - the choice between the array's load and a bin write, and the write state decode
+     - registers, one address register for each group of four macros
+     - a load is fixed at four cycles from the address at the pins to the operand register, a bin write is free
+   * - symbol store
+     - ``wd_in``
+     - none, the merged word register
+     - unchanged
+     - free
+   * - symbol store
+     - ``rd_out``
+     - none, the first bus stage
+     - unchanged
+     - fixed, as for ``addr_in``
+   * - RE buffers (4 ``fakeregfile_128x64``)
+     - ``wen_in``, ``wmask_in``
+     - the buffer decode and the mask decode
+     - registers
+     - free
+   * - RE buffers
+     - ``waddr_in``, ``wdata_in``
+     - none, the despreader's output registers
+     - registers beside the buffers
+     - free
+   * - RE buffers
+     - ``ren_in``, ``raddr_in``
+     - the IDFT's issue logic and the buffer decode for ``ren_in``
+     - registers
+     - free
+   * - RE buffers
+     - ``rdata_out``
+     - the buffer and half selects ahead of the operand registers
+     - a register for each buffer, the selects after it
+     - free
+   * - IDFT sine table (``fakeram7_256x32``)
+     - ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``
+     - the issue logic, and the choice between a table write and a read
+     - registers
+     - free
+   * - IDFT sine table
+     - ``rd_out``
+     - the quadrant fold, a 17-bit negation, and the Booth recoding ahead of the operand registers
+     - a register, the fold and the recoding after it
+     - free
+   * - ingress sine table (``fakeram7_256x32``)
+     - ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``
+     - the despreader's accept logic, and the choice between the builder, a table write and the despreader
+     - registers
+     - free
+   * - ingress sine table
+     - ``rd_out``
+     - the quadrant fold and the Booth recoding ahead of the despreader's operand registers, and none into the builder's read register
+     - one register for both readers, the fold and the recoding after it
+     - free
+   * - phasor banks (3 ``fakeram7_128x64``)
+     - ``ce_in``, ``we_in``, ``addr_in``
+     - the choice between the builder's write and the lane's read
+     - registers, one set for each bank
+     - a read is fixed, a write is free
+   * - phasor banks
+     - ``wd_in``
+     - none, the builder's word register
+     - a register that holds the word for the pins' cycle
+     - free
+   * - phasor banks
+     - ``rd_out``
+     - the half-select ahead of the multiplier input register
+     - unchanged
+     - fixed, the word reaches the multiplier input register in the read cycle
+   * - Doppler profiles (2 ``fakeram7_64x28``)
+     - ``ce_in``, ``we_in``, ``addr_in``
+     - the ping-pong choice between the array and the detector, the pass check, and at G below 3 the 21-bit power compare into ``we_in``
+     - registers, one set for each macro
+     - free
+   * - Doppler profiles
+     - ``wd_in``
+     - none, the array's best-entry register
+     - unchanged
+     - free
+   * - Doppler profiles
+     - ``rd_out``
+     - the ping-pong choice ahead of the detector's entry register and the array's compare register
+     - a register for each macro, the choice after it
+     - free
+
+The phasor banks' reads keep the half-select, because the requirements put
+the read word in the multiplier input register in the read cycle. Each bank
+has its own pin registers in the array's select stage, so that the read is
+at the pins in the same cycle as before and the fixed latency holds. The
+store's reads already went straight into the first bus stage, and its pin
+registers take the place of the cycle that the array's load request spends
+on its way to them.
+
+The registers add two cycles to the reads of the RE buffers and both sine
+tables, and one to the table and buffer writes, the bank writes and the
+profile writes. The IDFT's pipeline from an issue to its operands is four
+cycles, and a pass of eight REs would overwrite its tag before its total
+takes it, so the tag moves to a second register with the pass's last read.
+The phasor builder waits one cycle more for its table words, and the
+detector two more for its profile words. An update takes five cycles more in the workload run, 65,704
+against 65,699, within the 66,000 of the locked goal.
+
+The slack of each interface's paths on r29 in the release 2.1 sign-off run
+is given below, as ``scripts/sram_paths.py`` prints it from the run's timing
+facts. Read setup ends at a register fed by a macro output, input setup and
+hold end at a macro input, and read hold starts at a macro output. An entry
+reads none where no endpoint has its worst path through those pins. These
+figures rest on the scaled SRAM views and are estimates. Release 2.2's
+figures are in ``runs/release_2_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - read setup, SS
+     - input setup, SS
+     - input hold, FF
+     - read hold, FF
+   * - symbol store
+     - +161.3
+     - +56.2 (``addr_in``)
+     - +17.0 (``wd_in``)
+     - +79.9
+   * - RE buffers
+     - +86.2
+     - +109.1 (``wmask_in``)
+     - +21.2 (``wdata_in``)
+     - none
+   * - IDFT sine table
+     - +21.6
+     - +114.3 (``wd_in``)
+     - +25.6 (``wd_in``)
+     - none
+   * - ingress sine table
+     - +25.2
+     - +88.1 (``ce_in``)
+     - +22.1 (``wd_in``)
+     - +91.7
+   * - phasor banks
+     - +102.0
+     - +102.0 (``addr_in``)
+     - +16.3 (``wd_in``)
+     - +113.1
+   * - Doppler profiles
+     - +166.8
+     - +20.7 (``we_in``)
+     - +18.6 (``wd_in``)
+     - none
 
 SRAM timing views
 -----------------
