@@ -16,7 +16,6 @@ INTERFACES = [
 ]
 
 READ_PINS = {"rd_out", "rdata_out"}
-CORNERS = ("SS", "FF")
 
 
 def fail(message):
@@ -55,11 +54,12 @@ def main():
     parser = argparse.ArgumentParser(description="Worst slack of every SRAM interface's reads and input pins")
     parser.add_argument("run", type=Path, help="the sign-off run's output folder")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "TT", "FF"])
     arguments = parser.parse_args()
 
     # Gather the worst slack of each interface, pin group, check and corner
     worst = {}
-    for corner in CORNERS:
+    for corner in arguments.corners:
         path = arguments.run / "timing" / arguments.mode / corner / "sta.tsv"
         print(f"sram paths: reading {path}", file=sys.stderr)
         slacks, macro_pins = read_slacks(path)
@@ -79,7 +79,7 @@ def main():
 
     # Print one row an interface
     columns = [("read", "setup"), ("input", "setup"), ("input", "hold"), ("read", "hold")]
-    for corner in CORNERS:
+    for corner in arguments.corners:
         print(f"SRAM interfaces, {arguments.mode}, {corner}, worst slack in ps and its pin group\n")
         print(".. list-table::\n   :header-rows: 1\n")
         print("   * - interface\n     - macro")
