@@ -117,7 +117,7 @@ Findings
    * - S6
      - At G = 1 or 2 store writes wait behind updates, and the block accepts an occasion only every 282 to 564 us.
      - medium
-     - At G below 3 a queued update is dropped, with no track change and no report, once more than 352,500 cycles less its array time (198,200 cycles at G = 1, 99,885 at G = 2) have passed since its occasion's first header was taken. Of the rest, the least recently updated UE's update starts first, because queue order starved UE 1 at G = 1. The built design has G = 3, where neither is built.
+     - At G below 3 a queued update is dropped, with no track change and no report, once more than 352,500 cycles less its array time (198,207 cycles at G = 1 and 99,890 at G = 2 since the SRAM pin registers, row P1) have passed since its occasion's first header was taken. Of the rest, the least recently updated UE's update starts first, because queue order starved UE 1 at G = 1. The built design has G = 3, where neither is built.
      - ``make throughput`` (runs ``throughput_g1`` and ``throughput_g2``).
 
 Found in layout
@@ -155,6 +155,40 @@ Found in verification
      - medium
      - The specification and the model follow the RTL: a block that would start an occasion acts only when it ends with the right length, so a cut or wrong-length block changes nothing but the counters.
      - ``bad_packets``, which sends that case.
+
+Review of the SRAM pin registers
+--------------------------------
+
+The change that registers the SRAM pins (``doc/specification.rst``, RTL
+freeze) was reviewed against the specification and the change alone, by
+working cases through the six changed modules cycle by cycle and by
+simulating them against their state before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - At G = 1 and 2 an update holds the array 7 and 5 cycles longer than before: each pass's bank rewrite waits a cycle more for the table, the prime a cycle more for the store, and the last pass's compare a cycle more for the profile. ``UPDATE_SPAN`` stayed at 198,200 and 99,885 cycles, so an update started on its last allowed cycle would hold the array past its UE's next occasion, against the deadline rule that is exact to the cycle.
+     - medium
+     - ``UPDATE_SPAN`` is 198,207 and 99,890 cycles, in the specification's table and in the track controller, and the table's rows give the new stages.
+     - An assertion in the track controller compares every update's span with ``UPDATE_SPAN`` in ``make throughput`` at one and two lanes.
+
+The same reading found sound: the store's load latency of four cycles from
+the pins and the prime, the store's write machine against a load in each of
+its eight states, the IDFT with blocks of eight REs and back-to-back passes
+with the tag moved on at the last read, the hand-over from the despreader
+to the IDFT, a table load followed at once by a block, the builder's direct
+reads at three lanes and its copy fill below three, the phasor bank reads
+and writes, the profile's read-modify-write and its hand-over to the
+detector, both detector scans, a reset at points across the prime, the run
+and a pass rebuild, and that every input pin is driven by a register and
+every read word but the phasor bank's reaches a register first.
 
 Checked and sound
 -----------------

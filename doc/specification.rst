@@ -393,32 +393,34 @@ filled only after a table load, so it is not part of the span.
      - 2
      - 2
    * - bank rewrite, each pass
-     - 16 H G + 6
-     - 518
-     - 774
+     - 16 H G + 7
+     - 519
+     - 775
    * - bank handshake and operand prime, each pass
-     - 5
-     - 5
-     - 5
+     - 6
+     - 6
+     - 6
    * - MAC cycles, each pass
      - 2,048 H
      - 65,536
      - 49,152
    * - last bin through the lanes and the pass compare to an idle array
-     - 21
-     - 21
-     - 21
+     - 22
+     - 22
+     - 22
    * - ``UPDATE_SPAN``
-     - Q (16 H G + 2,048 H + 11) + 23
-     - 198,200
-     - 99,885
+     - Q (16 H G + 2,048 H + 13) + 24
+     - 198,207
+     - 99,890
    * - ``SOUNDING_PERIOD - UPDATE_SPAN``
      -
-     - 154,300
-     - 252,615
+     - 154,293
+     - 252,610
 
-The six cycles of a rewrite beyond its phasors are the builder's start and
-its five pipeline stages. After the array is idle, the detector's two scans
+The seven cycles of a rewrite beyond its phasors are the builder's start and
+its six pipeline stages. The prime waits for the operand load through the
+store's pin registers, and the pass compare reads the profile through its
+pin and read registers (SRAM interfaces). After the array is idle, the detector's two scans
 and the track write take about 170 more cycles before the report is queued
 and the UE's store writes are released.
 
@@ -663,7 +665,7 @@ Changes since the freeze:
      - three lanes is the planned size and gives the planned 43 macros and the planned update of 65,536 MAC cycles. No RTL line changes except the default of ``LANES`` in the top module.
    * - ``f1523e9``
      - a register at every SRAM macro pin whose latency is free, and a register after every such read (SRAM interfaces)
-     - ``runs/worst_paths.rst`` and the margin table of ``doc/integration.rst`` for release 2.1: the SRAM classes kept about 21 ps at SS on scaled views, in logic between macro pins and their registers, which a real view about 6% slower would take. The change was reviewed against the specification alone (``doc/design_review.rst``, rows P1 to P8)
+     - ``runs/worst_paths.rst`` and the margin table of ``doc/integration.rst`` for release 2.1: the SRAM classes kept about 21 ps at SS on scaled views, in logic between macro pins and their registers, which a real view about 6% slower would take. The change was reviewed against the specification alone (``doc/design_review.rst``, row P1)
 
 Clocks, resets and modes
 ------------------------

@@ -917,7 +917,7 @@ module track_controller #(
     // Below three lanes four updates outlast an occasion. An update that could
     // not end before its UE's next occasion is due is dropped instead of run.
     localparam int SOUNDING_PERIOD = 352500;
-    localparam int UPDATE_SPAN = (LANES == 1) ? 198200 : 99885;
+    localparam int UPDATE_SPAN = (LANES == 1) ? 198207 : 99890;
     localparam int DEADLINE = SOUNDING_PERIOD - UPDATE_SPAN;
 
     // The subtract and the compare are registered, so the compare looks two
@@ -1112,6 +1112,31 @@ module track_controller #(
       @(posedge clk) disable iff (rst !== 1'b0) $onehot0(least_recent);
     endproperty
     assert property (one_least_recent_update);
+
+`ifndef SYNTHESIS
+    // Time each update from its start to the first cycle that could start the next
+    logic        span_open;
+    logic        span_busy;
+    logic [23:0] span_start;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        span_open <= 1'b0;
+        span_busy <= 1'b0;
+      end else if (start_now) begin
+        span_open <= 1'b1;
+        span_busy <= 1'b0;
+        span_start <= cycle_count;
+      end else if (span_open && !array_ready) begin
+        span_busy <= 1'b1;
+      end else if (span_open && span_busy && array_ready) begin
+        span_open <= 1'b0;
+      end
+    end
+
+    update_span_exact : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      span_open && span_busy && array_ready && !start_now |-> cycle_count - span_start == 24'(UPDATE_SPAN));
+`endif
   end else begin : g_fifo
     assign update_drop = '0;
     assign start_ue = queue_ue[queue_head];
