@@ -348,7 +348,8 @@ module idft (
 
   // RE buffers, two halves of two
   for (genvar i = 0; i < 4; i++) begin : g_rebuf
-    logic word_gclk;
+    logic        word_gclk;
+    logic [63:0] word;
 
     regfile_128x64 u_rebuf (
       .clk  (clk),
@@ -369,8 +370,10 @@ module idft (
     );
 
     always_ff @(posedge word_gclk) begin
-      rebuf_word[i] <= rebuf_rdata[i];
+      word <= rebuf_rdata[i];
     end
+
+    assign rebuf_word[i] = word;
   end
 
   // Register the twiddle table's pins and read word beside it

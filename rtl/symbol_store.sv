@@ -173,9 +173,13 @@ module symbol_store (
   logic [7:0] group_address [8];
 
   for (genvar g = 0; g < 8; g++) begin : g_address
+    logic [7:0] address;
+
     always_ff @(posedge clk) begin
-      group_address[g] <= ld_valid ? {ld_ue, ld_w} : {request_ue, request_w};
+      address <= ld_valid ? {ld_ue, ld_w} : {request_ue, request_w};
     end
+
+    assign group_address[g] = address;
   end
 
   for (genvar m = 0; m < 32; m++) begin : g_macro
