@@ -86,10 +86,10 @@ ECO_EDITS = flow/eco_hold.tcl
 ECO_SEQ_LIBS = $(foreach vt,L R SL,$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 
 # Hold target and the cell that mends it, in ps and um
-# The guard widens the target by 1 ps, because rerouting the split nets moves their neighbours' slack
-# a little.
+# The guard widens the target by 2 ps, to the 8 ps hold margin of the flow's own repair, which routing
+# still moves an end under. Rerouting the split nets also moves their neighbours' slack a little.
 ECO_HOLD_TARGET_PS = 6
-ECO_HOLD_GUARD_PS = 1
+ECO_HOLD_GUARD_PS = 2
 ECO_HOLD_LIST_PS = 10
 ECO_SETUP_LIST_PS = 200
 ECO_SETUP_KEEP_PS = 40

@@ -14,7 +14,7 @@ cts_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl
 route_INPUTS = flow/global_route.tcl flow/test_nets.tcl
 finish_INPUTS = flow/final_report.tcl flow/final_timing.tcl flow/extract.tcl
 
-eco_INPUTS = $(wildcard flow/eco*.tcl) constraints/shift.sdc
+eco_INPUTS = $(wildcard flow/eco*.tcl) constraints/shift.sdc Makefile
 
 # Hooks that no stage reads
 STAGE_UNREAD = flow/picture.tcl
