@@ -77,10 +77,14 @@ export CLOCK_MACRO_LEAD_PS = 35
 export CLOCK_MAX_SKEW_PS = 25
 
 # Timing repair, in ps
-# Hold is repaired on estimated wires after the tree and after global routing, 2 ps above the 6 ps goal.
-# Routing still moves an end's hold by up to 5 ps against the estimate, and the ECO mends the few ends
-# that land under its own 7 ps aim (runs/flow_timing.rst).
+# Setup is repaired to no margin before the tree, and to 15 ps after it and after global routing, so
+# that routing and extraction leave some of it (r53: +31.0 ps at the end, against +12.1 ps on r52).
 export SETUP_SLACK_MARGIN = 0
+export AFTER_TREE_SETUP_MARGIN = 15
+
+# Hold is repaired on estimated wires after the tree and after global routing, 2 ps above the 6 ps goal.
+# Routing still moves an end's hold by up to 5 ps against the estimate, and the ECO mends the ends that
+# land under the same 8 ps (runs/flow_timing.rst).
 export HOLD_SLACK_MARGIN = 8
 
 # Finishing

@@ -9,3 +9,6 @@
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M6 0.10
+
+# Keep the setup margin of the repair after the tree
+set ::env(SETUP_SLACK_MARGIN) $::env(AFTER_TREE_SETUP_MARGIN)

@@ -159,7 +159,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair setup, then hold
+# Repair setup with a margin for routing, then hold
+set ::env(SETUP_SLACK_MARGIN) $::env(AFTER_TREE_SETUP_MARGIN)
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
