@@ -62,6 +62,29 @@ $(PLACED_DEF): $(PLACED_DATABASE)
 picture: $(PLACED_DEF)
 	python3 flow/layout_pictures.py $(PLACED_DEF) --units runs/placed.png
 
+# Setup by path class before and behind the tree
+# The placed layout is timed with ideal clocks and with the clock budget, and the tree is built on it in a
+# scratch database without the repair after it, then timed with propagated clocks. The cells that the
+# repair after the tree changed are counted against that database.
+PLACED_TIMING = $(abspath $(BUILD))/placed_timing
+
+.PHONY: placed-timing
+
+placed-timing: cts
+	mkdir -p $(PLACED_TIMING)
+	$(FLOW) run RUN_SCRIPT=$(abspath scripts/tree_probe.tcl) RUN_LOG_NAME_STEM=tree_probe \
+	  PROBE_PLACED=3_place.odb PROBE_ODB=$(PLACED_TIMING)/tree.odb
+	for clocks in ideal budget; do \
+	  $(FLOW) run RUN_SCRIPT=$(abspath tools/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing_$$clocks \
+	    TIMING_ODB=3_place.odb TIMING_CLOCKS=$$clocks TIMING_TSV=$(PLACED_TIMING)/placed_$$clocks.tsv || exit 1; \
+	done
+	$(FLOW) run RUN_SCRIPT=$(abspath tools/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing_tree \
+	  TIMING_ODB=$(PLACED_TIMING)/tree.odb TIMING_CLOCKS=propagated TIMING_TSV=$(PLACED_TIMING)/tree_propagated.tsv
+	for table in placed_ideal placed_budget tree_propagated; do \
+	  echo "placed timing: $$table"; python3 scripts/placed_timing.py $(PLACED_TIMING)/$$table.tsv || exit 1; \
+	done
+	BEFORE=$(PLACED_TIMING)/tree.odb AFTER=$(FLOW_RESULTS)/4_1_cts.odb $(LAYOUT_TOOL) -exit -no_init -threads 1 scripts/cell_changes.tcl
+
 # Clock tree, routing and the final layout with its GDS and DEF
 cts: place
 	$(call STAGE_RUN,cts,$(FLOW) do-cts)
@@ -418,6 +441,14 @@ FINAL_SPEF = $(ECO_RESULTS)/6_final_open.spef
 
 $(FLOW_RESULTS)/2_floorplan.odb.def: $(FLOW_RESULTS)/2_floorplan.odb
 	$(WRITE_FROM_DATABASE) $(notdir $@)
+
+# Measure the clock budget of the final layout at SS
+# flow/config.mk takes the sessions' budget before the tree from these figures.
+.PHONY: clock-budget
+
+clock-budget: $(FINAL_DEF) $(SRAM_VIEW_FILES)
+	DESIGN=$(FINAL_DEF) SPEF=$(FINAL_SPEF) BUDGET_TSV=$(abspath $(BUILD))/clock_budget.tsv \
+	  openroad -exit -no_init -threads 4 scripts/clock_budget_measure.tcl
 
 own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def $(SRAM_VIEW_FILES)
 	DESIGN=$(FINAL_DEF) SPEF_SLOW=$(FINAL_SPEF) SPEF_TYPICAL=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
