@@ -3,6 +3,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Check that no clock budget reached the tree
+# The placement sessions time ideal clocks with latencies. Here no register may see one.
+foreach pin [lrange [get_pins -hierarchical * -filter "is_register_clock == 1"] 0 199] {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path ne "NULL" && abs([$path arrival]) > 1e-15} {
+    utl::error FLW 930 "[get_full_name $pin] has a clock latency before the tree; no budget may reach this session"
+  }
+}
+
 # Define the clock wiring rule
 # Clock wires get double spacing on M5 to M7, and the way down to the register pins keeps the layers'
 # own rules. Their width stays the layers' own, because the kit's width tables allow no double width on

@@ -55,6 +55,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_guides.tcl
+# Placement, resizing and the repair before the tree time the clocks as the tree will leave them
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_budget.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/clock_budget.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_tree.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -75,6 +79,21 @@ export CLOCK_BUFFER_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_LEAD_PS = 35
 export CLOCK_MAX_SKEW_PS = 25
+
+# Clock budget before the tree, in ps
+# Measured on r29, the release 2.1 layout, at SS on its final extraction (runs/placed_timing.rst). The
+# gates' lead on the register mean is fitted over r29's 133 gates as a base and a slope per um from the
+# centre of a gate's registers to the farthest of them. The spread is half of the -30 ps median skew
+# that r29's tree left on its critical register paths.
+export CLOCK_BUDGET_CORE_PS = 307.6
+export CLOCK_BUDGET_INGRESS_PS = 308.0
+export CLOCK_BUDGET_MACRO_LEAD_PS = 31.0
+export CLOCK_BUDGET_GATE_BASE_PS = 64.3
+export CLOCK_BUDGET_GATE_PS_PER_UM = 0.431
+export CLOCK_BUDGET_SPREAD_PS = 15
+
+# Split a clock gate whose enable misses the budget beyond this reach, in um
+export CLOCK_GATE_SPLIT_UM = 100
 
 # Timing repair, in ps
 # Hold is repaired on estimated wires after the tree and after global routing, 2 ps above the 6 ps goal.
