@@ -92,9 +92,6 @@ export CLOCK_BUDGET_GATE_BASE_PS = 64.3
 export CLOCK_BUDGET_GATE_PS_PER_UM = 0.431
 export CLOCK_BUDGET_SPREAD_PS = 15
 
-# Split a clock gate whose enable misses the budget beyond this reach, in um
-export CLOCK_GATE_SPLIT_UM = 100
-
 # Timing repair, in ps
 # Hold is repaired on estimated wires after the tree and after global routing, 2 ps above the 6 ps goal.
 # Routing still moves an end's hold by up to 5 ps against the estimate, and the ECO mends the few ends
