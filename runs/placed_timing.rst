@@ -402,9 +402,10 @@ What is left
   together would shorten its branch.
 - Splitting gates gained 10.5 ps after the tree, but needs an equivalence
   proof that relates a gate's copies to the RTL's gate.
-- The budget was measured on r29's tree. The trees of r32 and r35 have
-  nearly the same register mean and lead, and a budget measured on them
-  was not tried.
+- The budget was measured on r29's tree. ``make clock-budget`` on r36
+  gives a clk_core register mean of 309.0 ps (r29 307.6), macros 32.2 ps
+  ahead (31.0) and a clk_ingress mean of 298.4 ps (308.0). A budget
+  measured on r36 was not tried.
 - No whole sign-off was run on r35 or r36. Sign-off's slack and electrical
   checks passed, as did the own clock, cell, floorplan and equivalence
   checks. Sign-off's clocks, routing, DRC and the other checks were not run,
