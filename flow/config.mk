@@ -55,6 +55,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_guides.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/ingress_entries.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -9,7 +9,7 @@ STAGES = synth floorplan place cts route finish eco
 # Inputs by the first stage that reads them
 synth_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 floorplan_INPUTS = scripts/sram_views.py tools/tools.mk tools/flow_timer.tcl flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-place_INPUTS = flow/scan_stitch.tcl flow/pins.tcl flow/release_guides.tcl
+place_INPUTS = flow/scan_stitch.tcl flow/pins.tcl flow/release_guides.tcl flow/ingress_entries.tcl
 cts_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl
 route_INPUTS = flow/global_route.tcl flow/test_nets.tcl
 finish_INPUTS = flow/final_report.tcl flow/final_timing.tcl flow/extract.tcl
