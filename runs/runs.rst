@@ -313,6 +313,78 @@ release 2.0 outline, and area counts cells without taps, fill and decap
      - not kept
      - not kept
      - an inclusive region holds the ingress FIFO and port registers beside their pins; clk_core's tree skew rises to 60.8 ps and setup falls, so it was not taken
+   * - r40 (``ingress_fifo.rst``)
+     - placement
+     - -330.2
+     - -15,074
+     - not run
+     - not run
+     - not routed
+     - not kept
+     - a region of the ingress write side during global placement rearranges the whole core; dropped
+   * - r41 (``ingress_fifo.rst``)
+     - clock tree
+     - -6.4 (after the tree)
+     - -6
+     - +8.1 (after the tree)
+     - not run
+     - not routed
+     - not kept
+     - the write side moved to its pins after global placement; the core tree takes a deeper shape, 336.1 to 388.9 ps in the tree builder's report
+   * - r42 (``ingress_fifo.rst``)
+     - clock tree
+     - +2.0 (after the tree)
+     - 0
+     - +7.9 (after the tree)
+     - not run
+     - not routed
+     - not kept
+     - r29's scripts at four threads give r29's placement and tree
+   * - r43 (``ingress_fifo.rst``)
+     - clock tree
+     - +1.6 (after the tree)
+     - 0
+     - +8.0 (after the tree)
+     - not run
+     - not routed
+     - not kept
+     - box filled to a third, positions scaled by extent; the entries land partly below the box
+   * - r44 (``ingress_fifo.rst``)
+     - clock tree
+     - -12.7 (after the tree)
+     - -13
+     - +5.3 (after the tree)
+     - not run
+     - not routed
+     - not kept
+     - the write side spread by rank over a box filled to a third; clk_ingress 141.4 to 152.7 ps, but the core tree takes the deeper shape
+   * - r45 (``ingress_fifo.rst``)
+     - clock tree
+     - -50.5 (after the tree)
+     - -902
+     - +8.0 (after the tree)
+     - not run
+     - not routed
+     - not kept
+     - a slew aim of 45 ps leaves the deeper core tree; dropped
+   * - r46 (``ingress_fifo.rst``)
+     - ECO, sign-off slack, electrical and clocks
+     - +13.9 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 23 edges by 1 track, with free tracks
+     - 0
+     - 13,327
+     - the write side spread by rank over a box filled to half beside the ingress pins; clk_ingress 174.7 to 185.7 ps, clk_core skew 54.1 ps
+   * - r47 (``ingress_fifo.rst``)
+     - clock tree
+     - -29.1 (after the tree)
+     - -277
+     - +6.2 (after the tree)
+     - not run
+     - not routed
+     - not kept
+     - the read multiplexer moved with the write side; placed setup -504.9 ps on its select and output nets; dropped
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.
