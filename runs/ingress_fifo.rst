@@ -242,10 +242,11 @@ Not run or open
   slower by small steps in its wires and loads after the repair of the
   placed netlist. The repair after the tree closes it.
 - Only the sign-off groups ``slack``, ``electrical`` and ``clocks`` ran
-  on r46. The whole sign-off, with DRC, LVS, IR drop, the frozen check,
-  gate-level simulation and equivalence, was not run, and neither was
-  ``make own-checks`` beyond the clock report and ``scripts/check_cells.tcl``
-  (pass).
+  on r46. The whole sign-off, with DRC, LVS, IR drop, the frozen check and
+  gate-level simulation, was not run. Of the project's own checks, the
+  clock report, ``scripts/check_cells.tcl``, ``scripts/check_floorplan.tcl``,
+  ``make scan-sim`` (8 chains) and ``make equiv`` on the final netlist
+  passed on r46, and ``make xcheck`` and ``make views`` were not run.
 - The hand-off tables of ``doc/integration.rst`` and the README are r29's.
   With r46 the clk_ingress port registers come at 174.7 to 185.7 ps at SS,
   and their latencies would have to be measured again for a release.
