@@ -57,7 +57,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_guides.tcl
 # Placement, resizing and the repair before the tree time the clocks as the tree will leave them
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_budget.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/clock_budget.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_tree.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
