@@ -81,13 +81,14 @@ export CLOCK_MACRO_LEAD_PS = 35
 export CLOCK_MAX_SKEW_PS = 25
 
 # Clock budget before the tree, in ps
-# Measured on r29, the release 2.1 layout, at SS on its final extraction (runs/placed_timing.rst). The
-# gates' lead on the register mean is fitted over r29's 133 gates as a base and a slope per um from the
-# centre of a gate's registers to the farthest of them. The spread is half of the -30 ps median skew
-# that r29's tree left on its critical register paths.
-export CLOCK_BUDGET_CORE_PS = 307.6
-export CLOCK_BUDGET_INGRESS_PS = 308.0
-export CLOCK_BUDGET_MACRO_LEAD_PS = 31.0
+# The register means and the macro lead are measured with make clock-budget at SS on the final
+# extraction of r53, which has the SRAM pin registers and the ingress write side beside its pins. The
+# gates' lead on the register mean is fitted over the 133 gates of r29, the release 2.1 layout, as a base
+# and a slope per um from the centre of a gate's registers to the farthest of them. The spread is half of
+# the -30 ps median skew that r29's tree left on its critical register paths (runs/placed_timing.rst).
+export CLOCK_BUDGET_CORE_PS = 293.1
+export CLOCK_BUDGET_INGRESS_PS = 159.3
+export CLOCK_BUDGET_MACRO_LEAD_PS = 30.3
 export CLOCK_BUDGET_GATE_BASE_PS = 64.3
 export CLOCK_BUDGET_GATE_PS_PER_UM = 0.431
 export CLOCK_BUDGET_SPREAD_PS = 15
