@@ -754,6 +754,15 @@ west. The lanes are held between the store and their banks. The profile
 macros face the detector, the track controller and the report port, which
 share a strip along the east edge.
 
+The write side of the ingress FIFO and the ingress port's registers, all
+on clk_ingress, are placed in a box on the west edge as tall as the ingress
+pins' window and filled to half its area. They are moved there after global
+placement and legalized with the rest, keeping their order in x and y. No
+region holds them, because a region that stays through the tree keeps the
+clock buffers out, and one during global placement pushes the IDFT and the
+despreader away from their macros (``runs/ingress_fifo.rst``). The FIFO's
+read side, on clk_core, stays where global placement puts it.
+
 SRAM interfaces
 ---------------
 
@@ -1054,6 +1063,20 @@ insertion delay at SS, within a 60 ps window. The macro clock pins are sinks
 of the register tree from the start and are clocked ahead of the register
 mean, by the lead given below. Clock buffers are LVT. clk_ingress has its own
 small tree from the west edge.
+
+The layout is timed before the tree as the tree will leave it. Every
+session before the tree gives each register clock pin the register mean
+of a measured tree, each macro clock pin the mean less the measured lead,
+and each clock gate an earlier arrival that grows with the reach of its
+registers, fitted over a built tree. The derates of the tree's two paths
+are taken as 30 ps more setup uncertainty. The clock gates are moved to
+the centre of their registers before the repair, where the tree builder
+will put them, so that their enable wires are as long as after the tree.
+The figures and the runs that measured them stand in ``flow/config.mk``.
+None of this reaches the tree builder or any session after the tree, and
+the constraints and sign-off keep propagated clocks. A gate whose
+registers lie far apart is not split, because the equivalence check could
+not prove the copies equal to the RTL (``runs/placed_timing.rst``).
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~
