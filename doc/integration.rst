@@ -84,8 +84,8 @@ on M4 on the east and west edges and on M5 on the north and south edges.
 ``make views`` holds the abstract to the final database
 (``scripts/check_abstract.tcl``): every signal and supply pin with its layer
 and shapes, the outline against the die, and an obstruction on every layer
-that the layout uses. It passed on r29, the layout of release 2.1 (the flow
-and the views of commit ``1236770``), with all 190 pins and their 244
+that the layout uses. It passed on r54, the layout of release 2.2 (the flow
+and the views of commit ``1fb8ddb``), with all 190 pins and their 244
 shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
 
 .. list-table::
@@ -94,7 +94,7 @@ shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
    * - ports
      - side
      - layer
-     - position in r29 (um)
+     - position in r54 (um)
    * - clk_core
      - north
      - M5
@@ -102,7 +102,7 @@ shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
    * - timestamp[31:0], rst_core_n
      - north
      - M5
-     - x = 160.8 to 173.0
+     - x = 169.9 to 173.0
    * - clk_ingress, rst_ingress_n, s_axis_tdata[63:0], s_axis_tvalid, s_axis_tlast, s_axis_tready
      - west
      - M4
@@ -204,7 +204,7 @@ timing at FF of a sign-off run, whose output folder is given as ``OUT``::
 
     python3 scripts/port_latency_table.py build/kerava_srt/views/port_register_latency.csv OUT
 
-The figures are those of r29, the layout of release 2.1, with the latency
+The figures are those of r54, the layout of release 2.2, with the latency
 and the hold both timed on the SPEF of the views.
 
 .. list-table::
@@ -219,134 +219,133 @@ and the hold both timed on the SPEF of the views.
      - hold at FF (ps)
    * - m_axis_tdata
      - clk_core
-     - 307.6 to 313.4
-     - 231.9 to 236.0
-     - 188.6 to 192.2
-     - 66.6 to 72.4
-     - +57.4
+     - 306.0 to 309.3
+     - 231.0 to 233.5
+     - 189.1 to 191.2
+     - 70.7 to 74.0
+     - +68.0
    * - m_axis_tlast
      - clk_core
-     - 309.0 to 309.0
-     - 232.1 to 232.1
-     - 188.8 to 188.8
-     - 71.0 to 71.0
-     - +61.0
+     - 308.6 to 308.6
+     - 232.8 to 232.8
+     - 190.5 to 190.5
+     - 71.4 to 71.4
+     - +86.5
    * - m_axis_tready
      - clk_core
-     - 307.6 to 313.4
-     - 231.7 to 236.0
-     - 188.3 to 192.2
-     - 66.6 to 72.4
-     - +34.2
+     - 306.0 to 311.9
+     - 231.0 to 235.4
+     - 189.1 to 192.8
+     - 68.1 to 74.0
+     - +34.8
    * - m_axis_tvalid
      - clk_core
-     - 309.0 to 309.0
-     - 232.1 to 232.1
-     - 188.8 to 188.8
-     - 71.0 to 71.0
-     - +60.6
+     - 309.1 to 309.1
+     - 233.3 to 233.3
+     - 190.9 to 190.9
+     - 70.9 to 70.9
+     - +81.0
    * - rst_core_n
      - clk_core
-     - 311.7 to 311.7
-     - 237.3 to 237.3
-     - 195.4 to 195.4
-     - 68.3 to 68.3
-     - +33.6
+     - 307.4 to 307.4
+     - 228.2 to 228.2
+     - 183.4 to 183.4
+     - 72.6 to 72.6
+     - +41.2
    * - rst_core_n
      - clk_ingress
-     - 309.6 to 309.6
-     - 234.0 to 234.0
-     - 191.0 to 191.0
-     - 70.4 to 70.4
-     - +33.6
+     - 186.4 to 186.4
+     - 138.4 to 138.4
+     - 111.1 to 111.1
+     - 193.6 to 193.6
+     - +41.2
    * - rst_ingress_n
      - clk_core
-     - 306.0 to 306.0
-     - 233.6 to 233.6
-     - 192.8 to 192.8
-     - 74.0 to 74.0
-     - +27.4
+     - 307.5 to 307.5
+     - 228.4 to 228.4
+     - 183.5 to 183.5
+     - 72.5 to 72.5
+     - +102.1
    * - rst_ingress_n
      - clk_ingress
-     - 310.2 to 310.2
-     - 234.3 to 234.3
-     - 191.3 to 191.3
-     - 69.8 to 69.8
-     - +27.4
+     - 186.5 to 186.5
+     - 138.5 to 138.5
+     - 111.2 to 111.2
+     - 193.5 to 193.5
+     - +102.1
    * - s_axis_tdata
      - clk_ingress
-     - 304.5 to 310.3
-     - 229.8 to 237.0
-     - 187.3 to 195.5
-     - 69.7 to 75.5
-     - +28.6
+     - 181.2 to 182.5
+     - 134.9 to 136.0
+     - 108.7 to 110.0
+     - 197.5 to 198.8
+     - +19.9
    * - s_axis_tlast
      - clk_ingress
-     - 305.8 to 309.6
-     - 232.3 to 236.7
-     - 191.0 to 195.2
-     - 70.4 to 74.2
-     - +32.8
+     - 181.3 to 186.8
+     - 135.0 to 139.2
+     - 109.0 to 112.0
+     - 193.2 to 198.7
+     - +27.6
    * - s_axis_tready
      - clk_ingress
-     - 309.4 to 311.2
-     - 233.8 to 235.1
-     - 190.8 to 191.7
-     - 68.8 to 70.6
-     - +73.1
+     - 182.7 to 187.8
+     - 135.8 to 139.6
+     - 108.8 to 112.0
+     - 192.2 to 197.3
+     - +157.9
    * - s_axis_tvalid
      - clk_ingress
-     - 309.6 to 310.6
-     - 234.1 to 234.7
-     - 191.3 to 191.7
-     - 69.4 to 70.4
-     - +27.9
+     - 186.5 to 186.8
+     - 138.5 to 139.2
+     - 111.1 to 112.0
+     - 193.2 to 193.5
+     - +98.2
    * - scan_in
      - clk_core
-     - 304.2 to 310.7
-     - 230.3 to 236.4
-     - 186.9 to 195.0
-     - 69.3 to 75.8
-     - +23.7
+     - 305.1 to 311.5
+     - 228.5 to 236.1
+     - 183.7 to 195.2
+     - 68.5 to 74.9
+     - +28.4
    * - scan_in
      - clk_ingress
-     - 309.7 to 309.7
-     - 235.3 to 235.3
-     - 192.9 to 192.9
-     - 70.3 to 70.3
-     - +23.7
+     - 182.0 to 182.0
+     - 135.3 to 135.3
+     - 109.1 to 109.1
+     - 198.0 to 198.0
+     - +28.4
    * - scan_out
      - clk_core
-     - 303.4 to 310.3
-     - 227.9 to 236.8
-     - 185.6 to 195.5
-     - 69.7 to 76.6
-     - +60.4
+     - 305.3 to 311.1
+     - 226.2 to 237.9
+     - 180.4 to 196.5
+     - 68.9 to 74.7
+     - +60.0
    * - scan_out
      - clk_ingress
-     - 309.1 to 309.1
-     - 235.2 to 235.2
-     - 193.1 to 193.1
-     - 70.9 to 70.9
-     - +60.4
+     - 181.5 to 181.5
+     - 134.9 to 134.9
+     - 108.7 to 108.7
+     - 198.5 to 198.5
+     - +60.0
    * - timestamp
      - clk_core
-     - 305.8 to 308.8
-     - 231.0 to 232.9
-     - 188.7 to 191.2
-     - 71.2 to 74.2
-     - +24.1
+     - 307.3 to 313.0
+     - 232.1 to 236.9
+     - 190.5 to 195.3
+     - 67.0 to 72.7
+     - +20.4
 
 The block's registers are clocked earlier than a neighbour's at 380 ps: by
-67 to 77 ps on clk_core and by 69 to 76 ps on clk_ingress at SS. A
+67 to 77 ps on clk_core and by 192 to 199 ps on clk_ingress at SS. A
 neighbour's register then launches into the block that much later and
 captures from it that much later. The port budgets count from the block's
 mean arrival (`Port budgets`_), so you must either balance the chip's tree
 to the block's latency or take the difference out of the budgets at the
-chip. The ingress tree serves only 681 registers, but on r29 the ingress
-FIFO's 520 entry flops are placed from x = 41 to 199 um, so its latency is
-close to that of the core tree. Neither tree was raised to 380 ps, since
-the insertion target is a limit and not a value to meet.
+chip. The ingress tree serves only 681 registers beside the west pins, so
+its latency is about half the core tree's. Neither tree was raised to
+380 ps, since the insertion target is a limit and not a value to meet.
 
 Port budgets
 ------------
@@ -457,7 +456,7 @@ The block has eight chains of SDFH scan flops, stitched by location after
 placement. No chain crosses between the clocks, so the chains need no
 lockup latch. The lengths and polarities below are those that the scan
 trace of the scan shift simulation (``make scan-sim``) reads from the final
-layout of run r29. Because the flops have an inverting output, the polarity
+layout of run r54, release 2.2. Because the flops have an inverting output, the polarity
 of a chain can change with each layout.
 
 .. list-table::
@@ -473,14 +472,14 @@ of a chain can change with each layout.
      - scan_in[0] to scan_in[5]
      - scan_out[0] to scan_out[5]
      - clk_core
-     - 2,643 each
+     - 2,765 each
      - inverted
    * - 6
      - scan_in[6]
      - scan_out[6]
      - clk_core
-     - 2,642
-     - as shifted in
+     - 2,761
+     - inverted
    * - 7
      - scan_in[7]
      - scan_out[7]
@@ -518,13 +517,13 @@ the latest. Note the following when you use the models:
 
 ``make views`` holds each model to the routed block within 2 ps or 1%,
 whichever is larger (``scripts/check_models.tcl``, ``runs/view_models.rst``).
-On r29 the check passed at every corner, and the worst figure of every
-group in the models lies within 1.19 ps of the block's. The layout tool
+On r54 the check passed at every corner, and the worst figure of every
+group in the models lies within 0.63 ps of the block's. The layout tool
 writes the models with each input of a gate timed alone, as the sign-off
 timer times it. Its default times the inputs that carry one signal as
 switching together, which on r22 made the model's hold at s_axis_tvalid up
 to 8.5 ps larger than the block's. The table gives the block's figures,
-which are the sign-off timer's, and the model's for the groups of r29 that
+which are the sign-off timer's, and the model's for the groups of r54 that
 came nearest the tolerance. Each figure is the worst over the group's bits
 and edges:
 
@@ -538,30 +537,30 @@ and edges:
      - FF block / model (ps)
    * - clk_core
      - earliest clock insertion
-     - 247.79 / 247.45
-     - 188.80 / 188.62
-     - 155.40 / 155.26
+     - 250.66 / 250.61
+     - 188.25 / 188.32
+     - 152.39 / 152.44
    * - m_axis_tdata
      - late clock-to-output
-     - 496.23 / 496.97
-     - 355.01 / 355.36
-     - 275.68 / 276.19
+     - 562.44 / 562.92
+     - 398.20 / 398.51
+     - 306.63 / 307.02
    * - m_axis_tready
      - setup
-     - 36.59 / 35.40
-     - 13.21 / 13.23
-     - 2.55 / 2.50
-   * - scan_out[6:0]
+     - 46.54 / 46.56
+     - 17.68 / 17.66
+     - 4.81 / 4.72
+   * - scan_out[7]
      - late clock-to-output
-     - 493.12 / 493.71
-     - 363.08 / 363.25
-     - 290.88 / 291.29
+     - 476.63 / 477.26
+     - 331.21 / 331.33
+     - 251.04 / 251.35
 
 The model writer drops a full adder's arc from one output of the cell to the
-other. On r29 the worst setup path from m_axis_tready at SS passes that arc,
-and the model's setup at that port is 1.19 ps under the block's. The model
-is optimistic there by that much, which the check's tolerance allows. After any new layout, read the check's report before you
-use the models.
+other. On r29 the worst setup path from m_axis_tready at SS passed that arc,
+and the model's setup at that port was 1.19 ps under the block's. On r54 the
+two agree within 0.09 ps. After any new layout, read the check's report
+before you use the models.
 
 SRAM macros
 -----------
@@ -607,43 +606,58 @@ When the memories' own corner views arrive, put them in ``sram_views/`` under
 the same names (``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``), or point
 the ``[[macro]]`` entries at them, and time the block again with
 ``signoff run signoff/kerava_srt.toml --only timing`` and
-``scripts/clock_report.tcl``. The table gives the margin that each class of
-SRAM path keeps on the release 2.1 layout, in func mode, against the scaled
-views. A real view that moves a figure by more than its margin needs a new
-layout, and a change of the macros' clock pin capacitance needs the clock
-report again, because the macro lead and the 60 ps window rest on it.
+``scripts/clock_report.tcl``. The table gives the margin that each macro
+type keeps on the release 2.2 layout (r54), in func mode, against the scaled
+views, from ``scripts/sram_paths.py`` on the sign-off run with the record
+(``runs/release_2_2.rst``). Each entry is the worst slack of that kind of
+path over the macro's interfaces, in ps. A real view that moves a figure by
+more than its margin needs a new layout, and a change of the macros' clock
+pin capacitance needs the clock report again, because the macro lead and
+the 60 ps window rest on it.
 
 .. list-table::
    :header-rows: 1
 
-   * - class
-     - check, corner
-     - slack (ps)
-     - what it allows
-   * - SRAM read to register
-     - setup, SS
-     - +21.6
-     - a read about 20 ps longer than 347.1 ps, after the 5% derate
-   * - register to SRAM input
-     - setup, SS
-     - +20.7
-     - a setup of about 121 ps
-   * - register to SRAM input
-     - hold, SS
-     - +44.9
-     - a hold of about 122 ps
-   * - register to SRAM input
-     - hold, TT
-     - +36.2
-     - a hold of about 86 ps
-   * - register to SRAM input
-     - hold, FF
-     - +16.3
-     - a hold of about 65 ps
-   * - SRAM read to register
-     - hold, FF
-     - +79.9
-     - a read about 84 ps shorter than 145.8 ps, after the 5% derate
+   * - macro
+     - read setup, SS
+     - input setup, SS
+     - input hold, SS / TT / FF
+     - read hold, FF
+   * - fakeram_256x64
+     - +212.9
+     - +77.1
+     - +41.9 / +35.3 / +11.0
+     - +77.0
+   * - fakeregfile_128x64
+     - +270.7
+     - +107.5
+     - +21.8 / +25.9 / +12.8
+     - +87.7
+   * - fakeram7_256x32
+     - +270.3
+     - +160.9
+     - +61.8 / +42.0 / +16.4
+     - +87.0
+   * - fakeram7_128x64
+     - +88.3
+     - +192.2
+     - +54.8 / +39.1 / +15.1
+     - +115.5
+   * - fakeram7_64x28
+     - +283.3
+     - +216.2
+     - +65.4 / +44.7 / +17.4
+     - +93.5
+
+Every macro input is driven by a register beside the macro, and every read
+but the phasor banks' goes into a register first (``doc/specification.rst``,
+SRAM interfaces). The smallest setup margin is the phasor bank read, whose
+fixed latency keeps its half-select: it allows a read about 84 ps longer
+than 347.1 ps, about 24%, after the 5% derate. The register-to-SRAM paths
+allow a setup of about 173 ps at SS. The smallest hold margins are at the
+macro inputs at FF, where the store's 11.0 ps allows a hold of about 60 ps
+against 49.3 ps. Hold buffers mend a larger hold at the cost of a new ECO
+round.
 
 The macros are:
 
@@ -688,7 +702,7 @@ it leaves as it is, and writes the result as the flow variant ``eco``
    setup.
 2. The edits file, ``flow/eco_hold.tcl`` by default (``ECO_EDITS``), makes
    the changes. It puts a ``BUFx2_ASAP7_75t_R`` in front of each load pin
-   whose hold at TT or FF is under 7 ps (the 6 ps target and 1 ps of
+   whose hold at TT or FF is under 8 ps (the 6 ps target and 2 ps of
    guard), unless the endpoint has less than 40 ps of setup at SS.
 3. ``flow/eco.tcl`` removes the fill cells next to each new cell, locks every
    other instance, legalizes the new cells, takes the old wires off the
@@ -704,10 +718,10 @@ start layout under ``[frozen]``. The ports, pins, outline, the
 place of every existing instance and the clock tree must stay as they
 were, and the logic may differ only by buffers.
 
-The round of release 2.1 (r29) added 4 cells. All are on scan links whose
-hold at FF was 6.56, 6.61, 6.64 and 6.72 ps, above the target but under the
-guard, and the worst hold at FF rose from 6.56 to 7.05 ps in both modes. No
-other figure of ``make eco-report`` changed. ``runs/eco_hold.rst`` records
+The round aims at 8 ps, the hold margin of the flow's own repair, which
+routing still moves a few ends under. The round of release 2.2 (r54) added
+6 cells on ends under 8 ps at FF, and the worst hold at FF rose from 7.59 to
+8.05 ps. The round of release 2.1 (r29), aimed at 7 ps, added 4. ``runs/eco_hold.rst`` records
 the round of release 1.1, which added 10 cells to r22.
 
 A later functional change can take the same round. Write its netlist patch

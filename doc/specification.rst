@@ -1085,8 +1085,8 @@ The lead is the register mean's clock arrival minus the macros' mean. It adds
 to the slack of SRAM read setup and of SRAM input hold, and it takes the same
 amount from register-to-SRAM setup and from SRAM read hold. It comes from
 fewer buffer stages ahead of the macros, so it shrinks with the buffers'
-delay. On r29 the lead at TT is 0.71 and at FF 0.55 of the SS figure, and in
-four trial trees at four lanes these were 0.72 to 0.78 and 0.58 to 0.67
+delay. On r54 the lead at TT is 0.75 and at FF 0.63 of the SS figure, on r29
+0.71 and 0.55, and in four trial trees at four lanes these were 0.72 to 0.78 and 0.58 to 0.67
 (``runs/clock_tree.rst``). A fixed lead at every corner is therefore not
 possible, and the rule is set for each corner:
 
@@ -1098,21 +1098,21 @@ possible, and the rule is set for each corner:
      - set by
    * - SS
      - 20 to 40 ps
-     - at least the SRAM read setup need and 8 ps; at most what the 60 ps window and register-to-SRAM setup leave
+     - at least the SRAM input hold need and 8 ps; at most what the 60 ps window and register-to-SRAM setup leave
    * - TT
      - at least 14 ps
-     - 20 ps scaled by 0.71
+     - 20 ps scaled by 0.71, the smallest ratio seen
    * - FF
      - at least 11 ps
-     - 20 ps scaled by 0.55, above the 1 ps that SRAM input hold needs
+     - 20 ps scaled by 0.55, the smallest ratio seen, above the 8.3 ps that SRAM input hold needs
 
 With the corner views the macros' checks differ by corner. At SS the setup
-is 100.4 ps and the hold 77.6 ps, and at FF 50.0 and 49.3 ps, against 50 ps
-at every corner before. The needs come from the sign-off slack of each kind
-of SRAM path on r29, the release 2.1 layout, where the lead is 31.0, 21.9 and
-17.0 ps at SS, TT and FF (``runs/release_2_1.rst``). A path whose slack is S
-at a lead L needs a lead of at least L - S where the lead adds to it, and
-allows at most L + S where the lead takes from it:
+is 100.4 ps and the hold 77.6 ps, and at FF 50.0 and 49.3 ps. The needs come
+from the sign-off slack of each kind of SRAM path on r54, the release 2.2
+layout, where the lead is 30.6, 23.0 and 19.3 ps at SS, TT and FF
+(``runs/release_2_2.rst``). A path whose slack is S at a lead L needs a lead
+of at least L - S where the lead adds to it, and allows at most L + S where
+the lead takes from it:
 
 .. list-table::
    :header-rows: 1
@@ -1123,40 +1123,43 @@ allows at most L + S where the lead takes from it:
      - bound on the lead at that corner (ps)
    * - SRAM read setup
      - SS
-     - +21.6
-     - at least 9.4
+     - +88.3
+     - none
    * - register-to-SRAM setup
      - SS
-     - +20.7
-     - at most 51.7
+     - +77.1
+     - at most 107.7
    * - SRAM input hold
      - SS
-     - +44.9
-     - none
+     - +21.8
+     - at least 8.8
    * - SRAM input hold
      - TT
-     - +36.2
+     - +25.9
      - none
    * - SRAM input hold
      - FF
-     - +16.3
-     - at least 0.7
+     - +11.0
+     - at least 8.3
    * - SRAM read hold
      - FF
-     - +79.9
-     - at most 96.9
+     - +77.0
+     - at most 96.3
 
-The SS floor of 20 ps keeps 8 ps over the 9.4 ps that the read paths need,
-for later repair and ECOs, and rounds up. The read paths now set it, where
-on the typical views SRAM input hold at FF did, and the FF floor of 11 ps
-stays far above the input hold need. Register-to-SRAM setup now bounds the
-lead from above, at 51.7 ps less the same 8 ps. The window binds first: at
-SS the skew is 55.7 ps with 31.0 ps of lead on r29, and a trial tree at four
-lanes with 39.6 ps of lead had 62.1 ps of skew. The rule therefore keeps its
-figures, with the read setup and the input setup as its reasons.
-``scripts/clock_report.tcl`` checks the lead at each corner and fails outside
-the rule. The tree is asked for 35 ps (``CLOCK_MACRO_LEAD_PS``). These
-figures rest on the scaled SRAM views and are estimates.
+With a register at every SRAM pin whose latency is free, the reads no longer
+set the floor: the tightest read is the phasor bank's, whose fixed latency
+keeps its half-select, at +88.3 ps. SRAM input hold now sets it, because a
+register beside a macro reaches its pin through wire and hold buffers alone.
+The SS floor of 20 ps keeps 8 ps over the 8.8 ps that input hold needs and
+rounds up, and the FF floor of 11 ps keeps 2.7 ps over its 8.3 ps. The
+window binds first from above: at SS the skew is 50.1 ps with 30.6 ps of
+lead on r54, and a trial tree at four lanes with 39.6 ps of lead had 62.1 ps
+of skew. The rule therefore keeps its figures, with SRAM input hold as the
+reason for its floors. On release 2.1 read setup set the SS floor at 9.4 ps
+and input hold at FF needed 0.7 ps. ``scripts/clock_report.tcl`` checks the
+lead at each corner and fails outside the rule. The tree is asked for 35 ps
+(``CLOCK_MACRO_LEAD_PS``). These figures rest on the scaled SRAM views and
+are estimates.
 
 Power grid
 ----------

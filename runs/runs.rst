@@ -430,6 +430,51 @@ release 2.0 outline, and area counts cells without taps, fill and decap
      - not routed
      - not kept
      - the read multiplexer moved with the write side; placed setup -504.9 ps on its select and output nets; dropped
+   * - r50 (``release_2_2.rst``)
+     - ECO
+     - +12.8
+     - 0
+     - +7.1
+     - not read
+     - 0
+     - 14,008
+     - the SRAM pin registers on release 2.1's flow; placed -114.6 ps, -154.4 ps after the tree, 12,512 cells resized after it; hold buffers 6.22% and clk_ingress 341 to 351 ps; the flow was changed before it was kept
+   * - r51 (``release_2_2.rst``)
+     - ECO, sign-off equiv, rtl, structure and frozen
+     - +7.8
+     - 0
+     - +8.3
+     - 7 edges by 1 track
+     - 0
+     - 13,615
+     - the pin registers with the clock budget of r29, seven clock gates split and the ingress write side beside its pins; clk_core skew 59.1 ps; sign-off's rtl check read the RE buffers' read words as a memory, and the ECO changed nothing, which its frozen check cannot judge
+   * - r52 (``release_2_2.rst``)
+     - ECO, sign-off equiv, rtl, structure, frozen and slack
+     - +12.2 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 6 edges by 1 track
+     - 0
+     - 13,184
+     - r51 with the read words out of memory inference and the ECO aimed at 8 ps; the split gates failed the layout tool's equivalence proof, and setup stayed under release 2.1's
+   * - r53 (``release_2_2.rst``)
+     - ECO
+     - +31.0
+     - 0
+     - +8.2
+     - 5 edges by 1 track
+     - 0
+     - 13,210
+     - r52's placement and tree with a 15 ps setup margin in the repair after the tree and after global routing; 6,144 cells resized after the tree; its tree gave the clock budget of release 2.2
+   * - r54 (``release_2_2.rst``)
+     - ECO, whole sign-off
+     - see ``release_2_2.rst``
+     - 0
+     - see ``release_2_2.rst``
+     - 3 edges by 1 track
+     - 0
+     - 13,431
+     - release 2.2: the pin registers, the clock budget of r53's tree with gates moved and none split, the ingress write side beside its pins and the 15 ps margin after the tree
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.

@@ -1,9 +1,9 @@
 Worst paths of the signed-off layout
 ====================================
 
-These tables list what limits the final layout of release 2.1, r29 with its
-ECO (commit ``1236770``). They come from the timing facts of its whole
-sign-off run with ``--record`` (``runs/release_2_1.rst``), with the
+These tables list what limits the final layout of release 2.2, r54 with its
+ECO (commit ``1fb8ddb``). They come from the timing facts of its whole
+sign-off run with ``--record`` (``runs/release_2_2.rst``), with the
 command's own extraction and the SRAM corner views, in func mode: setup at
 SS, and hold at FF, SS and TT. ``scripts/path_classes.py`` sorted the
 endpoints into classes and wrote the tables, given the run's output folder
@@ -20,7 +20,8 @@ registers and selector the operand bus, and the lanes' multiplier and power
 registers, the IDFT and the despreader's products the arithmetic. Everything
 else, the control and the detector among it, is control and other. Paths
 through a macro rest on the SS and FF views that ``scripts/sram_views.py``
-scales from the kit's cells, and are estimates.
+scales from the kit's cells, and are estimates. ``scripts/sram_paths.py``
+gives the SRAM paths by interface (``runs/release_2_2.rst``).
 
 Setup at SS
 -----------
@@ -32,46 +33,46 @@ Setup at SS
      - end point
      - slack (ps)
      - class
-   * - ``u_array.g_lane[1].g_used.u_lane.high_carry[0]$_DFF_P_/QN``
-     - ``u_array.g_lane[1].g_used.u_lane.total_power[40]$_DFF_P_/D``
-     - +13.1
+   * - ``u_idft.sum_carries[0][17]$_DFF_P_/QN``
+     - ``u_idft.total[0][41]$_DFF_P_/D``
+     - +29.3
      - multiplier or IDFT arithmetic
-   * - ``u_array.best_entry[0]$_DFFE_PP_/QN``
-     - ``u_array.u_profile_1.u_ram/we_in``
-     - +20.7
-     - register to SRAM input
-   * - ``u_idft.u_sine.u_ram/rd_out[17]``
-     - ``u_idft.operand_high_digits[3][4]$_DFF_P_/D``
-     - +21.6
-     - SRAM read to register
-   * - ``u_idft.u_sine.u_ram/rd_out[17]``
-     - ``u_idft.operand_high_digits[0][4]$_DFF_P_/D``
-     - +21.6
-     - SRAM read to register
-   * - ``u_idft.u_sine.u_ram/rd_out[17]``
-     - ``u_idft.operand_high_digits[0][7]$_DFF_P_/D``
-     - +21.9
-     - SRAM read to register
-   * - ``u_idft.u_sine.u_ram/rd_out[17]``
-     - ``u_idft.operand_high_digits[3][7]$_DFF_P_/D``
-     - +22.0
-     - SRAM read to register
-   * - ``u_despreader.u_sine.u_ram/rd_out[0]``
-     - ``u_despreader.operand_high_digits[2][10]$_DFF_P_/D``
-     - +25.2
-     - SRAM read to register
-   * - ``u_despreader.u_sine.u_ram/rd_out[0]``
-     - ``u_despreader.operand_high_digits[1][10]$_DFF_P_/D``
-     - +25.2
-     - SRAM read to register
-   * - ``u_despreader.u_sine.u_ram/rd_out[0]``
-     - ``u_despreader.operand_high_digits[3][10]$_DFF_P_/D``
-     - +26.8
-     - SRAM read to register
-   * - ``u_despreader.high_carry[1][0]$_DFF_P_/QN``
-     - ``u_despreader.product_high[1][24]$_DFF_P_/D``
-     - +26.8
+   * - ``u_array.g_lane[0].g_used.u_lane.acc_re_carry[4]$_DFF_P_/QN``
+     - ``u_array.g_lane[0].g_used.u_lane.sum_i[20]$_DFF_P_/D``
+     - +34.1
      - multiplier or IDFT arithmetic
+   * - ``m_axis_tready``
+     - ``u_report.count[2]$_DFF_P_/D``
+     - +34.9
+     - port
+   * - ``u_array.g_lane[2].g_used.u_lane.acc_im_carry[3]$_DFF_P_/QN``
+     - ``u_array.g_lane[2].g_used.u_lane.sum_q[20]$_DFF_P_/D``
+     - +36.6
+     - multiplier or IDFT arithmetic
+   * - ``m_axis_tready``
+     - ``u_report.count[1]$_DFF_P_/D``
+     - +42.4
+     - port
+   * - ``u_array.g_lane[0].g_used.u_lane.packed_power[1]$_DFF_P_/QN``
+     - ``u_array.g_lane[0].g_used.u_lane.u_best_gate.u_icg/ENA``
+     - +45.2
+     - control and other
+   * - ``u_idft.sum_carries[2][9]$_DFF_P_/QN``
+     - ``u_idft.total[2][41]$_DFF_P_/D``
+     - +45.8
+     - multiplier or IDFT arithmetic
+   * - ``u_detector.linear_value[1]$_DFF_P_/QN``
+     - ``u_detector.u_first_gate.u_icg/ENA``
+     - +47.2
+     - control and other
+   * - ``u_detector.linear_entry[0]$_DFF_P_/QN``
+     - ``u_detector.u_peak_gate.u_icg/ENA``
+     - +47.7
+     - control and other
+   * - ``u_detector.floor_carries[1]$_DFF_P_/QN``
+     - ``u_detector.noise_linear[46]$_DFF_P_/D``
+     - +47.7
+     - control and other
 
 By class:
 
@@ -83,41 +84,41 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +21.6
+     - +88.3
      - 0
-     - 2,682
+     - 2,712
    * - register to SRAM input
-     - +20.7
+     - +77.1
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +13.1
+     - +29.3
      - 0
-     - 3,686
+     - 4,108
    * - accumulate loop
-     - +89.5
+     - +73.3
      - 0
      - 342
    * - operand bus
-     - +54.6
+     - +74.0
      - 0
-     - 4,443
+     - 4,435
    * - crossing
-     - +325.3
+     - +146.7
      - 0
      - 77
    * - port
-     - +42.4
+     - +34.9
      - 0
-     - 329
+     - 324
    * - scan chain
-     - +153.5
+     - +177.5
      - 0
-     - 19,173
+     - 20,024
    * - control and other
-     - +30.2
+     - +45.2
      - 0
-     - 7,602
+     - 8,022
 
 Hold at FF
 ----------
@@ -129,45 +130,45 @@ Hold at FF
      - end point
      - slack (ps)
      - class
-   * - ``u_track.detect_peak_pw[13]$_DFFE_PP_/QN``
-     - ``u_report.g_entry[1].entry_register[101]$_DFF_P_/SI``
-     - +7.0
-     - scan chain
-   * - ``u_store.g_group[7].stage_two_register[26]$_DFF_P_/QN``
-     - ``u_store.g_group[7].stage_two_register[154]$_DFF_P_/SI``
-     - +7.2
-     - scan chain
-   * - ``u_store.g_group[1].stage_two_register[60]$_DFF_P_/QN``
-     - ``u_store.g_group[1].stage_one_register[108]$_DFF_P_/SI``
+   * - ``u_report.g_entry[0].entry_register[230]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[230]$_DFF_P_/SI``
      - +8.0
      - scan chain
-   * - ``u_report.g_entry[3].entry_register[193]$_DFF_P_/QN``
-     - ``u_report.g_entry[1].entry_register[193]$_DFF_P_/SI``
-     - +8.1
+   * - ``u_report.g_entry[2].entry_register[127]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[84]$_DFF_P_/SI``
+     - +8.4
      - scan chain
-   * - ``u_report.g_entry[3].entry_register[186]$_DFF_P_/QN``
-     - ``u_report.g_entry[0].entry_register[163]$_DFF_P_/SI``
+   * - ``u_track.g_ue[3].base_occasion_register[11]$_DFFE_PP_/QN``
+     - ``u_track.g_ue[0].track_occasion_register[7]$_DFFE_PP_/SI``
+     - +8.4
+     - scan chain
+   * - ``u_report.g_entry[2].entry_register[18]$_DFF_P_/QN``
+     - ``u_report.g_entry[3].entry_register[149]$_DFF_P_/SI``
      - +8.5
      - scan chain
-   * - ``u_report.g_entry[3].entry_register[125]$_DFF_P_/QN``
-     - ``u_report.g_entry[1].entry_register[125]$_DFF_P_/SI``
+   * - ``u_array.pair_entry[1][3]$_DFFE_PP_/QN``
+     - ``u_idft.done_ue[1]$_DFF_P_/SI``
      - +8.5
      - scan chain
-   * - ``u_array.g_operand[1].slot_data[3]$_DFF_P_/QN``
-     - ``u_store.g_group[7].stage_two_register[206]$_DFF_P_/SI``
+   * - ``u_report.g_entry[3].entry_register[134]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[134]$_DFF_P_/SI``
      - +8.6
      - scan chain
-   * - ``u_parser.g_buffer[1].buffer_register[8]$_DFF_P_/QN``
-     - ``u_parser.g_buffer[0].buffer_register[54]$_DFF_P_/SI``
+   * - ``u_track.g_ue[3].current_time_register[12]$_DFF_P_/QN``
+     - ``u_track.g_ue[0].current_time_register[4]$_DFF_P_/SI``
      - +8.6
      - scan chain
-   * - ``u_report.g_entry[3].entry_register[126]$_DFF_P_/QN``
-     - ``u_report.g_entry[1].entry_register[126]$_DFF_P_/SI``
-     - +8.8
+   * - ``u_report.g_entry[2].entry_register[177]$_DFF_P_/QN``
+     - ``u_report.m_axis_tdata[34]$_DFFE_PP_/SI``
+     - +8.7
      - scan chain
-   * - ``u_track.g_ue[2].record_mask_register[15]$_DFF_P_/QN``
-     - ``u_track.g_ue[0].record_mask_register[13]$_DFF_P_/SI``
-     - +8.8
+   * - ``u_detector.peak_entry[23]$_DFF_P_/QN``
+     - ``u_detector.det_peak_pw[17]$_DFFE_PP_/SI``
+     - +8.7
+     - scan chain
+   * - ``u_detector.peak_w[3]$_DFF_P_/QN``
+     - ``u_detector.det_fp_pw[18]$_DFFE_PP_/SI``
+     - +8.7
      - scan chain
 
 By class:
@@ -180,37 +181,37 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +79.9
+     - +77.0
      - 0
-     - 2,184
+     - 2,520
    * - register to SRAM input
-     - +16.3
+     - +11.0
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +14.8
+     - +15.8
      - 0
-     - 4,150
+     - 4,300
    * - accumulate loop
-     - +54.3
+     - +46.9
      - 0
      - 342
    * - operand bus
-     - +9.0
-     - 1
+     - +11.2
+     - 0
      - 4,496
    * - port
-     - +23.7
+     - +19.9
      - 0
-     - 267
+     - 298
    * - scan chain
-     - +7.0
-     - 111
-     - 19,173
+     - +8.0
+     - 80
+     - 20,024
    * - control and other
-     - +13.4
+     - +11.2
      - 0
-     - 7,643
+     - 7,985
 
 Hold at SS
 ----------
@@ -222,46 +223,46 @@ Hold at SS
      - end point
      - slack (ps)
      - class
-   * - ``u_track.pending_ue[1]$_DFFE_PP_/QN``
-     - ``u_track.in_flight[2]$_DFFE_PP_/SI``
-     - +28.2
-     - scan chain
-   * - ``u_ingress_fifo.u_sync_to_ingress.stage[0]$_DFF_P_/QN``
-     - ``u_ingress_fifo.u_sync_to_ingress.q[2]$_DFF_P_/SI``
-     - +28.2
-     - scan chain
-   * - ``u_store.merged_word[45]$_DFF_P_/QN``
-     - ``u_store.merged_word[9]$_DFF_P_/SI``
-     - +28.8
-     - scan chain
-   * - ``u_track.job_ue[1]$_DFFE_PP_/QN``
-     - ``u_track.capture_ready[2]$_DFFE_PP_/SI``
-     - +29.8
-     - scan chain
-   * - ``u_parser.reg_wr_addr[4]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[0]$_DFFE_PP_/SI``
-     - +30.1
-     - scan chain
-   * - ``u_store.merged_word[49]$_DFF_P_/QN``
-     - ``u_store.merged_word[38]$_DFF_P_/SI``
-     - +30.4
-     - scan chain
-   * - ``u_store.merged_word[36]$_DFF_P_/QN``
-     - ``u_store.merged_word[35]$_DFF_P_/SI``
-     - +30.6
-     - scan chain
-   * - ``u_store.merged_word[12]$_DFF_P_/QN``
-     - ``u_array.g_operand[9].slot_data[121]$_DFF_P_/SI``
-     - +30.8
-     - scan chain
-   * - ``u_store.merged_word[63]$_DFF_P_/QN``
-     - ``u_array.g_operand[11].slot_data[17]$_DFF_P_/SI``
-     - +31.0
-     - scan chain
-   * - ``u_parser.reg_wr_addr[2]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[3]$_DFFE_PP_/SI``
-     - +31.0
-     - scan chain
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[0]``
+     - +21.8
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[8]``
+     - +22.3
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[4]``
+     - +22.4
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[2]``
+     - +22.4
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[5]``
+     - +22.9
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[3]``
+     - +22.9
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[6]``
+     - +22.9
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[1]``
+     - +22.9
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[7]``
+     - +23.0
+     - register to SRAM input
+   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
+     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[9]``
+     - +23.1
+     - register to SRAM input
 
 By class:
 
@@ -273,37 +274,37 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +241.4
+     - +243.0
      - 0
-     - 2,080
+     - 2,424
    * - register to SRAM input
-     - +44.9
+     - +21.8
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +46.1
+     - +33.2
      - 0
-     - 4,254
+     - 4,396
    * - accumulate loop
-     - +115.0
+     - +99.6
      - 0
      - 342
    * - operand bus
-     - +39.7
+     - +44.5
      - 0
      - 4,495
    * - port
-     - +45.6
+     - +29.9
      - 0
-     - 280
+     - 309
    * - scan chain
-     - +28.2
+     - +23.3
      - 0
-     - 19,173
+     - 20,024
    * - control and other
-     - +41.0
+     - +41.1
      - 0
-     - 7,631
+     - 7,975
 
 Hold at TT
 ----------
@@ -315,45 +316,45 @@ Hold at TT
      - end point
      - slack (ps)
      - class
-   * - ``u_store.merged_word[45]$_DFF_P_/QN``
-     - ``u_store.merged_word[9]$_DFF_P_/SI``
+   * - ``u_idft.joined[3][1]$_DFF_P_/QN``
+     - ``u_idft.joined[3][7]$_DFF_P_/SI``
+     - +14.6
+     - scan chain
+   * - ``u_array.pair_entry[1][3]$_DFFE_PP_/QN``
+     - ``u_idft.done_ue[1]$_DFF_P_/SI``
+     - +15.0
+     - scan chain
+   * - ``u_idft.high_sum[3][0]$_DFF_P_/QN``
+     - ``u_idft.high_sum[3][13]$_DFF_P_/SI``
+     - +15.4
+     - scan chain
+   * - ``u_idft.high_sum[3][1]$_DFF_P_/QN``
+     - ``u_idft.high_carry[3][1]$_DFF_P_/SI``
+     - +15.7
+     - scan chain
+   * - ``u_idft.joined[0][0]$_DFF_P_/QN``
+     - ``u_idft.product_low[0][1]$_DFF_P_/SI``
+     - +15.8
+     - scan chain
+   * - ``u_array.index_even[1]$_DFF_P_/QN``
+     - ``u_array.index_odd[0]$_DFF_P_/SI``
+     - +16.0
+     - scan chain
+   * - ``u_despreader.low_sum[0][0]$_DFF_P_/QN``
+     - ``u_despreader.high_carry[0][2]$_DFF_P_/SI``
+     - +16.1
+     - scan chain
+   * - ``u_despreader.high_sum[1][0]$_DFF_P_/QN``
+     - ``u_despreader.high_carry[1][1]$_DFF_P_/SI``
+     - +16.4
+     - scan chain
+   * - ``u_array.pair_entry[1][1]$_DFFE_PP_/QN``
+     - ``u_array.pair_entry[1][2]$_DFFE_PP_/SI``
+     - +16.5
+     - scan chain
+   * - ``u_array.g_lane[0].g_used.u_lane.partial_b_re_sum[12]$_DFF_P_/QN``
+     - ``u_array.g_lane[0].g_used.u_lane.mult_booth_b[12]$_DFF_P_/SI``
      - +16.9
-     - scan chain
-   * - ``u_ingress_fifo.u_sync_to_ingress.stage[0]$_DFF_P_/QN``
-     - ``u_ingress_fifo.u_sync_to_ingress.q[2]$_DFF_P_/SI``
-     - +17.2
-     - scan chain
-   * - ``u_track.pending_ue[1]$_DFFE_PP_/QN``
-     - ``u_track.in_flight[2]$_DFFE_PP_/SI``
-     - +17.6
-     - scan chain
-   * - ``u_store.merged_word[49]$_DFF_P_/QN``
-     - ``u_store.merged_word[38]$_DFF_P_/SI``
-     - +18.1
-     - scan chain
-   * - ``u_store.merged_word[36]$_DFF_P_/QN``
-     - ``u_store.merged_word[35]$_DFF_P_/SI``
-     - +18.1
-     - scan chain
-   * - ``u_track.job_ue[1]$_DFFE_PP_/QN``
-     - ``u_track.capture_ready[2]$_DFFE_PP_/SI``
-     - +18.4
-     - scan chain
-   * - ``u_parser.reg_wr_addr[4]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[0]$_DFFE_PP_/SI``
-     - +18.6
-     - scan chain
-   * - ``u_despreader.operand_sample[1][0]$_DFF_P_/QN``
-     - ``u_store.g_group[7].stage_two_register[70]$_DFF_P_/SI``
-     - +18.9
-     - scan chain
-   * - ``u_track.detect_peak_pw[13]$_DFFE_PP_/QN``
-     - ``u_report.g_entry[1].entry_register[101]$_DFF_P_/SI``
-     - +18.9
-     - scan chain
-   * - ``u_parser.reg_wr_addr[2]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[3]$_DFFE_PP_/SI``
-     - +19.2
      - scan chain
 
 By class:
@@ -366,77 +367,76 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +138.6
+     - +139.6
      - 0
-     - 2,080
+     - 2,424
    * - register to SRAM input
-     - +36.2
+     - +25.9
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +27.7
+     - +23.9
      - 0
-     - 4,254
+     - 4,396
    * - accumulate loop
-     - +76.2
+     - +64.9
      - 0
      - 342
    * - operand bus
-     - +22.9
+     - +25.8
      - 0
-     - 4,496
+     - 4,495
    * - port
-     - +36.5
+     - +28.0
      - 0
-     - 278
+     - 298
    * - scan chain
-     - +16.9
+     - +14.6
      - 0
-     - 19,173
+     - 20,024
    * - control and other
-     - +22.4
+     - +26.4
      - 0
-     - 7,632
+     - 7,986
 
 Crossings have no hold check: the constraints bound the paths between the
 clocks by a maximum delay of one period and take them out of hold, because
 the clocks are asynchronous.
 
-Against release 2.0
+Against release 2.1
 -------------------
 
-Release 2.0 (r28) gave every class at least +34.6 ps of setup at SS, on the
-kit's typical SRAM views with a 10% derate. Timed with the corner views, the
-same layout missed by 74.3 ps on the sine tables' reads
-(``runs/sram_views_r28.rst``). On r29 the flow's repair, which now reads the
-SS views, closed the reads at +21.6 ps and register-to-SRAM setup at
-+20.7 ps, and the least setup is now in lane 1's power sum (+13.1 ps). The
-repair stops once its own estimate meets the clock, so the classes that did
-not bind before kept less margin than on r28. Hold at FF is least on the
-scan links (+7.0 ps, 111 endpoints under 10 ps against 74), and one operand
-bus endpoint (+9.0 ps) is the only other one under 10 ps.
-``runs/release_2_1.rst`` compares every class at SS, TT and FF.
+On r29, release 2.1, the SRAM reads kept +21.6 ps and register-to-SRAM
+setup +20.7 ps at SS, in the logic between the sine tables' outputs and
+their registers and ahead of the profiles' write enable. With a register at
+every SRAM pin whose latency is free they keep +88.3 ps, on the phasor bank
+read whose fixed latency keeps its half-select, and +77.1 ps. The least
+setup is now in the IDFT's total (+29.3 ps), against +13.1 ps in lane 1's
+power sum, because the repair after the tree now works to a 15 ps margin.
+Hold at FF is least on the scan links (+8.0 ps, 80 endpoints under 10 ps
+against 111), and no other endpoint is under 10 ps. Register-to-SRAM hold
+at FF fell from +16.3 to +11.0 ps, because the pin registers reach their
+pins through wire and hold buffers alone. ``runs/release_2_2.rst`` compares
+every class at SS, TT and FF.
 
 What to change first
 --------------------
 
 If a class needed margin, these are the first changes, cheapest first:
 
-- Multiplier or IDFT arithmetic (setup +13.1 ps). The worst path runs from
-  lane 1's carry register into its power sum. 16.2% of the cells are SLVT
+- Multiplier or IDFT arithmetic (setup +29.3 ps). The worst path runs from
+  the IDFT's carry-save sum into its total. 11.0% of the cells are SLVT
   against the 25% allowed, so a threshold swap on this cone comes first.
-- SRAM read to register (setup +21.6 ps) and register to SRAM input (setup
-  +20.7 ps). These are the margins left for the memories' own views
-  (``doc/integration.rst``). The lead moves time from one to the other
-  within its rule, 20 to 40 ps at SS (31.0 ps now). Beyond that, place the
-  capture registers of the two sine tables at their pins before any RTL
-  change.
-- Scan links (hold +7.0 ps). Neighbouring flops on different leaf buffers
+- SRAM read to register (setup +88.3 ps). The phasor bank read keeps its
+  half-select, because the requirements fix its latency. Its margin is the
+  smallest left for the memories' own views (``doc/integration.rst``).
+- Scan links (hold +8.0 ps). Neighbouring flops on different leaf buffers
   make the shortest links. A larger hold margin on the SI pins costs delay
   cells on links that shift mode times at 10 ns.
-- Operand bus (hold +9.0 ps at FF) and register to SRAM input (hold +16.3 ps
-  at FF). A later ECO round with a 10 ps aim on data paths would cover the
-  first.
-- Control and other (setup +30.2 ps), ports (+42.4 ps), the operand bus
-  (+54.6 ps), the accumulate loop (+89.5 ps) and crossings have margin, and
-  need nothing.
+- Register to SRAM input (hold +11.0 ps at FF), the operand bus and control
+  (+11.2 ps). A later ECO round with a 12 ps aim on these would cover them.
+  The macro clock lead adds to the first, within its rule of 20 to 40 ps at
+  SS (30.6 ps now).
+- Ports (setup +34.9 ps), the operand bus (+74.0 ps), register to SRAM
+  input (+77.1 ps), the accumulate loop (+73.3 ps) and crossings have
+  margin, and need nothing.
