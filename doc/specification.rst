@@ -663,9 +663,9 @@ Changes since the freeze:
    * - ``574960a``
      - the built lane count from four to three
      - three lanes is the planned size and gives the planned 43 macros and the planned update of 65,536 MAC cycles. No RTL line changes except the default of ``LANES`` in the top module.
-   * - ``f1523e9``
+   * - ``f1523e9``, ``5bff238``, ``b631c70``
      - a register at every SRAM macro pin whose latency is free, and a register after every such read (SRAM interfaces)
-     - ``runs/worst_paths.rst`` and the margin table of ``doc/integration.rst`` for release 2.1: the SRAM classes kept about 21 ps at SS on scaled views, in logic between macro pins and their registers, which a real view about 6% slower would take. The change was reviewed against the specification alone (``doc/design_review.rst``, row P1)
+     - ``runs/worst_paths.rst`` and the margin table of ``doc/integration.rst`` for release 2.1: the SRAM classes kept about 21 ps at SS on scaled views, in logic between macro pins and their registers, which a real view about 6% slower would take. The change was reviewed against the specification alone (``doc/design_review.rst``, row P1), whose fault ``5bff238`` mends
 
 Clocks, resets and modes
 ------------------------
