@@ -521,9 +521,32 @@ the record in a run of its own.
 Release run
 -----------
 
-The release run, ``signoff run signoff/kerava_srt.toml --release``, started
-on commit ``6a424f8`` after the record was committed, on the same build
-folder. It had not ended when this was written.
+The release run takes every check, compares the main figures with
+``runs/signoff.csv`` and asks that nothing be open. It ran on commit
+``6a424f8``, with the record committed and ``signoff/pending`` empty, beside
+the locked limits on the same build folder::
+
+    signoff run signoff/kerava_srt.toml --release --out OUT -j 8
+
+It took 43 min 45 s, beside the start of the fresh build below:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 269 s
+    PASS  frozen       7 of 7 items passed, 317 s
+    PASS  macros       23 of 23 items passed, 352 s
+    PASS  clocks       16 of 16 items passed, 710 s
+    PASS  ir           2 of 2 items passed, 1921 s
+    PASS  drc          3 of 3 items passed, 2480 s
+    PASS  mutants      2 of 2 items passed, 2624 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the run with the record. The commits after
+``1fb8ddb`` change documents, pictures and ``runs/signoff.csv``, which no
+stage of the build reads.
 
 Own scripts and views
 ---------------------
