@@ -888,48 +888,105 @@ against 65,699, within the 66,000 of the locked goal.
 
 The slack of each interface's paths on r29 in the release 2.1 sign-off run
 is given below, as ``scripts/sram_paths.py`` prints it from the run's timing
-facts. Read setup ends at a register fed by a macro output, input setup and
-hold end at a macro input, and read hold starts at a macro output. An entry
-reads none where no endpoint has its worst path through those pins. These
-figures rest on the scaled SRAM views and are estimates. Release 2.2's
-figures are in ``runs/release_2_2.rst``.
+facts, at SS and at FF. Read setup and hold end at a register fed by a macro
+output, input setup and hold at a macro input. An entry reads none where no
+endpoint has its worst path through those pins. These figures rest on the
+scaled SRAM views and are estimates. Release 2.2's figures are in
+``runs/release_2_2.rst``.
+
+At SS:
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - read setup, SS
-     - input setup, SS
-     - input hold, FF
-     - read hold, FF
+     - macro
+     - read setup
+     - input setup
+     - input hold
+     - read hold
    * - symbol store
-     - +161.3
+     - ``fakeram_256x64``
+     - +161.3 (``rd_out``)
      - +56.2 (``addr_in``)
-     - +17.0 (``wd_in``)
-     - +79.9
+     - +44.9 (``wd_in``)
+     - +241.4 (``rd_out``)
    * - RE buffers
-     - +86.2
+     - ``fakeregfile_128x64``
+     - +86.2 (``rdata_out``)
      - +109.1 (``wmask_in``)
+     - +52.1 (``raddr_in``)
+     - none
+   * - IDFT sine table
+     - ``fakeram7_256x32``
+     - +21.6 (``rd_out``)
+     - +114.3 (``wd_in``)
+     - +81.8 (``wd_in``)
+     - none
+   * - ingress sine table
+     - ``fakeram7_256x32``
+     - +25.2 (``rd_out``)
+     - +88.1 (``ce_in``)
+     - +70.6 (``wd_in``)
+     - +259.9 (``rd_out``)
+   * - phasor banks
+     - ``fakeram7_128x64``
+     - +102.0 (``rd_out``)
+     - +102.0 (``addr_in``)
+     - +61.2 (``wd_in``)
+     - none
+   * - Doppler profiles
+     - ``fakeram7_64x28``
+     - +166.8 (``rd_out``)
+     - +20.7 (``we_in``)
+     - +66.4 (``wd_in``)
+     - none
+
+At FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - macro
+     - read setup
+     - input setup
+     - input hold
+     - read hold
+   * - symbol store
+     - ``fakeram_256x64``
+     - +400.6 (``rd_out``)
+     - +223.8 (``addr_in``)
+     - +17.0 (``wd_in``)
+     - +79.9 (``rd_out``)
+   * - RE buffers
+     - ``fakeregfile_128x64``
+     - +399.0 (``rdata_out``)
+     - +362.0 (``wmask_in``)
      - +21.2 (``wdata_in``)
      - none
    * - IDFT sine table
-     - +21.6
-     - +114.3 (``wd_in``)
+     - ``fakeram7_256x32``
+     - +366.5 (``rd_out``)
+     - +376.1 (``addr_in``)
      - +25.6 (``wd_in``)
      - none
    * - ingress sine table
-     - +25.2
-     - +88.1 (``ce_in``)
+     - ``fakeram7_256x32``
+     - +367.7 (``rd_out``)
+     - +352.7 (``ce_in``)
      - +22.1 (``wd_in``)
-     - +91.7
+     - +91.7 (``rd_out``)
    * - phasor banks
-     - +102.0
-     - +102.0 (``addr_in``)
+     - ``fakeram7_128x64``
+     - none
+     - +411.7 (``addr_in``)
      - +16.3 (``wd_in``)
-     - +113.1
+     - +113.1 (``rd_out``)
    * - Doppler profiles
-     - +166.8
-     - +20.7 (``we_in``)
+     - ``fakeram7_64x28``
+     - +462.3 (``rd_out``)
+     - +323.7 (``we_in``)
      - +18.6 (``wd_in``)
      - none
 

@@ -106,6 +106,105 @@ SRAM views and are estimates.
      - +18.6 / +17.4
      - none / +93.5
 
+The full tables of r54, in the same form as the specification gives
+release 2.1's, with setup and hold at both corners:
+
+At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - macro
+     - read setup
+     - input setup
+     - input hold
+     - read hold
+   * - symbol store
+     - ``fakeram_256x64``
+     - +212.9 (``rd_out``)
+     - +77.1 (``wd_in``)
+     - +41.9 (``wd_in``)
+     - +246.4 (``rd_out``)
+   * - RE buffers
+     - ``fakeregfile_128x64``
+     - +270.7 (``rdata_out``)
+     - +107.5 (``wmask_in``)
+     - +21.8 (``wmask_in``)
+     - +243.0 (``rdata_out``)
+   * - IDFT sine table
+     - ``fakeram7_256x32``
+     - +290.2 (``rd_out``)
+     - +255.8 (``wd_in``)
+     - +61.8 (``addr_in``)
+     - +251.7 (``rd_out``)
+   * - ingress sine table
+     - ``fakeram7_256x32``
+     - +270.3 (``rd_out``)
+     - +160.9 (``wd_in``)
+     - +68.5 (``wd_in``)
+     - +273.4 (``rd_out``)
+   * - phasor banks
+     - ``fakeram7_128x64``
+     - +88.3 (``rd_out``)
+     - +192.2 (``wd_in``)
+     - +54.8 (``wd_in``)
+     - none
+   * - Doppler profiles
+     - ``fakeram7_64x28``
+     - +283.3 (``rd_out``)
+     - +216.2 (``wd_in``)
+     - +65.4 (``wd_in``)
+     - +259.7 (``rd_out``)
+
+At FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - macro
+     - read setup
+     - input setup
+     - input hold
+     - read hold
+   * - symbol store
+     - ``fakeram_256x64``
+     - +443.4 (``rd_out``)
+     - +279.8 (``wd_in``)
+     - +11.0 (``addr_in``)
+     - +77.0 (``rd_out``)
+   * - RE buffers
+     - ``fakeregfile_128x64``
+     - +495.1 (``rdata_out``)
+     - +359.3 (``wmask_in``)
+     - +12.8 (``wmask_in``)
+     - +87.7 (``rdata_out``)
+   * - IDFT sine table
+     - ``fakeram7_256x32``
+     - +515.2 (``rd_out``)
+     - +471.3 (``wd_in``)
+     - +16.4 (``wd_in``)
+     - +87.0 (``rd_out``)
+   * - ingress sine table
+     - ``fakeram7_256x32``
+     - +497.9 (``rd_out``)
+     - +402.9 (``addr_in``)
+     - +22.7 (``wd_in``)
+     - +100.6 (``rd_out``)
+   * - phasor banks
+     - ``fakeram7_128x64``
+     - +434.1 (``rd_out``)
+     - +446.1 (``wd_in``)
+     - +15.1 (``wd_in``)
+     - +115.5 (``rd_out``)
+   * - Doppler profiles
+     - ``fakeram7_64x28``
+     - +510.0 (``rd_out``)
+     - +464.1 (``wd_in``)
+     - +17.4 (``addr_in``)
+     - +93.5 (``rd_out``)
+
 The reads of both sine tables gained about 250 ps and the profiles' write
 enable about 195 ps. The tightest SRAM read is now the phasor bank's,
 whose half-select the fixed latency keeps. Input hold at FF fell by up to
