@@ -686,8 +686,32 @@ the record:
 make signoff from a fresh clone
 -------------------------------
 
-Not run yet, because it must follow the release run on this machine, whose
-memory holds one whole sign-off at a time.
+``make signoff`` ran in a fresh clone of commit ``96c5405``, beside the
+locked limits, with an empty build folder. It rebuilt every stage from
+synthesis to the ECO, wrote the views, ran the whole sign-off (``-j 4``),
+the own scripts, the throughput runs and the views' checks, and ended with
+status 0 in 95 min 16 s, the first 23 minutes beside the release run:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 4333 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    clock_report: pass
+    check_cells: pass
+    check_floorplan: pass
+    xcheck: pass, no control output unknown once the reset has acted
+    throughput: 2 passed, 0 failed
+    check views: pass
+    check abstract: pass
+    check models: pass
+
+Its sign-off figures equal the record, and so the README's. Its base and ECO
+DEFs, final netlist, LEF, Liberty models and port register latencies equal
+the main build's byte for byte. Its GDS has the same size, and 1,520 of its
+120.7 MB differ from the main build's, which were not examined further; the
+DEF that both are streamed from is equal.
 
 Release 2.1 rebuilt
 -------------------
