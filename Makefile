@@ -458,6 +458,21 @@ own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
 
+# Time the ports against the neighbours' registers
+# It stays out of own-checks until the ports meet the neighbours' latency.
+NEIGHBOUR_DEF ?= $(FINAL_DEF)
+NEIGHBOUR_SPEF_SLOW ?= $(FINAL_SPEF)
+NEIGHBOUR_SPEF_TYPICAL ?= $(FINAL_SPEF)
+NEIGHBOUR_SPEF_FAST ?= $(FINAL_SPEF)
+NEIGHBOUR_RESULTS ?= $(abspath $(BUILD))/neighbour_timing
+
+.PHONY: neighbour-timing
+
+neighbour-timing: $(NEIGHBOUR_DEF) $(SRAM_VIEW_FILES)
+	DESIGN=$(NEIGHBOUR_DEF) SPEF_SLOW=$(NEIGHBOUR_SPEF_SLOW) SPEF_TYPICAL=$(NEIGHBOUR_SPEF_TYPICAL) \
+	  SPEF_FAST=$(NEIGHBOUR_SPEF_FAST) NEIGHBOUR_RESULTS=$(NEIGHBOUR_RESULTS) \
+	  openroad -no_init -exit -threads 1 scripts/neighbour_timing.tcl
+
 signoff: eco $(VIEW_FILES)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(TOP) -j 4
 	$(MAKE) --no-print-directory own-checks
