@@ -234,6 +234,7 @@ if {[info exists ::env(NEIGHBOUR_CORNER)]} {
   set channel [open $written]
   set held {}
   set delayed {}
+  set real_delays {}
   foreach line [split [read $channel] \n] {
     if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]} $line -> ports]} {
       foreach port $ports {
@@ -247,13 +248,16 @@ if {[info exists ::env(NEIGHBOUR_CORNER)]} {
     }
     foreach port $ports {
       if {$clock in [dict keys $neighbour_of] || [string match "*-reference_pin*" $line]} {
-        puts $result [list real_delay $port $clock]
+        dict set real_delays [list $port $clock] 1
       } else {
         dict set delayed $port 1
       }
     }
   }
   close $channel
+  foreach key [dict keys $real_delays] {
+    puts $result [list real_delay {*}$key]
+  }
   puts "neighbour: [dict size $delayed] ports with a delay against a neighbour"
 
   # Find each group's ports
