@@ -509,6 +509,10 @@ proc read_corner {corner} {
           continue
         }
         lassign $line - group clock check slack start finish moves
+        if {![dict exists $figures $corner neighbour $clock]} {
+          fail "a $check path of group $group at the $corner corner has no port budget clock ($start to $finish)"
+          continue
+        }
         lappend paths($corner) [list $group $clock $check $slack $start $finish $moves]
       }
       register {
