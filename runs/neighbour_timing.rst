@@ -22,8 +22,9 @@ The run here is r54, release 2.2, timed with the script at commit
     SRAM_VIEWS=/var/cache/kerava/r54/sram_views \
       openroad -no_init -exit -threads 1 scripts/neighbour_timing.tcl
 
-The kit gives one extraction, so the same SPEF serves all three corners. The
-run took 214 s, with TT and FF side by side after SS. It ends with
+The script at commit ``6f63ab7`` prints the same output on r54. The kit
+gives one extraction, so the same SPEF serves all three corners. The run
+took 214 s, with TT and FF side by side after SS. It ends with
 ``neighbour_timing: 3 failures`` and status 1.
 
 Neighbour latency at TT and FF
