@@ -214,7 +214,10 @@ if {[info exists ::env(NEIGHBOUR_CORNER)]} {
   # Set the neighbour latency
   # At SS it is the neighbours' build target. At TT and FF it is assumed to scale as this block's own
   # tree does, since the neighbours' own corner latencies are not known.
+  # The neighbours' trees see the same on-chip variation as this block's, so their latency is taken
+  # early and late by the derate about its figure.
   set latency_ss $::env(NEIGHBOUR_LATENCY_PS)
+  set derate $::env(NEIGHBOUR_DERATE)
   foreach clock $real_clocks {
     set name [get_name $clock]
     if {$corner eq "slow"} {
@@ -222,7 +225,8 @@ if {[info exists ::env(NEIGHBOUR_CORNER)]} {
     } else {
       set latency [expr {$latency_ss * $mean($name) / [dict get $::env(NEIGHBOUR_SS_MEANS) $name]}]
     }
-    set_clock_latency $latency [get_clocks [dict get $neighbour_of $name]]
+    set_clock_latency -early [expr {(1 - $derate) * $latency}] [get_clocks [dict get $neighbour_of $name]]
+    set_clock_latency -late [expr {(1 + $derate) * $latency}] [get_clocks [dict get $neighbour_of $name]]
     puts $result [list neighbour $name $latency]
     puts [format "neighbour: %s at %.1f ps against a register mean of %.1f ps" [dict get $neighbour_of $name] $latency $mean($name)]
   }
@@ -408,6 +412,11 @@ if {![string is double -strict $latency_ss] || $latency_ss <= 0} {
   fail "NEIGHBOUR_LATENCY_PS is $latency_ss, not a latency in ps"
 }
 set ::env(NEIGHBOUR_LATENCY_PS) $latency_ss
+set derate [expr {[info exists ::env(NEIGHBOUR_DERATE)] ? $::env(NEIGHBOUR_DERATE) : 0.05}]
+if {![string is double -strict $derate] || $derate < 0 || $derate >= 1} {
+  fail "NEIGHBOUR_DERATE is $derate, not a share below 1"
+}
+set ::env(NEIGHBOUR_DERATE) $derate
 if {$failures} {
   finish
 }
