@@ -215,7 +215,8 @@ if {[info exists ::env(NEIGHBOUR_CORNER)]} {
   # At SS it is the neighbours' build target. At TT and FF it is assumed to scale as this block's own
   # tree does, since the neighbours' own corner latencies are not known.
   # The neighbours' trees see the same on-chip variation as this block's, so their latency is taken
-  # early and late by the derate about its figure.
+  # early and late by the derate about its figure. It is set as source latency, the only kind that
+  # takes an early and a late figure, which on a virtual clock is all of its latency.
   set latency_ss $::env(NEIGHBOUR_LATENCY_PS)
   set derate $::env(NEIGHBOUR_DERATE)
   foreach clock $real_clocks {
@@ -225,8 +226,8 @@ if {[info exists ::env(NEIGHBOUR_CORNER)]} {
     } else {
       set latency [expr {$latency_ss * $mean($name) / [dict get $::env(NEIGHBOUR_SS_MEANS) $name]}]
     }
-    set_clock_latency -early [expr {(1 - $derate) * $latency}] [get_clocks [dict get $neighbour_of $name]]
-    set_clock_latency -late [expr {(1 + $derate) * $latency}] [get_clocks [dict get $neighbour_of $name]]
+    set_clock_latency -source -early [expr {(1 - $derate) * $latency}] [get_clocks [dict get $neighbour_of $name]]
+    set_clock_latency -source -late [expr {(1 + $derate) * $latency}] [get_clocks [dict get $neighbour_of $name]]
     puts $result [list neighbour $name $latency]
     puts [format "neighbour: %s at %.1f ps against a register mean of %.1f ps" [dict get $neighbour_of $name] $latency $mean($name)]
   }
