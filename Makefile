@@ -457,9 +457,9 @@ own-checks: $(FINAL_DEF) $(FLOW_RESULTS)/2_floorplan.odb.def $(SRAM_VIEW_FILES)
 	DESIGN=$(FINAL_DEF) SCAN=1 openroad -exit -no_init scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory neighbour-timing
 
 # Time the ports against the neighbours' registers
-# It stays out of own-checks until the ports meet the neighbours' latency.
 NEIGHBOUR_DEF ?= $(FINAL_DEF)
 NEIGHBOUR_SPEF_SLOW ?= $(FINAL_SPEF)
 NEIGHBOUR_SPEF_TYPICAL ?= $(FINAL_SPEF)

@@ -354,6 +354,37 @@ if {[info exists unclocked]} {
   }
 }
 
+# Check the port registers against the neighbours' window
+# The neighbours clock their port registers at 380 ps at SS, and every register on a port path of either
+# clock must lie from 360 to 380 ps there (doc/specification.rst, Port registers and the neighbours).
+set window {360.0 380.0}
+if {"slow" in $corners && [info exists port_registers]} {
+  foreach clock $clock_names {
+    set latencies {}
+    foreach pin [dict keys $port_registers] {
+      if {[dict exists $clock_of $pin] && [dict get $clock_of $pin] eq $clock && [dict exists $latency_of $pin slow]} {
+        lappend latencies [list [dict get $latency_of $pin slow] $pin]
+      }
+    }
+    if {![llength $latencies]} {
+      fail "no port register of $clock was measured at the slow corner"
+      continue
+    }
+    set latencies [lsort -real -index 0 $latencies]
+    lassign [lindex $latencies 0] least least_pin
+    lassign [lindex $latencies end] most most_pin
+    puts [format "clocks: %s port registers %.1f to %.1f ps at SS over %d pins, window %.0f to %.0f ps" \
+      $clock $least $most [llength $latencies] {*}$window]
+    set outside [lmap entry $latencies {
+      expr {[lindex $entry 0] < [lindex $window 0] || [lindex $entry 0] > [lindex $window 1] ? $entry : [continue]}
+    }]
+    if {[llength $outside]} {
+      fail [format "%d %s port registers lie outside %.0f to %.0f ps at SS, from %s at %.1f ps to %s at %.1f ps" \
+        [llength $outside] $clock {*}$window $least_pin $least $most_pin $most]
+    }
+  }
+}
+
 # Write the hand-off table
 set channel [open $handoff w]
 puts $channel "# Clock latency at the port registers, written by scripts/clock_report.tcl from [file tail $design]"
