@@ -80,17 +80,38 @@ export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_LEAD_PS = 35
 export CLOCK_MAX_SKEW_PS = 25
 
+# Trunk delay to the neighbours' latency, in ps
+# After the tree, a chain of stage cells ahead of each trunk's last buffer brings the port registers'
+# mean to the target at SS, within the 360 to 380 ps window (doc/specification.rst, Clocking). The
+# offsets are those of r58, by which the estimate after the tree reads the port registers' mean late
+# arrival later than the final extraction's mid arrival. On r58 the chain's late delay in the estimate
+# was 1.07 times the mid delay that it added in the final extraction.
+export CLOCK_CORE_PORT_TARGET_PS = 365.8
+export CLOCK_CORE_ESTIMATE_OFFSET_PS = 29.9
+export CLOCK_INGRESS_PORT_TARGET_PS = 367.5
+export CLOCK_INGRESS_ESTIMATE_OFFSET_PS = 20.0
+export CLOCK_DELAY_LATE_RATIO = 1.07
+export CLOCK_DELAY_STAGE_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# Port registers left early by the tree
+# A port register more than the trim limit under the port registers' mean in the estimate is moved to
+# the leaf net within reach (um) that brings it nearest the mean, or else delayed by the trim cell.
+export CLOCK_PORT_TRIM_PS = 4
+export CLOCK_PORT_TRIM_REACH_UM = 20
+export CLOCK_PORT_TRIM_CELL = BUFx12f_ASAP7_75t_L
+
 # Clock budget before the tree, in ps
-# The register means and the macro lead are measured with make clock-budget at SS on the final
-# extraction of r53, which has the SRAM pin registers and the ingress write side beside its pins. The
-# gates' lead on the register mean is fitted over the 133 gates of r29, the release 2.1 layout, as a base
-# and a slope per um from the centre of a gate's registers to the farthest of them. The spread is half of
-# the -30 ps median skew that r29's tree left on its critical register paths (runs/placed_timing.rst).
-export CLOCK_BUDGET_CORE_PS = 293.1
-export CLOCK_BUDGET_INGRESS_PS = 159.3
-export CLOCK_BUDGET_MACRO_LEAD_PS = 30.3
-export CLOCK_BUDGET_GATE_BASE_PS = 64.3
-export CLOCK_BUDGET_GATE_PS_PER_UM = 0.431
+# The register means, the macro lead and the gates' lead are measured with make clock-budget at SS on
+# the final extraction of r59, the first layout with both trunks raised to the window. The gates' lead
+# on the register mean is fitted over its 141 gates as a base and a slope per um from the centre of a
+# gate's registers to the farthest of them (rms 13.1 ps). The spread is half of the -30 ps median skew
+# that r29's tree left on its critical register paths (runs/placed_timing.rst).
+export CLOCK_BUDGET_CORE_PS = 365.3
+export CLOCK_BUDGET_INGRESS_PS = 366.8
+export CLOCK_BUDGET_MACRO_LEAD_PS = 30.8
+export CLOCK_BUDGET_GATE_BASE_PS = 68.6
+export CLOCK_BUDGET_GATE_PS_PER_UM = 0.362
 export CLOCK_BUDGET_SPREAD_PS = 15
 
 # Timing repair, in ps

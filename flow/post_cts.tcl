@@ -1,5 +1,12 @@
 # Kerava-SRT repair after the clock tree
 
+# Raise both trees to the neighbours' latency
+trim_port_registers clk_core $::env(CLOCK_PORT_TRIM_PS) $::env(CLOCK_PORT_TRIM_REACH_UM)
+trim_port_registers clk_ingress $::env(CLOCK_PORT_TRIM_PS) $::env(CLOCK_PORT_TRIM_REACH_UM)
+raise_tree clk_core $::env(CLOCK_CORE_PORT_TARGET_PS) $::env(CLOCK_CORE_ESTIMATE_OFFSET_PS)
+raise_tree clk_ingress $::env(CLOCK_INGRESS_PORT_TARGET_PS) \
+  $::env(CLOCK_INGRESS_ESTIMATE_OFFSET_PS)
+
 # Put the trunk and branches on the double spacing rule
 # The leaf nets keep the default rule. They are most of the clock wire, and each drops to a dozen or more
 # register pins, where the wider spacing mainly takes tracks from the signals around them.

@@ -78,7 +78,7 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
 }
 
 set out [open $::env(BUDGET_TSV) w]
-puts $out [join {kind clock pin arrival_ps half_spread_ps registers} \t]
+puts $out [join {kind clock pin arrival_ps half_spread_ps registers reach_um lead_ps} \t]
 dict for {key values} $sums {
   lassign $key clock kind
   set line [list $kind $clock - [format %.1f [mean $values]] [format %.1f [mean [dict get $spreads $key]]] [llength $values]]
@@ -88,15 +88,83 @@ dict for {key values} $sums {
 }
 
 # Measure each clock gate
+# A gate's reach is the distance from the centre of its registers to the farthest of them, which is
+# how flow/clock_budget.tcl places the gate ahead of the register mean before the tree.
+set dbu [$block getDbUnitsPerMicron]
+set register_means [dict create]
+dict for {key values} $sums {
+  lassign $key clock kind
+  if {$kind eq "register"} {
+    dict set register_means $clock [mean $values]
+  }
+}
+set fit_points {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pin [get_pins [$inst getName]/CLK]
   set clocks [get_property $pin clocks]
   set times [arrival $pin]
   if {$times eq "" || [llength $clocks] != 1} continue
-  set behind [llength [get_fanout -from [get_pins [$inst getName]/GCLK] -endpoints_only -flat]]
-  puts $out [join [list gate [get_name [lindex $clocks 0]] [$inst getName] [format %.1f [lindex $times 0]] \
-    [format %.1f [lindex $times 1]] $behind] \t]
+  set clock [get_name [lindex $clocks 0]]
+  set points {}
+  foreach end [get_fanout -from [get_pins [$inst getName]/GCLK] -endpoints_only -flat] {
+    set box [[sta::sta_to_db_inst [$end instance]] getBBox]
+    lappend points [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set count [expr {[llength $points] / 2}]
+  set reach 0.0
+  if {$count} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $points {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    foreach {x y} $points {
+      set reach [expr {max($reach, abs($x - $centre_x) + abs($y - $centre_y))}]
+    }
+  }
+  set lead [expr {[dict get $register_means $clock] - [lindex $times 0]}]
+  lappend fit_points [list $reach $lead [$inst getName]]
+  puts $out [join [list gate $clock [$inst getName] [format %.1f [lindex $times 0]] \
+    [format %.1f [lindex $times 1]] $count [format %.1f $reach] [format %.1f $lead]] \t]
 }
+
+# Fit the gates' lead to their reach
+# A least-squares line, lead = base + slope x reach, over every gate of both clocks.
+set count [llength $fit_points]
+if {$count < 3} {
+  close $out
+  puts "clock budget: FAIL, only $count clock gates to fit"
+  exit 1
+}
+set sum_x 0.0
+set sum_y 0.0
+set sum_xx 0.0
+set sum_xy 0.0
+foreach point $fit_points {
+  lassign $point x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  set sum_xx [expr {$sum_xx + $x * $x}]
+  set sum_xy [expr {$sum_xy + $x * $y}]
+}
+set slope [expr {($count * $sum_xy - $sum_x * $sum_y) / ($count * $sum_xx - $sum_x * $sum_x)}]
+set base [expr {($sum_y - $slope * $sum_x) / $count}]
+set squares 0.0
+set worst {0.0 -}
+foreach point $fit_points {
+  lassign $point x y name
+  set error [expr {$y - $base - $slope * $x}]
+  set squares [expr {$squares + $error * $error}]
+  if {abs($error) > abs([lindex $worst 0])} {
+    set worst [list $error $name]
+  }
+}
+puts $out [join [list fit - - [format %.1f $base] [format %.3f $slope] $count] \t]
 close $out
+puts [format "clock budget: gate lead %.1f ps + %.3f ps/um of reach over %d gates, rms %.1f ps, worst %+.1f ps at %s" \
+  $base $slope $count [expr {sqrt($squares / $count)}] {*}$worst]
 puts "clock budget: $parasitics, wrote $::env(BUDGET_TSV)"
