@@ -86,7 +86,7 @@ export CLOCK_MAX_SKEW_PS = 25
 # offsets are those of r58, by which the estimate after the tree reads the port registers' mean late
 # arrival later than the final extraction's mid arrival. On r58 the chain's late delay in the estimate
 # was 1.07 times the mid delay that it added in the final extraction.
-export CLOCK_CORE_PORT_TARGET_PS = 363.8
+export CLOCK_CORE_PORT_TARGET_PS = 366.8
 export CLOCK_CORE_ESTIMATE_OFFSET_PS = 29.9
 export CLOCK_INGRESS_PORT_TARGET_PS = 367.5
 export CLOCK_INGRESS_ESTIMATE_OFFSET_PS = 20.0
