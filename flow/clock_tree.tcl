@@ -134,7 +134,7 @@ proc late_mean {pins} {
 # The estimate on placed wires reads the port registers later than the final extraction by a measured
 # offset, and the chain's late delay carries the derates, so the wanted late delay is the missing
 # latency times a measured ratio. Stages of the slowest cell are added until the chain reaches the
-# wanted delay, and its last two stages are then sized to come nearest it.
+# wanted delay, and its last two stages, or its only one, are then sized to come nearest it.
 proc raise_tree {clock target_ps offset_ps} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -147,12 +147,8 @@ proc raise_tree {clock target_ps offset_ps} {
   set start [late_mean $pins]
   set ratio $::env(CLOCK_DELAY_LATE_RATIO)
   set wanted [expr {$ratio * ($target_ps - ($start - $offset_ps))}]
-  if {$wanted < 0} {
-    utl::error FLW 937 [format "%s port registers already reach %.1f ps, over the %.1f ps target" \
-      $clock [expr {$start - $offset_ps}] $target_ps]
-  }
-
   # Add whole stages at the trunk's input, each north of the one before
+  # None is added when less than half the fastest stage is missing.
   set stage_cell $::env(CLOCK_DELAY_STAGE_CELL)
   set box [$trunk getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -160,7 +156,7 @@ proc raise_tree {clock target_ps offset_ps} {
   set step 1.08
   set stages {}
   set added 0.0
-  while {1} {
+  while {$wanted >= $::env(CLOCK_DELAY_LEAST_PS) / 2.0} {
     set net [[$trunk findITerm A] getNet]
     set location [list $x [expr {$y + ([llength $stages] + 1) * $step}]]
     set name ${clock}_delay[expr {[llength $stages] + 1}]
@@ -168,25 +164,38 @@ proc raise_tree {clock target_ps offset_ps} {
       -location $location -buffer_name $name -net_name $name]]
     lappend stages $inst
     set added [expr {[late_mean $pins] - $start}]
-    if {[llength $stages] >= 2 && $added >= $wanted} break
+    if {$added >= $wanted} break
   }
 
-  # Size the last two stages
-  set best {}
-  foreach first $::env(CLOCK_DELAY_CELLS) {
-    foreach second $::env(CLOCK_DELAY_CELLS) {
-      [lindex $stages end-1] swapMaster [$db findMaster $first]
-      [lindex $stages end] swapMaster [$db findMaster $second]
+  # Size the last two stages, or the only one
+  if {[llength $stages]} {
+    set sized [lrange $stages end-1 end]
+    set combinations {{}}
+    foreach inst $sized {
+      set longer {}
+      foreach combination $combinations {
+        foreach cell $::env(CLOCK_DELAY_CELLS) {
+          lappend longer [concat $combination [list $cell]]
+        }
+      }
+      set combinations $longer
+    }
+    set best {}
+    foreach combination $combinations {
+      foreach inst $sized cell $combination {
+        $inst swapMaster [$db findMaster $cell]
+      }
       set added [expr {[late_mean $pins] - $start}]
       set error [expr {abs($added - $wanted)}]
       if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $first $second $added]
+        set best [list $error $combination $added]
       }
     }
+    lassign $best error combination added
+    foreach inst $sized cell $combination {
+      $inst swapMaster [$db findMaster $cell]
+    }
   }
-  lassign $best error first second added
-  [lindex $stages end-1] swapMaster [$db findMaster $first]
-  [lindex $stages end] swapMaster [$db findMaster $second]
   foreach inst $stages {
     [[$inst findITerm Y] getNet] setSigType CLOCK
     set_dont_touch [get_cells [$inst getName]]
@@ -194,9 +203,20 @@ proc raise_tree {clock target_ps offset_ps} {
   set reached [expr {$start - $offset_ps + $added / $ratio}]
   puts [format "clock tree: %s raised by %d cells, %.1f ps late for %.1f wanted, port registers from %.1f to %.1f ps for the %.1f ps target" \
     $clock [llength $stages] $added $wanted [expr {$start - $offset_ps}] $reached $target_ps]
+
+  # Stop where no chain reaches the target
+  # A tree that comes out later than the target needs a shorter tree, and a gap under the fastest
+  # stage a finer one. Neither is built here.
+  set tolerance $::env(CLOCK_DELAY_TOLERANCE_PS)
+  if {abs($reached - $target_ps) > $tolerance} {
+    utl::error FLW 937 [format "%s port registers reach %.1f ps, more than %.1f ps from the %.1f ps target" \
+      $clock $reached $tolerance $target_ps]
+  }
 }
 
-# Clock gate above a clock net, or the root
+# Clock gate above a clock net, or the clock port's net
+# Any other driver than a buffer, an inverter or a gate ends the walk, so that only leaf nets behind
+# the same cell match.
 proc clock_gate_of {net} {
   while {1} {
     set driver ""
@@ -206,15 +226,12 @@ proc clock_gate_of {net} {
       }
     }
     if {$driver eq ""} {
-      return root
+      return [$net getName]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] || ![regexp {^(BUF|INV)} $master]} {
       return [$inst getName]
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return root
     }
     set net [[$inst findITerm A] getNet]
   }
@@ -292,7 +309,7 @@ proc trim_port_registers {clock limit_ps reach_um} {
       incr moved
       puts [format "clock tree: %s from %.1f to %.1f ps on %s, port registers' mean %.1f ps" \
         [get_full_name $pin] $arrival $reached [$net getName] $mean]
-      if {$residual <= $limit_ps} continue
+      if {$reached > $mean - $limit_ps} continue
     }
 
     # Delay the register's clock where no leaf net serves

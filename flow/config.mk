@@ -82,7 +82,7 @@ export CLOCK_MAX_SKEW_PS = 25
 
 # Trunk delay to the neighbours' latency, in ps
 # After the tree, a chain of stage cells ahead of each trunk's last buffer brings the port registers'
-# mean to the target at SS, within the 360 to 380 ps window (doc/specification.rst, Clocking). The
+# mean to the target at SS, within the 360 to 380 ps window (doc/specification.rst, Trunk delay). The
 # offsets are those of r58, by which the estimate after the tree reads the port registers' mean late
 # arrival later than the final extraction's mid arrival. On r58 the chain's late delay in the estimate
 # was 1.07 times the mid delay that it added in the final extraction.
@@ -93,6 +93,8 @@ export CLOCK_INGRESS_ESTIMATE_OFFSET_PS = 20.0
 export CLOCK_DELAY_LATE_RATIO = 1.07
 export CLOCK_DELAY_STAGE_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_DELAY_LEAST_PS = 18
+export CLOCK_DELAY_TOLERANCE_PS = 5
 
 # Port registers left early by the tree
 # A port register more than the trim limit under the port registers' mean in the estimate is moved to
