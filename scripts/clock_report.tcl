@@ -358,7 +358,16 @@ if {[info exists unclocked]} {
 # The neighbours clock their port registers at 380 ps at SS, and every register on a port path of either
 # clock must lie from 360 to 380 ps there (doc/specification.rst, Port registers and the neighbours).
 set window {360.0 380.0}
-if {"slow" in $corners && [info exists port_registers]} {
+if {"slow" ni $corners} {
+  fail "the slow corner was not measured, so the port registers were not held to their window"
+} elseif {![info exists port_registers]} {
+  fail "no port register was found to hold to its window"
+} else {
+  foreach pin [dict keys $port_registers] {
+    if {![dict exists $clock_of $pin] || ![dict exists $latency_of $pin slow]} {
+      fail "port register $pin has no clock or no latency at the slow corner"
+    }
+  }
   foreach clock $clock_names {
     set latencies {}
     foreach pin [dict keys $port_registers] {
