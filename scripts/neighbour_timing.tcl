@@ -212,8 +212,9 @@ if {[info exists ::env(NEIGHBOUR_CORNER)]} {
   }
 
   # Set the neighbour latency
-  # At SS it is the neighbours' build target. At TT and FF it is assumed to scale as this block's own
-  # tree does, since the neighbours' own corner latencies are not known.
+  # At SS it is the neighbours' build target. At TT and FF it is assumed to scale as a tree of buffers
+  # does, by the ratios of release 2.2's own tree, since the neighbours' corner latencies are not known.
+  # This block's tree is no measure of them since its trunk delay chains, which scale otherwise.
   # The neighbours' trees see the same on-chip variation as this block's, so their latency is taken
   # early and late by the derate about its figure. It is set as source latency, the only kind that
   # takes an early and a late figure, which on a virtual clock is all of its latency.
@@ -221,11 +222,7 @@ if {[info exists ::env(NEIGHBOUR_CORNER)]} {
   set derate $::env(NEIGHBOUR_DERATE)
   foreach clock $real_clocks {
     set name [get_name $clock]
-    if {$corner eq "slow"} {
-      set latency $latency_ss
-    } else {
-      set latency [expr {$latency_ss * $mean($name) / [dict get $::env(NEIGHBOUR_SS_MEANS) $name]}]
-    }
+    set latency [expr {$latency_ss * [dict get $::env(NEIGHBOUR_SCALES) $name $corner]}]
     set_clock_latency -source -early [expr {(1 - $derate) * $latency}] [get_clocks [dict get $neighbour_of $name]]
     set_clock_latency -source -late [expr {(1 + $derate) * $latency}] [get_clocks [dict get $neighbour_of $name]]
     puts $result [list neighbour $name $latency]
@@ -418,6 +415,19 @@ if {![string is double -strict $derate] || $derate < 0 || $derate >= 1} {
   fail "NEIGHBOUR_DERATE is $derate, not a share below 1"
 }
 set ::env(NEIGHBOUR_DERATE) $derate
+
+# Neighbour latency at each corner as a share of SS, for each clock
+# The defaults are the register means of release 2.2's trees (r54) over their SS figure.
+set scales [expr {[info exists ::env(NEIGHBOUR_SCALES)] ? $::env(NEIGHBOUR_SCALES) \
+  : {clk_core {slow 1.0 typical 0.7546 fast 0.6178} clk_ingress {slow 1.0 typical 0.7442 fast 0.6014}}}]
+foreach clock {clk_core clk_ingress} {
+  foreach corner {slow typical fast} {
+    if {[catch {dict get $scales $clock $corner} scale] || ![string is double -strict $scale] || $scale <= 0} {
+      fail "NEIGHBOUR_SCALES gives no share for $clock at the $corner corner"
+    }
+  }
+}
+set ::env(NEIGHBOUR_SCALES) $scales
 if {$failures} {
   finish
 }
@@ -425,7 +435,7 @@ set results [file normalize [expr {[info exists ::env(NEIGHBOUR_RESULTS)] ? $::e
   : "[file dirname $::env(DESIGN)]/neighbour_timing"}]]
 file mkdir $results
 puts "neighbour_timing: neighbours at $latency_ss ps at SS, results in $results"
-puts "neighbour_timing: at TT and FF the neighbour latency is assumed to scale as the block's own register mean"
+puts "neighbour_timing: at TT and FF the neighbour latency is assumed to scale by the ratios in NEIGHBOUR_SCALES, those of release 2.2's own trees"
 
 # Start one session per corner
 # A constraint that names nothing is only a warning to the timer, so every warning while the
@@ -590,6 +600,11 @@ if {$ss_ready} {
 }
 unset -nocomplain ::env(NEIGHBOUR_CORNER)
 set timed [lmap corner $corners {expr {[info exists paths($corner)] ? $corner : [continue]}}]
+foreach corner $corners {
+  if {$corner ni $timed} {
+    fail "the $corner corner gave no timed path"
+  }
+}
 
 # Collect the worst path of each group, clock, corner and check
 # Rows are keyed by the group and the clock of the port's budget.
