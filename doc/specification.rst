@@ -1135,6 +1135,90 @@ the constraints and sign-off keep propagated clocks. A gate whose
 registers lie far apart is not split, because the equivalence check could
 not prove the copies equal to the RTL (``runs/placed_timing.rst``).
 
+Port registers and the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The uplink-fabric blocks around Kerava-SRT build their trees to 380 ps at
+SS, so the register on the far side of each port is clocked 380 ps after
+the edge at the chip's root. Port registers meet a neighbour's without skew
+adjustment only if they are clocked close to 380 ps themselves. Every
+register on a port path of either clock (the data, ready and reset ports
+and the scan chains' ends) must therefore lie from 360 to 380 ps at SS. The
+upper end is the insertion cap. The lower end keeps the chip's skew across
+any port within 20 ps, a third of the 60 ps window, which the derates of the
+two trees and the routes between them take up.
+
+The port budgets alone ask for less. ``scripts/neighbour_timing.tcl``
+(``make neighbour-timing``) times every port group against a neighbour
+register at 380 ps instead of the block's mean, and gives for each group the
+range of port register latency at SS in which its setup at SS and its hold
+at FF stay met when the whole tree moves by one amount. On r54, the release
+2.2 layout, these ranges meet in 339.5 to 425.0 ps on clk_core and 206.5 to
+414.0 ps on clk_ingress (``runs/neighbour_timing.rst``), so the window above
+binds.
+
+Only the neighbours' latency at SS is known. At TT and FF the neighbours are
+assumed to scale as this block's own tree does, to 380 ps times the ratio of
+the block's register mean at that corner to its mean at SS, for each clock.
+On r54 that is 286.7 and 234.8 ps for clk_core. Their trees are taken to see
+the same 5% early and late derates as the block's own. Both are assumptions,
+and the chip must check them against the neighbours' own figures
+(``doc/integration.rst``).
+
+Trunk delay
+~~~~~~~~~~~
+
+On r64 the tree builder leaves the clk_core port registers at about 325 ps
+and the clk_ingress ones at about 158 ps at SS. Both trees are raised to the
+window in the part that every sink shares, ahead of the point where the
+tree branches, so that internal paths keep the added delay in their common
+path and lose none of it to the derates. A chain of LVT buffers is inserted
+at the input of the trunk's last buffer for clk_core, in the band north of
+the trunk's end, and at the input of the root buffer at the west edge for
+clk_ingress, placed by ``flow/clock_tree.tcl`` from that buffer's own
+position. Each stage is placed one step farther north than the one before
+it, although it is inserted nearer the buffer, so the last stage drives back
+over the chain (about 10 um on clk_ingress, worth about 1 ps). The chain is added
+after the tree is built, so that the tree builder sees the design as without
+it. Built ahead of the tree (r55), the chain changed the tree, which then
+spread the clk_core port registers over 14.3 ps instead of 7.9.
+
+The chain is sized on the built tree. Stages of ``BUFx4_ASAP7_75t_L`` are
+added until the port registers' mean reaches its target, and the last two
+stages are then sized to come nearest it, each time on the estimate of the
+placed wires. The estimate reads the port registers later than the final
+extraction by an offset that was measured once (r58), and the chain's late
+delay in it is 1.07 times the delay that it adds at the end. The flow stops
+when the chain cannot bring the predicted mean within 5 ps of its target.
+The targets for the port registers' mean at SS are 366.8 ps on clk_core and
+367.5 ps on clk_ingress. Each was set from built trees so that the range
+from the earliest port register to the latest register of the tree lies in
+the window with about 3 ps to spare at each end. Around their mean that
+range was 4.8 ps under to 9.0 ps over on clk_core (r63) and 1.1 ps under to
+5.4 ps over on clk_ingress (r59). The offset and the ratio are one
+measurement for both clocks, and on r64 the means came out 1.6 ps and 2.8 ps
+over their targets. On r64, the release 2.3 layout, the
+clk_core chain has two cells (``BUFx4_ASAP7_75t_L`` and
+``BUFx12f_ASAP7_75t_L``, 44.3 ps late in the estimate) and the clk_ingress
+chain nine (seven ``BUFx4_ASAP7_75t_L``, a ``BUFx16f_ASAP7_75t_L`` and a
+``BUFx12f_ASAP7_75t_L``, 224.2 ps). The ingress chain is the longer because
+the ingress tree serves only its 681 registers beside the west pins. A
+chain that is sized after the tree follows a tree that moves, since a tree
+that comes out later gets a shorter chain. It cannot follow a tree that
+comes out later than the window on its own. The tree builder gives such a
+tree on a placement that differs from r64's by a 3 um move of the ingress
+box (r65): 11 to 16 levels against 8 to 12, and port registers at 366.3 to
+381.6 ps with no chain at all (``runs/release_2_3.rst``).
+
+A port register that the tree leaves more than 4 ps under the port
+registers' mean in the estimate is moved to the leaf net within 20 um,
+behind the same clock gate, that brings it nearest the mean. Where no such
+net serves, a ``BUFx12f_ASAP7_75t_L`` is put in front of its clock pin. The
+estimate reads such a register less early than the final extraction does,
+so the buffer goes in whatever the estimate makes of it. On r64 one scan
+chain's last register (``u_parser.g_buffer[0].buffer_register[9]``) has such
+a buffer. It was 9.7 ps under the port registers' mean on r60 without it.
+
 Macro clock lead
 ~~~~~~~~~~~~~~~~
 
