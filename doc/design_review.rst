@@ -190,6 +190,81 @@ detector, both detector scans, a reset at points across the prime, the run
 and a pass rebuild, and that every input pin is driven by a register and
 every read word but the phasor bank's reaches a register first.
 
+Review of the raised clock trees
+--------------------------------
+
+The change that raises both trees to the neighbours' latency
+(``doc/specification.rst``, Port registers and the neighbours, and Trunk
+delay) was reviewed against the specification and the change alone, by
+working the chain's sizing, the trim of early port registers, the window
+check and the neighbour timing through with numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The chain's steps are coarser than the window and its result was not checked. A tree 8 ps under its target got no stage, a gap of 9.5 ps got one stage of at least 18 ps, and sizing only the last two of an all-``BUFx4`` chain could leave it 9 ps late, with the flow passing each time.
+     - high
+     - The flow stops (FLW 937) when the predicted mean misses the target by more than 5 ps, and a chain may have one stage. The chain one stage shorter is still not compared, so such a case now stops the flow instead of being mended.
+     - The flow's own stop, and the window check of ``scripts/clock_report.tcl`` on the final layout.
+   * - C2
+     - A tree already inside the window but 0.5 ps over its target stopped the flow, while one 8 ps under passed.
+     - medium
+     - The stop depends only on the distance from the target, on both sides.
+     - The flow's own stop.
+   * - C3
+     - A register moved to a leaf net that made it late (10 ps under the mean to 5 ps over) was still given a buffer, which could put it past the cap.
+     - high
+     - A moved register is buffered only while it is still more than the limit under the mean.
+     - The window check on the final layout.
+   * - C4
+     - The window check passed unchecked without the slow corner or without port registers, and skipped a port register with no clock.
+     - medium
+     - Each of these now fails the clock report.
+     - ``scripts/clock_report.tcl``
+   * - C5
+     - The specification gave 363.8 ps as the clk_core target where the flow had 366.8 ps, and the flow's comment named a section that does not exist.
+     - medium
+     - The specification gives 366.8 ps with how it was set, and the comment names Trunk delay.
+     - Review of the documents.
+   * - C6
+     - The neighbours' latency at TT and FF scaled with this block's own tree, whose ingress delay is now mostly a buffer chain, so the assumed neighbour moved with the chain.
+     - medium
+     - The neighbour latency scales by fixed ratios, those of release 2.2's own trees (``NEIGHBOUR_SCALES``).
+     - ``make neighbour-timing``
+   * - C7
+     - One offset and one late-to-mid ratio, measured on r58, size the chains of both clocks and any later tree. A ratio of 1.05 on the ingress chain would put its mean 4 ps later.
+     - medium
+     - None in the flow. On r64 the means came out 1.6 ps and 2.8 ps over their targets, inside the window.
+     - The window check on the final layout.
+   * - C8
+     - The leaf nets' walk returned one name for both clock ports and for any driver that is not a buffer, inverter or gate, so a trimmed register could in principle be moved to the other clock's tree.
+     - low
+     - The walk returns the clock port's net or the driving cell.
+     - The equivalence check of the final netlist.
+   * - C9
+     - A corner that gave no timed path was dropped from the neighbour timing's judgement.
+     - low
+     - Such a corner now fails.
+     - ``make neighbour-timing``
+   * - C10
+     - Each chain stage is placed farther north but inserted nearer the buffer, so the last stage drives back over the chain, and the specification placed the ingress chain differently from the code.
+     - low
+     - The specification describes the placement as built. The order is kept, because changing it changes the release layout for about 1 ps.
+     - None.
+
+The same reading found sound: the lead and the skew with macro pins
+counted are unchanged by a chain in the shared trunk, an inverted leaf net is
+never chosen by the trim, registers on derived clocks drop out of the port
+registers, the window check's bounds, the neighbour model's derates and
+exceptions, the mapping of hold at FF back to SS, and the gate fit.
+
 Checked and sound
 -----------------
 
