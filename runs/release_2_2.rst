@@ -42,9 +42,9 @@ update of ``throughput_g1``.
    * - update cycles, workload run
      - 65,699
      - 65,704
-   * - mutants, all and control
+   * - mutants, all and control (sign-off)
      - 29 of 30, 18 of 20
-     - 28 of 30, 17 of 20
+     - 28 of 30, 18 of 20
    * - throughput at one and two lanes
      - pass
      - pass
@@ -58,6 +58,9 @@ update of ``throughput_g1``.
      - 62,385, 19,181
      - 64,067, 20,032
 
+The mutant figures are sign-off's, from each release's whole run with the
+record: release 2.1's as its README gives them at ``84b33ba``, and release
+2.2's from the run on ``1fb8ddb`` below, which its release run repeated.
 The two new mutants that survive change no register that a port can see
 (``tb/README.rst``).
 
