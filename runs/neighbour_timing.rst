@@ -5,342 +5,157 @@ The uplink-fabric blocks beside Kerava-SRT are built to a clock insertion
 delay of 380 ps at SS, so the register on the far side of each port is
 clocked 380 ps after the edge at the chip's root. The sign-off constraints
 count every port budget from this block's own mean register arrival
-instead. ``scripts/neighbour_timing.tcl`` (``make neighbour-timing``) reads
-``constraints/func.sdc`` as after the tree, moves each port budget onto a
-virtual clock for the neighbour of its clock (``clk_core_neighbour``,
-``clk_ingress_neighbour``) with an ideal latency of 380 ps at SS and the
-real clock's uncertainty, and times every port group at SS, TT and FF.
-Setup is judged at SS and hold at FF.
+instead. ``scripts/neighbour_timing.tcl`` (``make neighbour-timing``, part of
+``make own-checks``) reads ``constraints/func.sdc`` as after the tree, moves
+each port budget onto a virtual clock for the neighbour of its clock
+(``clk_core_neighbour``, ``clk_ingress_neighbour``) and times every port
+group in a session of its own for each corner. Setup is judged at SS and
+hold at FF. The constraints for sign-off stay as they are.
 
-The run here is r54, release 2.2, timed with the script at commit
-``c4b1395``::
+The neighbour's latency is 380 ps at SS, as source latency taken 5% early
+and 5% late, because its tree sees the same on-chip variation as the
+block's. At TT and FF it scales by the ratios of release 2.2's own trees
+(``NEIGHBOUR_SCALES``): 286.7 and 234.8 ps on clk_core, 282.8 and 228.5 ps
+on clk_ingress. The scaling is an assumption (``doc/specification.rst``,
+Port registers and the neighbours). Clock exceptions that name a real clock
+are set once more with its neighbour, so that the ports' paths into the
+other domain keep their bound and gain no hold check.
 
-    DESIGN=/var/cache/kerava/r54/6_final.def \
-    SPEF_SLOW=/var/cache/kerava/r54/kerava_srt.slow.spef \
-    SPEF_TYPICAL=/var/cache/kerava/r54/kerava_srt.slow.spef \
-    SPEF_FAST=/var/cache/kerava/r54/kerava_srt.slow.spef \
-    SRAM_VIEWS=/var/cache/kerava/r54/sram_views \
-      openroad -no_init -exit -threads 1 scripts/neighbour_timing.tcl
+Besides each group's slack, the script gives the range of latency at SS in
+which the group's block-side registers can lie when the whole tree moves by
+one amount, with setup at SS and hold at FF met. Hold at FF is taken to SS by
+the ratio of the block's means.
 
-The script at commit ``6f63ab7`` prints the same output on r54. The kit
-gives one extraction, so the same SPEF serves all three corners. The run
-took 214 s, with TT and FF side by side after SS. It ends with
-``neighbour_timing: 3 failures`` and status 1.
+Release 2.2 (r54)
+-----------------
 
-Neighbour latency at TT and FF
-------------------------------
-
-Only the neighbours' latency at SS is known. At TT and FF it is assumed to
-scale as this block's own tree does, that is 380 ps times the block's
-register mean at the corner over its mean at SS, for each clock. The
-script prints the assumption with its figures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - register mean SS / TT / FF (ps)
-     - neighbour SS / TT / FF (ps)
-   * - clk_core
-     - 306.4 / 231.2 / 189.3
-     - 380.0 / 286.7 / 234.8
-   * - clk_ingress
-     - 181.4 / 135.0 / 109.1
-     - 380.0 / 282.7 / 228.5
-
-Results
--------
-
-Each row is a port group with the clock of its budget. The judged figures
-are marked with a star. The window is the range of latency at SS that the
-group's registers may take when the whole tree moves by one amount, with
-setup at SS and hold at FF still met. Hold at FF is taken to SS by the
-ratio of the means (0.618 for clk_core, 0.601 for clk_ingress). Paths that
-do not move with the tree, such as the bounds into the other domain, are
-left out of the window. In ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - clock
-     - setup SS*
-     - setup TT
-     - setup FF
-     - hold SS
-     - hold TT
-     - hold FF*
-     - window at SS
-   * - ingress stream inputs
-     - clk_ingress
-     - +382.5
-     - +579.4
-     - +684.1
-     - +265.4
-     - +192.7
-     - +148.1
-     - up to 433.0
-   * - ingress ready output
-     - clk_ingress
-     - +715.6
-     - +838.5
-     - +907.6
-     - +113.6
-     - +61.3
-     - +29.7
-     - 133.3 to 903.4
-   * - timestamp inputs
-     - clk_core
-     - +3.6
-     - +104.0
-     - +155.9
-     - +127.9
-     - +101.3
-     - +80.9
-     - 303.7 to 444.0
-   * - report stream outputs
-     - clk_core
-     - +182.8
-     - +267.1
-     - +314.2
-     - +48.8
-     - +22.8
-     - +7.5
-     - 293.9 to 492.1
-   * - report ready input
-     - clk_core
-     - **-14.5**
-     - +106.4
-     - +170.5
-     - +164.0
-     - +118.7
-     - +95.3
-     - 320.5 to 466.2
-   * - resets (rst_core_n)
-     - clk_core
-     - +49.9
-     - +125.2
-     - +166.9
-     - +172.0
-     - +128.2
-     - +101.7
-     - 257.5 to 472.0
-   * - resets (rst_ingress_n)
-     - clk_ingress
-     - +402.5
-     - +569.5
-     - +661.8
-     - +433.5
-     - +305.5
-     - +230.3
-     - up to 569.4
-   * - scan inputs
-     - clk_core
-     - +20.9
-     - +116.8
-     - +170.5
-     - +190.3
-     - +129.1
-     - +89.0
-     - 284.3 to 455.4
-   * - scan inputs
-     - clk_ingress
-     - +551.7
-     - +665.9
-     - +730.2
-     - +292.1
-     - +216.9
-     - +173.8
-     - up to 471.0
-   * - scan outputs
-     - clk_core
-     - +161.3
-     - +213.7
-     - +242.1
-     - +34.3
-     - +12.1
-     - **-0.5**
-     - 306.1 to 472.4
-   * - scan outputs
-     - clk_ingress
-     - +827.0
-     - +885.7
-     - +917.3
-     - +36.3
-     - +11.6
-     - **-3.6**
-     - 187.5 to 1008.5
-
-The port registers of r54 sit at 305.1 to 313.0 ps on clk_core and 181.2 to
-187.8 ps on clk_ingress at SS. Taken together, the windows ask for the
-clk_core port registers between 320.5 and 444.0 ps and the clk_ingress port
-registers between 187.5 and 433.0 ps, under the 380 ps cap.
-
-The three failures from the script:
+The run used the script of commit ``aec0e16`` on release 2.2's final DEF
+and its extraction, the same SPEF for all three corners, and took about
+4 minutes. It fails, which is the script's failure on a bad input:
 
 .. code-block:: text
 
-    FAIL: report_ready clk_core setup at the slow corner is -14.5 ps, from m_axis_tready to u_report.count[2]$_DFF_P_/D
-    FAIL: scan_outputs clk_core hold at the fast corner is -0.5 ps, from u_parser.g_hold[7].data_register[4]$_DFF_P_/QN to scan_out[4]
-    FAIL: scan_outputs clk_ingress hold at the fast corner is -3.6 ps, from u_ingress_port.skid_data[17]$_DFF_P_/QN to scan_out[7]
-    neighbour_timing: 3 failures
+    FAIL: timestamp clk_core setup at the slow corner is -15.4 ps, from timestamp[13] to timestamp_register[13]$_DFF_P_/D
+    FAIL: report_stream clk_core hold at the fast corner is -4.3 ps, from u_report.m_axis_tdata[48]$_DFFE_PP_/QN to m_axis_tdata[48]
+    FAIL: report_ready clk_core setup at the slow corner is -33.5 ps, from m_axis_tready to u_report.count[2]$_DFF_P_/D
+    FAIL: scan_outputs clk_core hold at the fast corner is -12.2 ps, from u_parser.g_hold[7].data_register[4]$_DFF_P_/QN to scan_out[4]
+    FAIL: scan_outputs clk_ingress hold at the fast corner is -15.0 ps, from u_ingress_port.skid_data[17]$_DFF_P_/QN to scan_out[7]
+    neighbour_timing: 5 failures
 
-Against the sign-off
---------------------
+The case of ``m_axis_tready`` to ``u_report.count[2]`` has +34.9 ps in
+sign-off. Sign-off launches the budget at the late arrival of the register
+nearest the mean, 330.7 ps with the derate, and the neighbour launches it at
+399 ps (380 ps late by 5%), so the chip sees -33.5 ps. A neighbour at 380 ps
+without the derate gives -14.5 ps. A run without the derate, on commit
+``c4b1395``, read -14.5 ps there, and the same groups otherwise with about
+19 ps more setup at SS and 12 ps more hold at FF.
 
-The sign-off column is release 2.2's sign-off run with the record
-(``runs/release_2_2.rst``), with its slack at every endpoint sorted into the
-same groups. In ps:
+The script also fails before any session when a SPEF is missing
+(``FAIL: SPEF_FAST names ... which cannot be read``), and once per corner
+when a port keeps a delay against a real clock (tried on a scratch copy of
+the constraints).
+
+Release 2.3 (r64)
+-----------------
+
+``make own-checks`` on r64 ran the same script and passed. In ps, against
+r54, with the judged figures first:
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - clock
-     - setup SS, sign-off
-     - setup SS, neighbour
-     - hold FF, sign-off
-     - hold FF, neighbour
+     - setup SS, r54 / r64
+     - hold FF, r54 / r64
+     - setup TT, r64
+     - hold TT, r64
+     - window at SS, r54 / r64
    * - ingress stream inputs
      - clk_ingress
-     - +564.5
-     - +382.5
-     - +19.9
-     - +148.1
+     - +363.5 / +534.8
+     - +136.6 / +36.5
+     - +694.9
+     - +51.9
+     - up to 413.9 / up to 432.9
    * - ingress ready output
      - clk_ingress
-     - +533.6
-     - +715.6
-     - +157.9
-     - +29.7
+     - +696.6 / +492.1
+     - +18.3 / +88.6
+     - +671.7
+     - +127.6
+     - 152.3 to 884.4 / 221.2 to 864.6
    * - timestamp inputs
      - clk_core
-     - +52.9
-     - +3.6
-     - +20.4
-     - +80.9
+     - -15.4 / +28.0
+     - +69.2 / +32.0
+     - +127.1
+     - +41.4
+     - 322.7 to 424.9 / 341.3 to 423.9
    * - report stream outputs
      - clk_core
-     - +133.5
-     - +182.8
-     - +68.0
-     - +7.5
+     - +163.8 / +124.0
+     - -4.3 / +39.4
+     - +219.8
+     - +64.3
+     - 312.9 to 473.1 / 301.8 to 494.0
    * - report ready input
      - clk_core
-     - +34.9
-     - -14.5
-     - +34.8
-     - +95.3
-   * - resets (rst_core_n)
+     - -33.5 / +31.7
+     - +83.5 / +37.7
+     - +144.1
+     - +53.9
+     - 339.5 to 447.1 / 333.9 to 431.6
+   * - resets, rst_ingress_n
+     - clk_ingress
+     - +355.2 / +245.4
+     - +218.8 / +38.6
+     - +475.6
+     - +54.1
+     - up to 550.4 / up to 436.5
+   * - resets, rst_core_n
      - clk_core
-     - +99.3
-     - +49.9
+     - +30.9 / +95.0
+     - +89.9 / +38.0
+     - +163.0
+     - +58.8
+     - 276.5 to 453.0 / 272.1 to 428.7
+   * - scan inputs
+     - clk_core
+     - +1.9 / +32.5
+     - +77.2 / +42.1
+     - +134.9
+     - +71.7
+     - 303.3 to 436.4 / 331.4 to 439.3
+   * - scan input 7
+     - clk_ingress
+     - +532.7 / +736.6
+     - +162.4 / +34.7
+     - +798.1
      - +41.2
-     - +101.7
-   * - resets (rst_ingress_n)
-     - clk_ingress
-     - +556.2
-     - +402.5
-     - +102.1
-     - +230.3
-   * - scan inputs
-     - clk_core
-     - +70.2
-     - +20.9
-     - +28.4
-     - +89.0
-   * - scan inputs
-     - clk_ingress
-     - +733.7
-     - +551.7
-     - +45.7
-     - +173.8
+     - up to 452.0 / up to 429.0
    * - scan outputs
      - clk_core
-     - +112.0
-     - +161.3
-     - +60.0
-     - -0.5
-   * - scan outputs
+     - +142.3 / +69.2
+     - -12.2 / +28.2
+     - +154.7
+     - +46.3
+     - 325.1 to 453.4 / 318.4 to 446.8
+   * - scan output 7
      - clk_ingress
-     - +645.0
-     - +827.0
-     - +124.6
-     - -3.6
+     - +808.0 / +629.1
+     - -15.0 / +86.4
+     - +730.9
+     - +122.9
+     - 206.4 to 989.5 / 225.0 to 999.4
 
-On the same path, every clk_core input loses 49.3 ps of setup at SS and
-every clk_ingress input 182.0 ps. (The sign-off figure of the rst_ingress_n
-row is its bound into the core domain. Its own synchronizer read +584.6 ps
-in sign-off.) The sign-off launches each budget at the late clock arrival
-of one reference register, the one whose midway latency lies nearest the
-mean. On r54 that register sits behind a clock gate
-(``u_track.g_ue[1].rate_setting_register[12]``), and its late arrival, which
-carries the 5% derate, is 330.7 ps at SS against the 306.4 ps mean. The
-neighbour launches at 380.0 ps with no derate, 49.3 ps later. The report
-ready path shows it. From the sign-off run's setup report at SS, in ns:
+Every group now meets both judged checks. The least setup at SS is the
+timestamp's +28.0 ps and the least hold at FF the core scan outputs'
++28.2 ps. On r54 the windows meet in 339.5 to 424.9 ps on clk_core and 206.4
+to 413.9 ps on clk_ingress, and on r64 in 341.3 to 423.9 ps and 225.0 to
+429.0 ps. The 360 to 380 ps window of the specification lies inside both.
 
-.. code-block:: text
-
-    0.0024    0.3307 ^ u_track.g_ue[1].rate_setting_register[12]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-              0.2800    0.6107 v input external delay
-                        0.9228   data arrival time
-                        0.0349   slack (MET)
-
-From the script's path report at SS (``neighbour.slow.paths.txt`` in its
-result folder), in ps:
-
-.. code-block:: text
-
-       0.00    0.00   clock clk_core_neighbour (rise edge)
-     380.00  380.00   clock network delay (ideal)
-     280.00  660.00 v input external delay
-             972.09   data arrival time
-     -21.00  976.49   inter-clock uncertainty
-             -14.48   slack (VIOLATED)
-
-The outputs gain setup and lose hold by the same amounts. At FF the
-neighbour captures at 234.8 ps on clk_core and 228.5 ps on clk_ingress, so
-hold at FF falls by 60.5 ps on the clk_core outputs and by 128.2 ps on the
-clk_ingress outputs, and both scan output groups fall below zero.
-
-The bounds from each reset pin into the other domain's synchronizer do not
-move with the tree, but they do read differently. They ignore clock latency,
-and the timer drops the neighbour's ideal latency on them while the
-sign-off counts its reference register's arrival. At SS the bound from
-rst_ingress_n reads +754.2 ps against +556.2 ps in sign-off, and the bound
-from rst_core_n +1,291.8 ps against +961.2 ps. Both are well positive either
-way.
-
-Stops on bad inputs
--------------------
-
-With ``SPEF_FAST`` naming a file that does not exist, the script stops
-before it starts a session. It was run through ``make neighbour-timing``
-with ``NEIGHBOUR_DEF`` and ``FINAL_SPEF`` set to r54's files,
-``NEIGHBOUR_SPEF_FAST`` to the missing file and ``SRAM_VIEWS`` to a copy of
-r54's views:
-
-.. code-block:: text
-
-    FAIL: SPEF_FAST names /var/cache/kerava/r54/missing.spef, which cannot be read
-    neighbour_timing: 1 failures
-    make: *** [Makefile:472: neighbour-timing] Error 1
-
-A copy of ``func.sdc`` that sets one more input delay against clk_core on
-the clk_ingress port, past the change to the neighbours, fails at every
-corner with ``FAIL: clk_ingress keeps a delay against clk_core at the slow
-corner`` and the like, beside the three failures above.
-
-What was not checked
---------------------
-
-- Shift mode is not timed against the neighbours. Only func is, and in func
-  scan_en and test_mode are held at 0 by case analysis and not timed.
-- The neighbour latency is ideal. The neighbours' own 5% OCV is not
-  modelled, which at 380 ps could move the launch by about 19 ps.
-- The TT and FF neighbour latencies rest on the scaling assumption above.
-  A neighbour tree that scales differently moves the hold at FF directly,
-  and the scan outputs fail there by less than 4 ps.
-- The windows assume that every register of a group moves by the same
-  amount. They are not a bound for any one register.
-- The SPEF is the same at every corner.
+Shift mode is not timed against the neighbours. scan_en and test_mode are
+held by case analysis in func and are not timed either. The bounds from each
+reset port into the other domain's synchronizer ignore clock latency, so the
+neighbour's latency drops out of them, and the windows leave them out.
