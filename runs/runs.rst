@@ -11,7 +11,9 @@ kit's cells (``runs/sram_views_r28.rst``). The rows from p4 to r23 are at
 LANES = 4 and the others at three lanes. From l30 on, the rows carry the
 parser change made after the freeze. From r24 on, the layout has the
 release 2.0 outline, and area counts cells without taps, fill and decap
-(``scripts/check_cells.tcl``).
+(``scripts/check_cells.tcl``). From r55 on, WNS and hold are the ECO
+stage's timing of the routed layout before its round, on the final
+extraction, and the area of trial runs was not read.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +477,123 @@ release 2.0 outline, and area counts cells without taps, fill and decap
      - 0
      - 13,431
      - release 2.2: the pin registers, the clock budget of r53's tree with gates moved and none split, the ingress write side beside its pins and the 15 ps margin after the tree
+   * - r55
+     - ECO
+     - +33.1
+     - 0
+     - +6.2
+     - 5 edges by 1 track
+     - 0
+     - not read
+     - trunk chains ahead of the tree change the tree; clk_core port registers spread over 14.3 ps
+   * - r56
+     - ECO
+     - +48.7
+     - 0
+     - +7.6
+     - 2 edges by 1 track
+     - 0
+     - not read
+     - -max_skew 15 adds levels and 47 ps of insertion, over the cap
+   * - r57
+     - ECO
+     - +34.0
+     - 0
+     - +6.3
+     - 3 edges by 1 track
+     - 0
+     - not read
+     - port registers asked 8 ps late spread over 18 ps; not kept
+   * - r58
+     - ECO
+     - +27.0
+     - 0
+     - +6.9
+     - 5 edges by 1 track
+     - 0
+     - not read
+     - chains after the tree keep r54's tree; gave the estimate offsets and the 1.07 ratio
+   * - r59
+     - ECO
+     - +28.2
+     - 0
+     - +6.0
+     - 2 edges by 1 track
+     - 0
+     - not read
+     - both trees in the window; gave the clock budget and the gates' fit of release 2.3
+   * - r60
+     - ECO
+     - +29.3
+     - 0
+     - +7.5
+     - 3 edges by 1 track
+     - 0
+     - not read
+     - new budget: skew 46.5 ps, one scan end 9.7 ps early, hence the trim
+   * - r61
+     - finish
+     - none
+     - none
+     - none
+     - not read
+     - 0
+     - not read
+     - the trim buffer's escaped name stopped the ECO's SPEF reader; renamed
+   * - r62
+     - ECO
+     - +25.4
+     - 0
+     - +8.6
+     - 5 edges by 1 track
+     - 0
+     - not read
+     - trim in; greatest pin 379.0 ps, so the clk_core target went 2 ps lower
+   * - r63
+     - ECO
+     - +29.5
+     - 0
+     - +7.7
+     - 3 edges by 1 track
+     - 0
+     - not read
+     - port registers from 360.0 ps, so the target went 3 ps higher
+   * - r64 (``release_2_3.rst``)
+     - ECO, whole sign-off
+     - +30.8 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 4 edges by 1 track
+     - 0
+     - 13,461
+     - release 2.3: both trees raised to the 360 to 380 ps window after the tree, clock budget of r59
+   * - r65
+     - ECO
+     - +28.2
+     - 0
+     - +7.9
+     - 5 edges by 1 track
+     - 0
+     - not read
+     - r64 with the ingress box 3 um north: the tree comes out later, clk_core up to 383.1 ps; listed
+   * - r66
+     - ECO
+     - +45.6
+     - 0
+     - +8.2
+     - 8 edges by 1 track
+     - 0
+     - not read
+     - leaves of 24 on r64's placement: greatest pin 381.5 ps; not kept
+   * - r67
+     - ECO
+     - +24.4
+     - 0
+     - +6.1
+     - 3 edges by 1 track
+     - 0
+     - not read
+     - leaves of 24 on r65's placement: skew 58.2 ps, greatest pin 389.9 ps; not kept
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.
