@@ -1,9 +1,9 @@
 Worst paths of the signed-off layout
 ====================================
 
-These tables list what limits the final layout of release 2.2, r54 with its
-ECO (commit ``1fb8ddb``). They come from the timing facts of its whole
-sign-off run with ``--record`` (``runs/release_2_2.rst``), with the
+These tables list what limits the final layout of release 2.3, r64 with its
+ECO (commit ``20ece16``). They come from the timing facts of its whole
+sign-off run with ``--record`` (``runs/release_2_3.rst``), with the
 command's own extraction and the SRAM corner views, in func mode: setup at
 SS, and hold at FF, SS and TT. ``scripts/path_classes.py`` sorted the
 endpoints into classes and wrote the tables, given the run's output folder
@@ -33,45 +33,45 @@ Setup at SS
      - end point
      - slack (ps)
      - class
-   * - ``u_idft.sum_carries[0][17]$_DFF_P_/QN``
-     - ``u_idft.total[0][41]$_DFF_P_/D``
-     - +29.3
-     - multiplier or IDFT arithmetic
-   * - ``u_array.g_lane[0].g_used.u_lane.acc_re_carry[4]$_DFF_P_/QN``
-     - ``u_array.g_lane[0].g_used.u_lane.sum_i[20]$_DFF_P_/D``
-     - +34.1
+   * - ``timestamp[31]``
+     - ``timestamp_register[31]$_DFF_P_/D``
+     - +30.8
+     - port
+   * - ``u_array.g_lane[1].g_used.u_lane.mult_booth_b_copy[16]$_DFF_P_/QN``
+     - ``u_array.g_lane[1].g_used.u_lane.partial_b_im_sum[13]$_DFF_P_/D``
+     - +33.5
      - multiplier or IDFT arithmetic
    * - ``m_axis_tready``
      - ``u_report.count[2]$_DFF_P_/D``
-     - +34.9
+     - +34.6
      - port
-   * - ``u_array.g_lane[2].g_used.u_lane.acc_im_carry[3]$_DFF_P_/QN``
-     - ``u_array.g_lane[2].g_used.u_lane.sum_q[20]$_DFF_P_/D``
+   * - ``u_array.g_lane[0].g_used.u_lane.mult_sample_b[4]$_DFF_P_/QN``
+     - ``u_array.g_lane[0].g_used.u_lane.partial_b_re_sum[7]$_DFF_P_/D``
+     - +34.6
+     - multiplier or IDFT arithmetic
+   * - ``scan_in[2]``
+     - ``u_despreader.table_addr[4]$_DFF_P_/SI``
+     - +35.4
+     - port
+   * - ``u_array.g_lane[0].g_used.u_lane.mult_sample_b[8]$_DFF_P_/QN``
+     - ``u_array.g_lane[0].g_used.u_lane.partial_b_re_sum[10]$_DFF_P_/D``
      - +36.6
      - multiplier or IDFT arithmetic
-   * - ``m_axis_tready``
-     - ``u_report.count[1]$_DFF_P_/D``
-     - +42.4
-     - port
-   * - ``u_array.g_lane[0].g_used.u_lane.packed_power[1]$_DFF_P_/QN``
-     - ``u_array.g_lane[0].g_used.u_lane.u_best_gate.u_icg/ENA``
-     - +45.2
-     - control and other
-   * - ``u_idft.sum_carries[2][9]$_DFF_P_/QN``
-     - ``u_idft.total[2][41]$_DFF_P_/D``
-     - +45.8
+   * - ``u_array.g_lane[2].g_used.u_lane.mult_sample_b[21]$_DFF_P_/QN``
+     - ``u_array.g_lane[2].g_used.u_lane.partial_b_im_sum[12]$_DFF_P_/D``
+     - +36.8
      - multiplier or IDFT arithmetic
-   * - ``u_detector.linear_value[1]$_DFF_P_/QN``
-     - ``u_detector.u_first_gate.u_icg/ENA``
-     - +47.2
-     - control and other
-   * - ``u_detector.linear_entry[0]$_DFF_P_/QN``
-     - ``u_detector.u_peak_gate.u_icg/ENA``
-     - +47.7
-     - control and other
-   * - ``u_detector.floor_carries[1]$_DFF_P_/QN``
-     - ``u_detector.noise_linear[46]$_DFF_P_/D``
-     - +47.7
+   * - ``u_despreader.high_sum[3][5]$_DFF_P_/QN``
+     - ``u_despreader.product_high[3][24]$_DFF_P_/D``
+     - +37.1
+     - multiplier or IDFT arithmetic
+   * - ``timestamp[7]``
+     - ``timestamp_register[7]$_DFF_P_/D``
+     - +37.3
+     - port
+   * - ``u_array.g_lane[1].g_used.u_lane.packed_power[1]$_DFF_P_/QN``
+     - ``u_array.g_lane[1].g_used.u_lane.u_best_gate.u_icg/ENA``
+     - +39.2
      - control and other
 
 By class:
@@ -84,41 +84,41 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +88.3
+     - +115.6
      - 0
      - 2,712
    * - register to SRAM input
-     - +77.1
+     - +83.4
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +29.3
+     - +33.5
      - 0
      - 4,108
    * - accumulate loop
-     - +73.3
+     - +93.0
      - 0
      - 342
    * - operand bus
-     - +74.0
+     - +73.8
      - 0
-     - 4,435
+     - 4,432
    * - crossing
-     - +146.7
+     - +147.9
      - 0
      - 77
    * - port
-     - +34.9
+     - +30.8
      - 0
-     - 324
+     - 329
    * - scan chain
-     - +177.5
+     - +203.0
      - 0
      - 20,024
    * - control and other
-     - +45.2
+     - +39.2
      - 0
-     - 8,022
+     - 8,020
 
 Hold at FF
 ----------
@@ -130,45 +130,45 @@ Hold at FF
      - end point
      - slack (ps)
      - class
-   * - ``u_report.g_entry[0].entry_register[230]$_DFF_P_/QN``
-     - ``u_report.g_entry[1].entry_register[230]$_DFF_P_/SI``
-     - +8.0
+   * - ``u_track.g_ue[2].record_time_register[24]$_DFF_P_/QN``
+     - ``u_track.g_ue[3].record_time_register[24]$_DFF_P_/SI``
+     - +8.1
      - scan chain
-   * - ``u_report.g_entry[2].entry_register[127]$_DFF_P_/QN``
-     - ``u_report.g_entry[1].entry_register[84]$_DFF_P_/SI``
-     - +8.4
+   * - ``u_track.g_ue[2].record_time_register[19]$_DFF_P_/QN``
+     - ``u_track.g_ue[3].record_time_register[19]$_DFF_P_/SI``
+     - +8.2
      - scan chain
-   * - ``u_track.g_ue[3].base_occasion_register[11]$_DFFE_PP_/QN``
-     - ``u_track.g_ue[0].track_occasion_register[7]$_DFFE_PP_/SI``
-     - +8.4
-     - scan chain
-   * - ``u_report.g_entry[2].entry_register[18]$_DFF_P_/QN``
-     - ``u_report.g_entry[3].entry_register[149]$_DFF_P_/SI``
+   * - ``u_track.job_state[0]$_DFFE_PP_/QN``
+     - ``u_track.job_state[1]$_DFFE_PP_/SI``
      - +8.5
      - scan chain
-   * - ``u_array.pair_entry[1][3]$_DFFE_PP_/QN``
-     - ``u_idft.done_ue[1]$_DFF_P_/SI``
-     - +8.5
-     - scan chain
-   * - ``u_report.g_entry[3].entry_register[134]$_DFF_P_/QN``
-     - ``u_report.g_entry[1].entry_register[134]$_DFF_P_/SI``
+   * - ``u_track.g_ue[2].record_time_register[23]$_DFF_P_/QN``
+     - ``u_track.g_ue[3].record_time_register[23]$_DFF_P_/SI``
      - +8.6
      - scan chain
-   * - ``u_track.g_ue[3].current_time_register[12]$_DFF_P_/QN``
-     - ``u_track.g_ue[0].current_time_register[4]$_DFF_P_/SI``
-     - +8.6
-     - scan chain
-   * - ``u_report.g_entry[2].entry_register[177]$_DFF_P_/QN``
-     - ``u_report.m_axis_tdata[34]$_DFFE_PP_/SI``
+   * - ``u_track.g_ue[0].rate_setting_register[1]$_DFFE_PP_/QN``
+     - ``u_track.g_ue[0].rate_register[13]$_DFFE_PP_/SI``
      - +8.7
      - scan chain
-   * - ``u_detector.peak_entry[23]$_DFF_P_/QN``
-     - ``u_detector.det_peak_pw[17]$_DFFE_PP_/SI``
-     - +8.7
+   * - ``u_track.g_ue[2].record_mask_register[54]$_DFF_P_/QN``
+     - ``u_track.g_ue[3].record_mask_register[54]$_DFF_P_/SI``
+     - +9.2
      - scan chain
-   * - ``u_detector.peak_w[3]$_DFF_P_/QN``
-     - ``u_detector.det_fp_pw[18]$_DFFE_PP_/SI``
-     - +8.7
+   * - ``u_ingress_port.wr_data[36]$_DFF_P_/QN``
+     - ``u_ingress_port.skid_data[36]$_DFF_P_/SI``
+     - +9.2
+     - scan chain
+   * - ``u_store.g_group[5].stage_two_register[115]$_DFF_P_/QN``
+     - ``u_store.g_group[5].stage_two_register[51]$_DFF_P_/SI``
+     - +9.2
+     - scan chain
+   * - ``u_track.g_ue[3].arrival_register[4]$_DFFE_PP_/QN``
+     - ``u_track.g_ue[0].arrival_register[4]$_DFFE_PP_/SI``
+     - +9.2
+     - scan chain
+   * - ``u_track.g_ue[2].current_time_register[2]$_DFF_P_/QN``
+     - ``u_track.g_ue[1].current_time_register[2]$_DFF_P_/SI``
+     - +9.3
      - scan chain
 
 By class:
@@ -181,37 +181,37 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +77.0
+     - +83.0
      - 0
-     - 2,520
+     - 2,424
    * - register to SRAM input
-     - +11.0
+     - +11.2
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +15.8
+     - +10.6
      - 0
-     - 4,300
+     - 4,396
    * - accumulate loop
-     - +46.9
+     - +46.3
      - 0
      - 342
    * - operand bus
-     - +11.2
+     - +14.2
      - 0
      - 4,496
    * - port
-     - +19.9
+     - +19.7
      - 0
-     - 298
+     - 290
    * - scan chain
-     - +8.0
-     - 80
+     - +8.1
+     - 36
      - 20,024
    * - control and other
-     - +11.2
+     - +14.8
      - 0
-     - 7,985
+     - 7,993
 
 Hold at SS
 ----------
@@ -223,46 +223,46 @@ Hold at SS
      - end point
      - slack (ps)
      - class
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[0]``
-     - +21.8
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[8]``
-     - +22.3
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[4]``
-     - +22.4
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[2]``
-     - +22.4
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[5]``
+   * - ``u_track.job_state[0]$_DFFE_PP_/QN``
+     - ``u_track.job_state[1]$_DFFE_PP_/SI``
      - +22.9
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[3]``
-     - +22.9
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[6]``
-     - +22.9
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[1]``
-     - +22.9
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[7]``
-     - +23.0
-     - register to SRAM input
-   * - ``u_idft.rebuf_mask_low$_DFF_P_/QN``
-     - ``u_idft.g_rebuf[2].u_rebuf.u_ram/wmask_in[9]``
-     - +23.1
-     - register to SRAM input
+     - scan chain
+   * - ``u_parser.reg_wr_addr[6]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[7]$_DFFE_PP_/SI``
+     - +25.9
+     - scan chain
+   * - ``u_parser.reg_wr_addr[3]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[2]$_DFFE_PP_/SI``
+     - +27.2
+     - scan chain
+   * - ``u_idft.operand_sample[0][15]$_DFF_P_/QN``
+     - ``u_idft.high_carry[0][24]$_DFF_P_/SI``
+     - +28.0
+     - scan chain
+   * - ``u_array.g_lane[0].g_used.u_lane.mult_booth_a[11]$_DFF_P_/QN``
+     - ``u_array.g_lane[0].g_used.u_lane.partial_a_im_carry[20]$_DFF_P_/SI``
+     - +28.1
+     - scan chain
+   * - ``u_store.write_state[1]$_DFFE_PP_/QN``
+     - ``u_array.g_operand[1].slot_data[29]$_DFF_P_/SI``
+     - +28.7
+     - scan chain
+   * - ``u_parser.reg_wr_addr[7]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[5]$_DFFE_PP_/SI``
+     - +29.0
+     - scan chain
+   * - ``u_track.job_state[3]$_DFFE_PP_/QN``
+     - ``u_track.job_state[2]$_DFFE_PP_/SI``
+     - +29.7
+     - scan chain
+   * - ``u_array.pair_entry[1][4]$_DFFE_PP_/QN``
+     - ``u_array.pair_entry[0][21]$_DFFE_PP_/SI``
+     - +29.7
+     - scan chain
+   * - ``u_ingress_fifo.rd_binary[1]$_DFFE_PP_/QN``
+     - ``u_ingress_fifo.rd_gray[2]$_DFFE_PP_/SI``
+     - +30.4
+     - scan chain
 
 By class:
 
@@ -274,37 +274,37 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +243.0
+     - +243.7
      - 0
      - 2,424
    * - register to SRAM input
-     - +21.8
+     - +42.5
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +33.2
+     - +44.1
      - 0
      - 4,396
    * - accumulate loop
-     - +99.6
+     - +102.0
      - 0
      - 342
    * - operand bus
-     - +44.5
+     - +41.0
      - 0
      - 4,495
    * - port
-     - +29.9
+     - +36.1
      - 0
-     - 309
+     - 313
    * - scan chain
-     - +23.3
+     - +22.9
      - 0
      - 20,024
    * - control and other
-     - +41.1
+     - +45.1
      - 0
-     - 7,975
+     - 7,971
 
 Hold at TT
 ----------
@@ -316,45 +316,45 @@ Hold at TT
      - end point
      - slack (ps)
      - class
-   * - ``u_idft.joined[3][1]$_DFF_P_/QN``
-     - ``u_idft.joined[3][7]$_DFF_P_/SI``
-     - +14.6
+   * - ``u_track.job_state[0]$_DFFE_PP_/QN``
+     - ``u_track.job_state[1]$_DFFE_PP_/SI``
+     - +13.2
      - scan chain
-   * - ``u_array.pair_entry[1][3]$_DFFE_PP_/QN``
-     - ``u_idft.done_ue[1]$_DFF_P_/SI``
-     - +15.0
+   * - ``u_parser.reg_wr_addr[6]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[7]$_DFFE_PP_/SI``
+     - +15.5
      - scan chain
-   * - ``u_idft.high_sum[3][0]$_DFF_P_/QN``
-     - ``u_idft.high_sum[3][13]$_DFF_P_/SI``
-     - +15.4
-     - scan chain
-   * - ``u_idft.high_sum[3][1]$_DFF_P_/QN``
-     - ``u_idft.high_carry[3][1]$_DFF_P_/SI``
-     - +15.7
-     - scan chain
-   * - ``u_idft.joined[0][0]$_DFF_P_/QN``
-     - ``u_idft.product_low[0][1]$_DFF_P_/SI``
-     - +15.8
-     - scan chain
-   * - ``u_array.index_even[1]$_DFF_P_/QN``
-     - ``u_array.index_odd[0]$_DFF_P_/SI``
-     - +16.0
-     - scan chain
-   * - ``u_despreader.low_sum[0][0]$_DFF_P_/QN``
-     - ``u_despreader.high_carry[0][2]$_DFF_P_/SI``
-     - +16.1
-     - scan chain
-   * - ``u_despreader.high_sum[1][0]$_DFF_P_/QN``
-     - ``u_despreader.high_carry[1][1]$_DFF_P_/SI``
+   * - ``u_parser.reg_wr_addr[3]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[2]$_DFFE_PP_/SI``
      - +16.4
      - scan chain
-   * - ``u_array.pair_entry[1][1]$_DFFE_PP_/QN``
-     - ``u_array.pair_entry[1][2]$_DFFE_PP_/SI``
-     - +16.5
-     - scan chain
-   * - ``u_array.g_lane[0].g_used.u_lane.partial_b_re_sum[12]$_DFF_P_/QN``
-     - ``u_array.g_lane[0].g_used.u_lane.mult_booth_b[12]$_DFF_P_/SI``
+   * - ``u_idft.operand_sample[0][15]$_DFF_P_/QN``
+     - ``u_idft.high_carry[0][24]$_DFF_P_/SI``
      - +16.9
+     - scan chain
+   * - ``u_parser.reg_wr_addr[7]$_DFFE_PP_/QN``
+     - ``u_parser.reg_wr_addr[5]$_DFFE_PP_/SI``
+     - +17.7
+     - scan chain
+   * - ``u_array.g_lane[0].g_used.u_lane.partial_b_re_sum[16]$_DFF_P_/QN``
+     - ``u_array.g_lane[0].g_used.u_lane.sum_i[4]$_DFF_P_/SI``
+     - +17.9
+     - scan chain
+   * - ``u_store.g_group[0].stage_two_register[73]$_DFF_P_/QN``
+     - ``u_array.g_operand[0].slot_data[73]$_DFF_P_/SI``
+     - +18.0
+     - scan chain
+   * - ``u_track.job_state[3]$_DFFE_PP_/QN``
+     - ``u_track.job_state[2]$_DFFE_PP_/SI``
+     - +18.1
+     - scan chain
+   * - ``u_idft.high_sum[2][0]$_DFF_P_/QN``
+     - ``u_idft.product_low[2][15]$_DFF_P_/SI``
+     - +18.3
+     - scan chain
+   * - ``u_idft.product_high[3][0]$_DFF_P_/QN``
+     - ``u_idft.product_high[3][3]$_DFF_P_/SI``
+     - +18.6
      - scan chain
 
 By class:
@@ -367,76 +367,71 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +139.6
+     - +141.2
      - 0
      - 2,424
    * - register to SRAM input
-     - +25.9
+     - +37.2
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +23.9
+     - +26.7
      - 0
      - 4,396
    * - accumulate loop
-     - +64.9
+     - +68.8
      - 0
      - 342
    * - operand bus
-     - +25.8
+     - +24.0
      - 0
-     - 4,495
+     - 4,496
    * - port
-     - +28.0
+     - +26.3
      - 0
-     - 298
+     - 300
    * - scan chain
-     - +14.6
+     - +13.2
      - 0
      - 20,024
    * - control and other
-     - +26.4
+     - +28.0
      - 0
-     - 7,986
+     - 7,983
 
 Crossings have no hold check: the constraints bound the paths between the
 clocks by a maximum delay of one period and take them out of hold, because
 the clocks are asynchronous.
 
-Against release 2.1
+Against release 2.2
 -------------------
 
-On r29, release 2.1, the SRAM reads kept +21.6 ps and register-to-SRAM
-setup +20.7 ps at SS, in the logic between the sine tables' outputs and
-their registers and ahead of the profiles' write enable. With a register at
-every SRAM pin whose latency is free they keep +88.3 ps, on the phasor bank
-read whose fixed latency keeps its half-select, and +77.1 ps. The least
-setup is now in the IDFT's total (+29.3 ps), against +13.1 ps in lane 1's
-power sum, because the repair after the tree now works to a 15 ps margin.
-Hold at FF is least on the scan links (+8.0 ps, 80 endpoints under 10 ps
-against 111), and no other endpoint is under 10 ps. Register-to-SRAM hold
-at FF fell from +16.3 to +11.0 ps, because the pin registers reach their
-pins through wire and hold buffers alone. ``runs/release_2_2.rst`` compares
-every class at SS, TT and FF.
+Raising both trees moved the port paths most, since sign-off counts their
+budgets from the register mean, which now includes the trunk chains and
+the trimmed scan register. The least setup at SS is now a timestamp input
+(+30.8 ps), against +29.3 ps in the IDFT's total on r54, and the arithmetic
+follows at +33.5 ps. SRAM reads keep +115.6 ps and register-to-SRAM setup
++83.4 ps. Hold at FF is least on the scan links (+8.1 ps, 36 endpoints under
+10 ps against 80), and no other endpoint is under 10 ps. The arithmetic's
+hold at FF is +10.6 ps and register-to-SRAM hold +11.2 ps.
+``runs/release_2_3.rst`` compares every class at SS, TT and FF.
 
 What to change first
 --------------------
 
 If a class needed margin, these are the first changes, cheapest first:
 
-- Multiplier or IDFT arithmetic (setup +29.3 ps). The worst path runs from
-  the IDFT's carry-save sum into its total. 11.0% of the cells are SLVT
-  against the 25% allowed, so a threshold swap on this cone comes first.
-- SRAM read to register (setup +88.3 ps). The phasor bank read keeps its
-  half-select, because the requirements fix its latency. Its margin is the
-  smallest left for the memories' own views (``doc/integration.rst``).
-- Scan links (hold +8.0 ps). Neighbouring flops on different leaf buffers
+- Ports (setup +30.8 ps at SS, ``timestamp[31]`` to its register). Against
+  neighbours at 380 ps the timestamp inputs keep +28.0 ps
+  (``runs/neighbour_timing.rst``). Their registers placed nearer the pins
+  are the fix on the block's side.
+- Multiplier or IDFT arithmetic (setup +33.5 ps). 5.9% of the cells are SLVT
+  against the 25% allowed, so a threshold swap on these cones comes first.
+- Scan links (hold +8.1 ps). Neighbouring flops on different leaf buffers
   make the shortest links. A larger hold margin on the SI pins costs delay
   cells on links that shift mode times at 10 ns.
-- Register to SRAM input (hold +11.0 ps at FF), the operand bus and control
-  (+11.2 ps). A later ECO round with a 12 ps aim on these would cover them.
-  The macro clock lead adds to the first, within its rule of 20 to 40 ps at
-  SS (30.6 ps now).
-- Ports (setup +34.9 ps), the operand bus (+74.0 ps), register to SRAM
-  input (+77.1 ps), the accumulate loop (+73.3 ps) and crossings have
-  margin, and need nothing.
+- Arithmetic, register to SRAM input and the operand bus (hold +10.6 to
+  +14.2 ps at FF). A later ECO round with a 12 ps aim would cover them.
+- SRAM reads (+115.6 ps), register to SRAM input (+83.4 ps), the accumulate
+  loop (+93.0 ps), the operand bus (+73.8 ps) and crossings have margin at
+  SS and need nothing.
