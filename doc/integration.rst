@@ -84,8 +84,8 @@ on M4 on the east and west edges and on M5 on the north and south edges.
 ``make views`` holds the abstract to the final database
 (``scripts/check_abstract.tcl``): every signal and supply pin with its layer
 and shapes, the outline against the die, and an obstruction on every layer
-that the layout uses. It passed on r54, the layout of release 2.2 (the flow
-and the views of commit ``1fb8ddb``), with all 190 pins and their 244
+that the layout uses. It passed on r64, the layout of release 2.3 (the flow
+and the views of commit ``20ece16``), with all 190 pins and their 244
 shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
 
 .. list-table::
@@ -94,7 +94,7 @@ shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
    * - ports
      - side
      - layer
-     - position in r54 (um)
+     - position in r64 (um)
    * - clk_core
      - north
      - M5
@@ -204,7 +204,7 @@ timing at FF of a sign-off run, whose output folder is given as ``OUT``::
 
     python3 scripts/port_latency_table.py build/kerava_srt/views/port_register_latency.csv OUT
 
-The figures are those of r54, the layout of release 2.2, with the latency
+The figures are those of r64, the layout of release 2.3, with the latency
 and the hold both timed on the SPEF of the views.
 
 .. list-table::
@@ -219,133 +219,194 @@ and the hold both timed on the SPEF of the views.
      - hold at FF (ps)
    * - m_axis_tdata
      - clk_core
-     - 306.0 to 309.3
-     - 231.0 to 233.5
-     - 189.1 to 191.2
-     - 70.7 to 74.0
-     - +68.0
+     - 365.6 to 370.0
+     - 276.4 to 282.2
+     - 225.6 to 232.6
+     - 10.0 to 14.4
+     - +75.2
    * - m_axis_tlast
      - clk_core
-     - 308.6 to 308.6
-     - 232.8 to 232.8
-     - 190.5 to 190.5
-     - 71.4 to 71.4
-     - +86.5
+     - 366.3 to 366.3
+     - 277.1 to 277.1
+     - 226.3 to 226.3
+     - 13.7 to 13.7
+     - +83.7
    * - m_axis_tready
      - clk_core
-     - 306.0 to 311.9
-     - 231.0 to 235.4
-     - 189.1 to 192.8
-     - 68.1 to 74.0
-     - +34.8
+     - 365.6 to 370.6
+     - 276.4 to 282.2
+     - 225.6 to 232.6
+     - 9.4 to 14.4
+     - +25.3
    * - m_axis_tvalid
      - clk_core
-     - 309.1 to 309.1
-     - 233.3 to 233.3
-     - 190.9 to 190.9
-     - 70.9 to 70.9
-     - +81.0
+     - 366.2 to 366.2
+     - 277.0 to 277.0
+     - 226.2 to 226.2
+     - 13.8 to 13.8
+     - +77.1
    * - rst_core_n
      - clk_core
-     - 307.4 to 307.4
-     - 228.2 to 228.2
-     - 183.4 to 183.4
-     - 72.6 to 72.6
-     - +41.2
+     - 367.1 to 367.1
+     - 280.1 to 280.1
+     - 230.7 to 230.7
+     - 12.9 to 12.9
+     - +25.6
    * - rst_core_n
      - clk_ingress
-     - 186.4 to 186.4
-     - 138.4 to 138.4
-     - 111.1 to 111.1
-     - 193.6 to 193.6
-     - +41.2
+     - 371.9 to 371.9
+     - 276.0 to 276.0
+     - 221.0 to 221.0
+     - 8.1 to 8.1
+     - +25.6
    * - rst_ingress_n
      - clk_core
-     - 307.5 to 307.5
-     - 228.4 to 228.4
-     - 183.5 to 183.5
-     - 72.5 to 72.5
-     - +102.1
+     - 367.3 to 367.3
+     - 280.3 to 280.3
+     - 230.9 to 230.9
+     - 12.7 to 12.7
+     - +27.7
    * - rst_ingress_n
      - clk_ingress
-     - 186.5 to 186.5
-     - 138.5 to 138.5
-     - 111.2 to 111.2
-     - 193.5 to 193.5
-     - +102.1
+     - 371.6 to 371.6
+     - 275.8 to 275.8
+     - 220.9 to 220.9
+     - 8.4 to 8.4
+     - +27.7
    * - s_axis_tdata
      - clk_ingress
-     - 181.2 to 182.5
-     - 134.9 to 136.0
-     - 108.7 to 110.0
-     - 197.5 to 198.8
-     - +19.9
+     - 369.0 to 371.1
+     - 274.3 to 275.8
+     - 220.0 to 221.6
+     - 8.9 to 11.0
+     - +25.6
    * - s_axis_tlast
      - clk_ingress
-     - 181.3 to 186.8
-     - 135.0 to 139.2
-     - 109.0 to 112.0
-     - 193.2 to 198.7
-     - +27.6
+     - 369.3 to 371.5
+     - 274.6 to 276.1
+     - 220.6 to 221.1
+     - 8.5 to 10.7
+     - +29.3
    * - s_axis_tready
      - clk_ingress
-     - 182.7 to 187.8
-     - 135.8 to 139.6
-     - 108.8 to 112.0
-     - 192.2 to 197.3
-     - +157.9
+     - 370.2 to 372.5
+     - 275.2 to 276.7
+     - 220.1 to 221.3
+     - 7.5 to 9.8
+     - +122.4
    * - s_axis_tvalid
      - clk_ingress
-     - 186.5 to 186.8
-     - 138.5 to 139.2
-     - 111.1 to 112.0
-     - 193.2 to 193.5
-     - +98.2
+     - 370.2 to 371.5
+     - 275.2 to 276.1
+     - 220.1 to 220.8
+     - 8.5 to 9.8
+     - +84.8
    * - scan_in
      - clk_core
-     - 305.1 to 311.5
-     - 228.5 to 236.1
-     - 183.7 to 195.2
-     - 68.5 to 74.9
-     - +28.4
+     - 363.9 to 371.0
+     - 274.4 to 283.9
+     - 223.6 to 234.4
+     - 9.0 to 16.1
+     - +23.8
    * - scan_in
      - clk_ingress
-     - 182.0 to 182.0
-     - 135.3 to 135.3
-     - 109.1 to 109.1
-     - 198.0 to 198.0
-     - +28.4
+     - 370.6 to 370.6
+     - 275.5 to 275.5
+     - 220.9 to 220.9
+     - 9.4 to 9.4
+     - +23.8
    * - scan_out
      - clk_core
-     - 305.3 to 311.1
-     - 226.2 to 237.9
-     - 180.4 to 196.5
-     - 68.9 to 74.7
-     - +60.0
+     - 364.1 to 377.6
+     - 274.2 to 284.5
+     - 223.2 to 232.0
+     - 2.4 to 15.9
+     - +64.0
    * - scan_out
      - clk_ingress
-     - 181.5 to 181.5
-     - 134.9 to 134.9
-     - 108.7 to 108.7
-     - 198.5 to 198.5
-     - +60.0
+     - 370.3 to 370.3
+     - 275.4 to 275.4
+     - 221.0 to 221.0
+     - 9.7 to 9.7
+     - +64.0
    * - timestamp
      - clk_core
-     - 307.3 to 313.0
-     - 232.1 to 236.9
-     - 190.5 to 195.3
-     - 67.0 to 72.7
-     - +20.4
+     - 369.3 to 372.0
+     - 280.9 to 283.2
+     - 231.5 to 233.3
+     - 8.0 to 10.7
+     - +19.7
 
-The block's registers are clocked earlier than a neighbour's at 380 ps: by
-67 to 77 ps on clk_core and by 192 to 199 ps on clk_ingress at SS. A
-neighbour's register then launches into the block that much later and
-captures from it that much later. The port budgets count from the block's
-mean arrival (`Port budgets`_), so you must either balance the chip's tree
-to the block's latency or take the difference out of the budgets at the
-chip. The ingress tree serves only 681 registers beside the west pins, so
-its latency is about half the core tree's. Neither tree was raised to
-380 ps, since the insertion target is a limit and not a value to meet.
+Every port register of both clocks lies in the window of 360 to 380 ps at
+SS under the neighbours' 380 ps: 363.9 to 377.6 ps on clk_core and 369.0 to
+372.5 ps on clk_ingress, 2.4 to 16.1 ps under the neighbours. Both trees
+were raised to it by a delay chain in the part that every sink shares
+(``doc/specification.rst``, Trunk delay), so you need no skew adjustment at
+the ports.
+
+The chip's view of each port group, timed against a neighbour register at
+380 ps at SS by ``make neighbour-timing`` on r64, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - setup at SS
+     - hold at FF
+   * - ingress stream inputs
+     - clk_ingress
+     - +534.8
+     - +36.5
+   * - ingress ready output
+     - clk_ingress
+     - +492.1
+     - +88.6
+   * - timestamp inputs
+     - clk_core
+     - +28.0
+     - +32.0
+   * - report stream outputs
+     - clk_core
+     - +124.0
+     - +39.4
+   * - report ready input
+     - clk_core
+     - +31.7
+     - +37.7
+   * - resets, rst_ingress_n
+     - clk_ingress
+     - +245.4
+     - +38.6
+   * - resets, rst_core_n
+     - clk_core
+     - +95.0
+     - +38.0
+   * - scan inputs
+     - clk_core
+     - +32.5
+     - +42.1
+   * - scan input 7
+     - clk_ingress
+     - +736.6
+     - +34.7
+   * - scan outputs
+     - clk_core
+     - +69.2
+     - +28.2
+   * - scan output 7
+     - clk_ingress
+     - +629.1
+     - +86.4
+
+These figures take each neighbour's tree with the same 5% derates as the
+block's and scale it to TT and FF by release 2.2's own tree ratios (286.7
+and 234.8 ps on clk_core, 282.8 and 228.5 ps on clk_ingress). You must
+still check both against the neighbours' own figures, and time the ports
+flat with their views, since a neighbour that scales otherwise at FF moves
+the output hold by the difference. The ranges of port register latency at
+SS that the budgets allow on r64 are 341.3 to 423.9 ps on clk_core and
+225.0 to 429.0 ps on clk_ingress (``runs/neighbour_timing.rst``).
 
 Port budgets
 ------------
@@ -456,7 +517,7 @@ The block has eight chains of SDFH scan flops, stitched by location after
 placement. No chain crosses between the clocks, so the chains need no
 lockup latch. The lengths and polarities below are those that the scan
 trace of the scan shift simulation (``make scan-sim``) reads from the final
-layout of run r54, release 2.2. Because the flops have an inverting output, the polarity
+layout of run r64, release 2.3. Because the flops have an inverting output, the polarity
 of a chain can change with each layout.
 
 .. list-table::
@@ -517,14 +578,15 @@ the latest. Note the following when you use the models:
 
 ``make views`` holds each model to the routed block within 2 ps or 1%,
 whichever is larger (``scripts/check_models.tcl``, ``runs/view_models.rst``).
-On r54 the check passed at every corner, and the worst figure of every
-group in the models lies within 0.63 ps of the block's. The layout tool
+On r64 the check passed at every corner, and the worst figure of every
+group in the models lies within 0.78 ps of the block's (the late
+clock-to-output of s_axis_tready at SS). On r54 that was 0.63 ps. The layout tool
 writes the models with each input of a gate timed alone, as the sign-off
 timer times it. Its default times the inputs that carry one signal as
 switching together, which on r22 made the model's hold at s_axis_tvalid up
 to 8.5 ps larger than the block's. The table gives the block's figures,
 which are the sign-off timer's, and the model's for the groups of r54 that
-came nearest the tolerance. Each figure is the worst over the group's bits
+came nearest the tolerance, as measured on release 2.2. Each figure is the worst over the group's bits
 and edges:
 
 .. list-table::
@@ -607,9 +669,9 @@ the same names (``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``), or point
 the ``[[macro]]`` entries at them, and time the block again with
 ``signoff run signoff/kerava_srt.toml --only timing`` and
 ``scripts/clock_report.tcl``. The table gives the margin that each macro
-type keeps on the release 2.2 layout (r54), in func mode, against the scaled
+type keeps on the release 2.3 layout (r64), in func mode, against the scaled
 views, from ``scripts/sram_paths.py`` on the sign-off run with the record
-(``runs/release_2_2.rst``). Each entry is the worst slack of that kind of
+(``runs/release_2_3.rst``). Each entry is the worst slack of that kind of
 path over the macro's interfaces, in ps. A real view that moves a figure by
 more than its margin needs a new layout, and a change of the macros' clock
 pin capacitance needs the clock report again, because the macro lead and
@@ -624,39 +686,40 @@ the 60 ps window rest on it.
      - input hold, SS / TT / FF
      - read hold, FF
    * - fakeram_256x64
-     - +212.9
-     - +77.1
-     - +41.9 / +35.3 / +11.0
-     - +77.0
+     - +162.9
+     - +83.4
+     - +42.5 / +37.2 / +11.2
+     - +83.0
    * - fakeregfile_128x64
-     - +270.7
-     - +107.5
-     - +21.8 / +25.9 / +12.8
-     - +87.7
+     - +280.1
+     - +107.6
+     - +55.8 / +42.0 / +15.0
+     - +91.7
    * - fakeram7_256x32
-     - +270.3
-     - +160.9
-     - +61.8 / +42.0 / +16.4
-     - +87.0
+     - +264.9
+     - +158.1
+     - +59.4 / +42.0 / +14.7
+     - +92.0
    * - fakeram7_128x64
-     - +88.3
-     - +192.2
-     - +54.8 / +39.1 / +15.1
-     - +115.5
+     - +115.6
+     - +162.4
+     - +63.7 / +44.5 / +18.1
+     - none
    * - fakeram7_64x28
-     - +283.3
-     - +216.2
-     - +65.4 / +44.7 / +17.4
-     - +93.5
+     - +283.8
+     - +213.5
+     - +57.2 / +41.4 / +18.0
+     - +90.3
 
 Every macro input is driven by a register beside the macro, and every read
 but the phasor banks' goes into a register first (``doc/specification.rst``,
 SRAM interfaces). The smallest setup margin is the phasor bank read, whose
-fixed latency keeps its half-select: it allows a read about 84 ps longer
-than 347.1 ps, about 24%, after the 5% derate. The register-to-SRAM paths
-allow a setup of about 173 ps at SS. The smallest hold margins are at the
-macro inputs at FF, where the store's 11.0 ps allows a hold of about 60 ps
-against 49.3 ps. Hold buffers mend a larger hold at the cost of a new ECO
+fixed latency keeps its half-select: it allows a read about 110 ps longer
+than 347.1 ps, about 32%, after the 5% derate. The register-to-SRAM paths
+allow a setup of about 180 ps at SS. The smallest hold margins are at the
+macro inputs at FF, where the store's 11.2 ps allows a hold of about 60 ps
+against 49.3 ps. A "none" means that no endpoint's worst path runs through
+those pins. Hold buffers mend a larger hold at the cost of a new ECO
 round.
 
 The macros are:
@@ -719,9 +782,9 @@ place of every existing instance and the clock tree must stay as they
 were, and the logic may differ only by buffers.
 
 The round aims at 8 ps, the hold margin of the flow's own repair, which
-routing still moves a few ends under. The round of release 2.2 (r54) added
-6 cells on ends under 8 ps at FF, and the worst hold at FF rose from 7.59 to
-8.05 ps. The round of release 2.1 (r29), aimed at 7 ps, added 4. ``runs/eco_hold.rst`` records
+routing still moves a few ends under. The round of release 2.3 (r64) added
+one cell on the one end under 8 ps at FF (+7.9 ps), and sign-off reads
++8.1 ps. The round of release 2.2 (r54) added 6 cells. The round of release 2.1 (r29), aimed at 7 ps, added 4. ``runs/eco_hold.rst`` records
 the round of release 1.1, which added 10 cells to r22.
 
 A later functional change can take the same round. Write its netlist patch
@@ -760,8 +823,10 @@ guide, and you must supply or check it at the chip:
        the chip's test patterns. They can change with each layout.
      - `Scan chains`_
    * - clock latency
-     - Balance the chip's registers that exchange data with the block to the
-       latency table, or take the difference out of the port budgets.
+     - Build the neighbours' trees to 380 ps at SS as planned, and check that
+       they scale to TT and FF as assumed (286.7 and 234.8 ps on clk_core,
+       282.8 and 228.5 ps on clk_ingress). Time the ports flat with the
+       neighbours' own views. The block's port registers need no balancing.
      - `Port register latency`_
    * - timing models
      - Read each corner's model with that corner's libraries, and time the

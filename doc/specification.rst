@@ -1153,17 +1153,20 @@ The port budgets alone ask for less. ``scripts/neighbour_timing.tcl``
 register at 380 ps instead of the block's mean, and gives for each group the
 range of port register latency at SS in which its setup at SS and its hold
 at FF stay met when the whole tree moves by one amount. On r54, the release
-2.2 layout, these ranges meet in 339.5 to 425.0 ps on clk_core and 206.5 to
-414.0 ps on clk_ingress (``runs/neighbour_timing.rst``), so the window above
+2.2 layout, these ranges meet in 339.5 to 424.9 ps on clk_core and 206.4 to
+413.9 ps on clk_ingress (``runs/neighbour_timing.rst``), so the window above
 binds.
 
 Only the neighbours' latency at SS is known. At TT and FF the neighbours are
-assumed to scale as this block's own tree does, to 380 ps times the ratio of
-the block's register mean at that corner to its mean at SS, for each clock.
-On r54 that is 286.7 and 234.8 ps for clk_core. Their trees are taken to see
-the same 5% early and late derates as the block's own. Both are assumptions,
-and the chip must check them against the neighbours' own figures
-(``doc/integration.rst``).
+assumed to scale as a tree of buffers does, by the ratios of release 2.2's
+own trees (r54), whose register means at TT and FF are 0.755 and 0.618 of
+the SS figure on clk_core and 0.744 and 0.601 on clk_ingress. A neighbour is
+then at 286.7 and 234.8 ps on clk_core and at 282.8 and 228.5 ps on
+clk_ingress. This block's own raised trees are no measure of the
+neighbours, because their trunk chains scale otherwise. The neighbours'
+trees are taken to see the same 5% early and late derates as the block's
+own. Both are assumptions, and the chip must check them against the
+neighbours' own figures (``doc/integration.rst``).
 
 Trunk delay
 ~~~~~~~~~~~
