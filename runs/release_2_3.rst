@@ -511,3 +511,59 @@ neighbour timing, and the views' abstract and model checks.
     cells: 4694 of 79187 cells SLVT, 5.93% (limit 25%)
     neighbour_timing: pass
     check models: pass
+
+CI from a clean clone
+---------------------
+
+``.ci/run`` in a clean clone of commit ``abbccd0``, with an empty home
+folder and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in
+the environment, passed all twelve steps in 30 min 16 s, beside the release
+run:
+
+.. code-block:: text
+
+    ci: bench PASS in 416 s
+    ci: throughput PASS in 379 s
+    ci: synth PASS in 11 s
+    ci: finish PASS in 216 s
+    ci: eco PASS in 188 s
+    ci: equiv PASS in 23 s
+    ci: early PASS in 152 s
+    ci: routed-check PASS in 387 s
+    ci: check-floorplan PASS in 17 s
+    ci: 12 passed, 0 failed
+
+Release run
+-----------
+
+The release run takes every check, compares the main figures with
+``runs/signoff.csv`` and asks that nothing be open. It ran on commit
+``abbccd0``, with the record committed and ``signoff/pending`` empty, beside
+the locked limits, on a build folder of the same layout whose stamps match
+that commit (the same DEFs byte for byte)::
+
+    signoff run signoff/kerava_srt.toml --release --out OUT -j 8
+
+It took 43 min 13 s, beside the CI run above:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 326 s
+    PASS  frozen       7 of 7 items passed, 372 s
+    PASS  clocks       16 of 16 items passed, 754 s
+    PASS  ir           2 of 2 items passed, 1804 s
+    PASS  drc          3 of 3 items passed, 2359 s
+    PASS  mutants      2 of 2 items passed, 2582 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the record's.
+
+Release 2.2 from its own commit
+-------------------------------
+
+A clean clone of ``0fe2a26``, the last commit of release 2.2, with an empty
+build folder, ran ``make eco views`` beside the fresh build below. Its final
+DEF equals r54's byte for byte, so release 2.2 stays buildable from its own
+commit.
