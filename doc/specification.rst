@@ -1173,18 +1173,18 @@ Trunk delay
 
 On r64 the tree builder leaves the clk_core port registers at about 325 ps
 and the clk_ingress ones at about 158 ps at SS. Both trees are raised to the
-window in the part that every sink shares, ahead of the point where the
-tree branches, so that internal paths keep the added delay in their common
-path and lose none of it to the derates. A chain of LVT buffers is inserted
-at the input of the trunk's last buffer for clk_core, in the band north of
-the trunk's end, and at the input of the root buffer at the west edge for
+window in the part that every sink shares, ahead of the point where the tree
+branches, so that internal paths keep the added delay in their common path
+and lose none of it to the derates. A chain of LVT buffers is inserted at
+the input of the trunk's last buffer for clk_core, in the band north of the
+trunk's end, and at the input of the root buffer at the west edge for
 clk_ingress, placed by ``flow/clock_tree.tcl`` from that buffer's own
 position. Each stage is placed one step farther north than the one before
 it, although it is inserted nearer the buffer, so the last stage drives back
-over the chain (about 10 um on clk_ingress, worth about 1 ps). The chain is added
-after the tree is built, so that the tree builder sees the design as without
-it. Built ahead of the tree (r55), the chain changed the tree, which then
-spread the clk_core port registers over 14.3 ps instead of 7.9.
+over the chain (about 10 um on clk_ingress, worth about 1 ps). The chain is
+added after the tree is built, so that the tree builder sees the design as
+without it. Built ahead of the tree (r55), the chain changed the tree, which
+then spread the clk_core port registers over 14.3 ps instead of 7.9.
 
 The chain is sized on the built tree. Stages of ``BUFx4_ASAP7_75t_L`` are
 added until the port registers' mean reaches its target, and the last two
@@ -1200,25 +1200,25 @@ the window with about 3 ps to spare at each end. Around their mean that
 range was 4.8 ps under to 9.0 ps over on clk_core (r63) and 1.1 ps under to
 5.4 ps over on clk_ingress (r59). The offset and the ratio are one
 measurement for both clocks, and on r64 the means came out 1.6 ps and 2.8 ps
-over their targets. On r64, the release 2.3 layout, the
-clk_core chain has two cells (``BUFx4_ASAP7_75t_L`` and
-``BUFx12f_ASAP7_75t_L``, 44.3 ps late in the estimate) and the clk_ingress
-chain nine (seven ``BUFx4_ASAP7_75t_L``, a ``BUFx16f_ASAP7_75t_L`` and a
+over their targets. On r64, the release 2.3 layout, the clk_core chain has
+two cells (``BUFx4_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_L``, 44.3 ps late
+in the estimate) and the clk_ingress chain nine (seven
+``BUFx4_ASAP7_75t_L``, a ``BUFx16f_ASAP7_75t_L`` and a
 ``BUFx12f_ASAP7_75t_L``, 224.2 ps). The ingress chain is the longer because
-the ingress tree serves only its 681 registers beside the west pins. A
-chain that is sized after the tree follows a tree that moves, since a tree
-that comes out later gets a shorter chain. It cannot follow a tree that
-comes out later than the window on its own. The tree builder gives such a
-tree on a placement that differs from r64's by a 3 um move of the ingress
-box (r65): 11 to 16 levels against 8 to 12, and port registers at 366.3 to
-381.6 ps with no chain at all (``runs/release_2_3.rst``).
+the ingress tree serves only its 681 registers beside the west pins. A chain
+that is sized after the tree follows a tree that moves, since a tree that
+comes out later gets a shorter chain. It cannot follow a tree that comes out
+later than the window on its own. The tree builder gives such a tree on a
+placement that differs from r64's by a 3 um move of the ingress box (r65):
+11 to 16 levels against 8 to 12, and port registers at 366.3 to 381.6 ps
+with no chain at all (``runs/release_2_3.rst``).
 
 A port register that the tree leaves more than 4 ps under the port
 registers' mean in the estimate is moved to the leaf net within 20 um,
 behind the same clock gate, that brings it nearest the mean. Where no such
 net serves, a ``BUFx12f_ASAP7_75t_L`` is put in front of its clock pin. The
-estimate reads such a register less early than the final extraction does,
-so the buffer goes in whatever the estimate makes of it. On r64 one scan
+estimate reads such a register less early than the final extraction does, so
+the buffer goes in whatever the estimate makes of it. On r64 one scan
 chain's last register (``u_parser.g_buffer[0].buffer_register[9]``) has such
 a buffer. It was 9.7 ps under the port registers' mean on r60 without it.
 
