@@ -567,3 +567,32 @@ A clean clone of ``0fe2a26``, the last commit of release 2.2, with an empty
 build folder, ran ``make eco views`` beside the fresh build below. Its final
 DEF equals r54's byte for byte, so release 2.2 stays buildable from its own
 commit.
+
+Fresh build with make signoff
+-----------------------------
+
+``make signoff`` ran in a fresh clone of commit ``76aa491`` with an empty
+build folder, outside ``/work`` so that no locked limits lay beside it, and
+ended with status 0 after 108 min 9 s, during which the release 2.2 rebuild
+above ran for its first 15 minutes. It rebuilt the layout from the RTL, ran
+the whole sign-off, the own checks, the throughput runs and the views'
+checks:
+
+.. code-block:: text
+
+    figures: bench_update_cycles=65704 synth_cells=64024 die_area_um2=63159 core_area_um2=59880 cell_area_um2=13461 wire_length_um=8.825e+05 power_mw=351.47 period_ns=0.7092 setup_slack_ns=0.030811 hold_slack_ns=0.008087 timed_endpoints=1.0661e+05 exceptions=14 excepted_endpoints=40378 max_delays_ns=12.744
+    SIGNOFF PASS kerava_srt: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    neighbour_timing: pass
+    throughput: 2 passed, 0 failed
+    check views: pass
+    check abstract: pass
+    check models: pass
+
+The lock check had nothing to compare there, which it reports as not
+applicable. Every figure equals the record's and the README's. The
+synthesized netlist, the base and ECO DEFs, the final netlist, the LEF, the
+three Liberty views and ``port_register_latency.csv`` equal the main
+build's byte for byte. The GDS has the same size and records, and differs
+only in the date stamps of its library and structure headers (the BGNLIB
+record and 366 BGNSTR records). The clock report, the cell and floorplan
+checks, the scan shift and the four-state simulation passed as well.
