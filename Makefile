@@ -473,6 +473,35 @@ neighbour-timing: $(NEIGHBOUR_DEF) $(SRAM_VIEW_FILES)
 	  SPEF_FAST=$(NEIGHBOUR_SPEF_FAST) NEIGHBOUR_RESULTS=$(NEIGHBOUR_RESULTS) \
 	  openroad -no_init -exit -threads 1 scripts/neighbour_timing.tcl
 
+# Placements that differ a little from the release's
+# Each variant of flow/config.mk's PLACEMENT_VARIANT is built through the ECO in a folder of its own,
+# with the same settings, and its clock tree is reported at the final extraction and timed against the
+# neighbours. make -j 3 variants builds them side by side.
+VARIANTS = ingress_north stitch_rows density
+VARIANT_DIR = build/variants
+
+.PHONY: variants tree-report
+
+variants: $(addprefix variant-,$(VARIANTS))
+
+variant-%:
+	$(MAKE) --no-print-directory eco tree-report BUILD=$(VARIANT_DIR)/$* PLACEMENT_VARIANT=$* SIGNOFF_OUT=$(VARIANT_DIR)/$*/signoff
+
+# Clock tree of the final layout at the final extraction, and the ports against the neighbours
+# Both are run, and the target fails if either failed.
+tree-report: $(FINAL_DEF) $(SRAM_VIEW_FILES)
+	mkdir -p $(BUILD)/tree_report
+	status=0; \
+	DESIGN=$(FINAL_DEF) SPEF_SLOW=$(FINAL_SPEF) SPEF_TYPICAL=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
+	  HANDOFF=$(abspath $(BUILD))/tree_report/port_register_latency.csv \
+	  openroad -exit -no_init scripts/clock_report.tcl 2>&1 | tee $(BUILD)/tree_report/clock_report.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	DESIGN=$(FINAL_DEF) SPEF=$(FINAL_SPEF) openroad -exit -no_init -threads 4 scripts/clock_summary.tcl 2>&1 | tee $(BUILD)/tree_report/clock_summary.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) --no-print-directory neighbour-timing 2>&1 | tee $(BUILD)/tree_report/neighbour_timing.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
+
 signoff: eco $(VIEW_FILES)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(TOP) -j 4
 	$(MAKE) --no-print-directory own-checks

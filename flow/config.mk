@@ -53,6 +53,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets.tcl
 
 # Placement
+# PLACEMENT_VARIANT names a placement that differs a little from the release's, for the runs that show
+# whether the clock tree's insertion stays put (make variants): ingress_north moves the ingress box 3 um
+# north, stitch_rows turns the scan chains in rows of 6 um instead of 5, and density asks the placer for
+# 0.62 instead of 0.60. Unset, the release placement is built.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_guides.tcl
 # Placement, resizing and the repair before the tree time the clocks as the tree will leave them
@@ -63,7 +67,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PIN_SPAN_UM = 40
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = $(if $(filter density,$(PLACEMENT_VARIANT)),0.62,0.60)
+export SCAN_STITCH_ROW_UM = $(if $(filter stitch_rows,$(PLACEMENT_VARIANT)),6.0,5.0)
+export INGRESS_BOX_SHIFT_UM = $(if $(filter ingress_north,$(PLACEMENT_VARIANT)),3,0)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -43,7 +43,7 @@ set height $::env(PIN_SPAN_UM)
 set density 0.5
 set width [expr {$area / $density / $height}]
 set box_x0 [expr {[$core xMin] / double($dbu)}]
-set box_y0 [expr {$west_top / 2 - $height / 2}]
+set box_y0 [expr {$west_top / 2 - $height / 2 + $::env(INGRESS_BOX_SHIFT_UM)}]
 
 # Move the write side into the box after global placement
 # The members keep their order in x and in y, spread evenly over the box, and the detailed placer

@@ -69,10 +69,11 @@ dict for {root flops} $domains {
 }
 
 # Order one chain up the west half of its stripe and back down the east half
-# Both ends then lie at the south edge, beside the scan ports.
+# Both ends then lie at the south edge, beside the scan ports. The chain turns in rows of the stitch's
+# row height.
 proc order_chain {flops} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set row [expr {5.0 * $dbu}]
+  set row [expr {$::env(SCAN_STITCH_ROW_UM) * $dbu}]
   set by_x [lsort -integer -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
   set up [lrange $by_x 0 [expr {$half - 1}]]
