@@ -594,6 +594,96 @@ extraction, and the area of trial runs was not read.
      - 0
      - not read
      - leaves of 24 on r65's placement: skew 58.2 ps, greatest pin 389.9 ps; not kept
+   * - r68 (``tree_top_levels.rst``)
+     - ECO
+     - +23.1
+     - 0
+     - +7.7
+     - not read
+     - 0
+     - not read
+     - fixed top levels, taps aligned by their mean: skew 70.4 ps, greatest pin 382.5 ps; not kept
+   * - r69 to r71
+     - tree, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - r68 on the three placements: FLW 937, port registers at 374.0 to 391.6 ps before any trunk delay
+   * - r72, r73
+     - tree, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - tree builder allowed on the top-level nets: FLW 937, port registers at 396.8 and 411.8 ps
+   * - r74 (``tree_top_levels.rst``)
+     - ECO
+     - +43.6
+     - 0
+     - +6.4
+     - not read
+     - 0
+     - not read
+     - taps aligned by their latest pin: greatest pin 377.3 ps, lead met at every corner, skew 70.4 ps, 8 port registers under 360 ps; not kept
+   * - r75 to r77
+     - ECO, stops off
+     - +23.0 to +26.5
+     - 0
+     - -3.2 to +6.2
+     - not read
+     - 0
+     - not read
+     - r74 on the three placements: greatest pin 368.7 to 385.8 ps, skew 67.9 to 82.1 ps
+   * - r78 to r82
+     - tree, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - trunk delay by the latest pin, port taps after it: FLW 937 and 946, and a fault of the port-tap step
+   * - r83 (``tree_stability.rst``)
+     - ECO
+     - +30.8
+     - 0
+     - +7.9
+     - not read
+     - 0
+     - 13,461
+     - release flow with the placement switch: final DEF byte-equal to r64
+   * - r84
+     - ECO, stop off
+     - +28.2
+     - 0
+     - +7.9
+     - not read
+     - 0
+     - not read
+     - ingress_north: FLW 937 as r65; measured, greatest pin 383.1 ps
+   * - r85
+     - ECO
+     - +26.0
+     - 0
+     - +7.1
+     - not read
+     - 0
+     - not read
+     - stitch_rows: greatest pin 396.4 ps, skew 70.0 ps
+   * - r86
+     - ECO
+     - +18.5
+     - 0
+     - +6.8
+     - not read
+     - 0
+     - not read
+     - density: greatest pin 395.3 ps, skew 68.8 ps
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.
