@@ -202,8 +202,8 @@ the estimate, about 30 ps over the final extraction.
      - 221.1 to 356.4
      - the gates that span the core set the latest branch
    * - each tap a clock of its own while the tree is built
-     - 430.5 to 471.3 (regions)
-     - every tap balanced within 3 ps, 60 ps later
+     - 424.2 to 471.3
+     - most taps balanced within 5 ps, but the mean 60 ps later
 
 What would come next
 --------------------
