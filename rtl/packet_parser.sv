@@ -655,8 +655,14 @@ module packet_parser (
                     || (state == PARSE_REGISTERS && take_beat && write_count == 4'd8 && ing_last)
                     || (state == PARSE_DRAIN && take_beat && ing_last);
 
+  // The parser waits in PARSE_CLASSIFY for the answer even after a stop, so
+  // only the first stopped cycle there counts.
   assign cut_event = ing_stop
-                   && ((state == PARSE_START)
+                   && (state == PARSE_DECODE
+                       || state == PARSE_DROP_HEADER
+                       || (state == PARSE_CLASSIFY && !stopped_in_classify)
+                       || state == PARSE_CONFIG_WAIT
+                       || state == PARSE_START
                        || (state == PARSE_STREAM && !final_taken)
                        || (state == PARSE_TABLE && !final_taken)
                        || state == PARSE_REGISTERS

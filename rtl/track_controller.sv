@@ -605,7 +605,11 @@ module track_controller #(
           capture_ready[u] <= 1'b0;
         end
 
-        if (queue_push && queue_push_ue == 2'(u) && !update_drop[u]) begin
+        // Below three lanes the least recent choice must see every occasion
+        // captured in one cycle, so each is queued as it is captured.
+        if (LANES < 3 && capture_now[u] && captured_ports != 4'd0) begin
+          queued[u] <= 1'b1;
+        end else if (LANES >= 3 && queue_push && queue_push_ue == 2'(u) && !update_drop[u]) begin
           queued[u] <= 1'b1;
         end else if ((start_now && start_ue == 2'(u)) || update_drop[u]) begin
           queued[u] <= 1'b0;
