@@ -225,7 +225,7 @@ early: $(SRAM_VIEW_FILES)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
 bench: $(SRAM_VIEW_FILES)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
 
 # Own checks
 model-test:
@@ -426,9 +426,10 @@ ir-estimate:
 	done
 
 # Routed layout against its limits
-# Router DRC and slack in both modes; a miss fails unless signoff/pending lists it.
+# Router DRC, slack in both modes, macro placement and the supply connections; a miss fails unless
+# signoff/pending lists it.
 routed-check: $(SRAM_VIEW_FILES)
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only routing,slack --out $(SIGNOFF_OUT)/routed -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only routing,slack,macros,grid --out $(SIGNOFF_OUT)/routed -j $(SIGNOFF_JOBS)
 
 # Full sign-off from the RTL
 # Rebuilds the layout to the GDS and its views, runs the whole sign-off, then the own target scripts,
