@@ -309,14 +309,15 @@ xcheck:
 BENCH_SIMULATE = tools/bench.sh
 BENCH_FILES = $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tb/axis_monitor.sv tb/kerava_srt_tb.sv
 THROUGHPUT_LANES = 1 2
+THROUGHPUT_RUNS = $(foreach lanes,$(THROUGHPUT_LANES),throughput_g$(lanes)) least_recent_g1
 THROUGHPUT_DIR = $(BUILD)/throughput
 
 .PHONY: throughput
 
 throughput:
 	@passed=0; failed=0; \
-	for lanes in $(THROUGHPUT_LANES); do \
-	  run=throughput_g$$lanes; \
+	for run in $(THROUGHPUT_RUNS); do \
+	  lanes=$${run##*_g}; \
 	  dir=$(THROUGHPUT_DIR)/$$run; \
 	  mkdir -p $$dir; \
 	  rm -f $$dir/sim.log $$dir/check.log; \
@@ -325,7 +326,7 @@ throughput:
 	  $(BENCH_SIMULATE) $$dir $$run $(BENCH_FILES) tb/throughput_lanes.sv +test=$$run +lanes=$$lanes 2>&1 \
 	    | tee $$dir/sim.log; \
 	  bench=$${PIPESTATUS[0]}; \
-	  python3 tb/check_throughput.py $$dir/sim.log 2>&1 | tee $$dir/check.log; \
+	  python3 tb/check_throughput.py $$dir/sim.log --case tests/cases/$${run%_g*} 2>&1 | tee $$dir/check.log; \
 	  check=$${PIPESTATUS[0]}; \
 	  if [ $$bench -eq 0 ] && grep -q '^BENCH PASS' $$dir/sim.log && [ $$check -eq 0 ]; then \
 	    echo "throughput: $$run PASS in $$(( $$(date +%s) - start )) s"; \

@@ -45,7 +45,7 @@
       "+test=reset_ingress",
       "+test=reset_core",
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_table",
+      "+test=reset_table,reset_waiting",
       "+test=interleaved",
       "+test=missing",
       "+test=reinit",

@@ -25,6 +25,10 @@ RATE_MAX = (1 << 23) - 1
 THROUGHPUT_FIRST = 200
 THROUGHPUT_OCCASIONS = 12
 
+# Occasions of the least recent case: UE 0 alone, then rounds of all four UEs
+LEAST_RECENT_FIRST = 20
+LEAST_RECENT_ROUNDS = 4
+
 # Beam port gains and phases in turns
 PORT_GAINS = [1.0, 0.85, 0.7, 0.9]
 PORT_PHASES = [0.0, 0.31, 0.62, 0.87]
@@ -165,10 +169,16 @@ class Case:
             self.model.check_order = index not in self.relaxed
             self.model.beat(flags, data)
 
-        # Compare the reports at the other lane counts
+        # Compare the reports at the other lane counts. Below three lanes
+        # occasions closed together run least recently updated UE first, so
+        # only the reports themselves must agree there, not their order.
         for lanes in OTHER_LANES:
-            other = km.Model(lanes, check_timing=False, check_order=False)
-            expect(other.run(self.beats) == self.model.reports, "%s gives other reports with %d lanes" % (self.name, lanes))
+            other = km.Model(lanes, check_timing=False, check_order=False).run(self.beats)
+            if lanes < 3:
+                same = sorted(other) == sorted(self.model.reports)
+            else:
+                same = other == self.model.reports
+            expect(same, "%s gives other reports with %d lanes" % (self.name, lanes))
         return self.model.reports
 
     def write(self, directory, reports):
@@ -478,8 +488,63 @@ def throughput():
     return case, reports
 
 
+def reset_waiting():
+    case = Case("reset_waiting", 113)
+    case.setup([Channel(2, 150.0, 56)], recentre=300)
+    cut = km.RESET_INGRESS
+
+    # Cut the first block of occasion 19 on an idle pipeline while its header is classed
+    for position in range(6, 10):
+        case.block(2, 0, 19, reset=(position, cut))
+
+    # Cut a block whose header waits for a free RE half behind two blocks of 512 REs
+    case.block(2, 0, 19, count=512)
+    case.block(2, 1, 19, count=512)
+    case.block(2, 2, 19, count=512, reset=(6, cut))
+
+    # Cut a register packet that waits behind the update of occasion 19, which its header closed. Applied, its
+    # writes would disable UE 2.
+    writes = [(0x02, 0x0F), (0x01, 0x44), (0x30, 0), (0x32, 0x10000), (0x00, 1), (0x03, 1), (0x33, 0x100), (0x31, 0)]
+    case.registers(writes, reset=(6, cut), relax=True)
+
+    # Cut both table loads behind the same update. Taken, either would leave its table not valid.
+    for kind in (km.INGRESS_TABLE, km.IDFT_TABLE):
+        case.packet(km.table_packet(kind, sine_entries()), reset=(6, cut))
+
+    # Report every cut in occasion 20
+    case.occasion([2], 20, count=8)
+    reports = case.run()
+    expect([field(report, 0, 36, 16) for report in reports] == [19, 20], "occasions 19 and 20")
+    expect([field(report, 0, 54, 4) for report in reports] == [0x3, 0xF], "ports 0 and 1 of 19, all of 20")
+    expect([field(report, 4, 0, 32) for report in reports] == [8 << 16] * 2, "eight cut and none dropped in both")
+    return case, reports
+
+
+def least_recent():
+    case = Case("least_recent", 114)
+    channels = [Channel(ue, 60.0 + 110 * ue, 24 + 16 * ue) for ue in range(km.UES)]
+    case.setup(channels, recentre=300)
+
+    # Update UE 0 alone, so that UE 1 is the least recently updated
+    first = LEAST_RECENT_FIRST
+    case.occasion([0], first, count=64, schedule=True)
+
+    # Send one block of each UE in UE order, once a sounding period, and close the four occasions together once
+    # the blocks are written
+    for occasion in range(first + 1, first + 1 + LEAST_RECENT_ROUNDS):
+        for ue in range(km.UES):
+            case.block(ue, 0, occasion, count=64, wait=ue == 0, schedule=ue == 0)
+        case.registers([(0x90, 0)], wait=True, relax=True)
+    reports = case.run()
+    expect(len(reports) == 1 + km.UES * LEAST_RECENT_ROUNDS, "one report a UE and occasion")
+    together = case.model.closed_together
+    expect(len(together) == LEAST_RECENT_ROUNDS and all(waited and len(closed) == km.UES for waited, closed in together),
+           "each round closes four occasions together after a wait")
+    return case, reports
+
+
 CASES = [workload, doppler, reset_ingress, reset_core, reset_both, reset_table, interleaved, missing, reinit,
-         bad_packets, recentre, throughput]
+         bad_packets, recentre, throughput, reset_waiting, least_recent]
 
 
 def main():

@@ -17,6 +17,7 @@ BLOCK = 1
 REGISTERS = 2
 INGRESS_TABLE = 3
 IDFT_TABLE = 4
+CONFIGURATION = (REGISTERS, INGRESS_TABLE, IDFT_TABLE)
 
 # Sizes
 UES = 4
@@ -46,6 +47,20 @@ CUT_MIN_POSITION = 6
 # A timestamp change must come this many beats after the last header that
 # latched one, because that header may still wait behind the FIFO.
 TIMESTAMP_MIN_DISTANCE = 16
+
+# A header that waits at the parser holds the 8-entry FIFO, so no more than
+# this many beats of its packet, header included, are surely taken before the
+# stream stalls.
+WAITING_BEATS = 8
+
+# An update runs for at least 49,152 MAC cycles (G = 4), about 17,000
+# clk_ingress cycles. The updates that a configuration header waits behind
+# are taken as still running while the stream has spent fewer clk_ingress
+# cycles than this since they were queued, with 4 a beat (the gaps of a run
+# with a seed included) and 64 a reset pulse.
+RUNNING_BUDGET = 4096
+BEAT_COST = 4
+RESET_COST = 64
 
 # Report beat 3 bits [59:42] hold the cycle count, which is not modelled
 REPORT_MASK = [MASK64, MASK64, MASK64, MASK64 & ~(((1 << 18) - 1) << 42), MASK64]
@@ -194,6 +209,9 @@ class Packet:
         self.payload = []
         self.dropped = False
         self.start = None
+        self.behind = []
+        self.table = None
+        self.table_valid = False
 
 
 class Model:
@@ -203,6 +221,7 @@ class Model:
             raise ValueError("lane count %d outside 1 to 4" % lanes)
         self.lanes = lanes
         self.dropped_updates = set(dropped_updates)
+        self.closed_together = []
         self.check_timing = check_timing
         self.check_order = check_order
         self.reports = []
@@ -238,6 +257,11 @@ class Model:
         self.updates_since_wait = 0
         self.recent_blocks = []
         self.recentred = set()
+        self.running = []
+        self.running_spent = 0
+
+        # UEs from the least recently updated, UE 0 first out of reset
+        self.recency = list(range(UES))
 
     def hazard(self, kind, message):
         enabled = self.check_timing if kind == "timing" else self.check_order
@@ -272,6 +296,7 @@ class Model:
             self.recent_blocks = []
             self.recentred = set()
             self.last_latch_beat = None
+            self.running = []
 
         # Drive the timestamp port
         if flags & OCCASION:
@@ -282,6 +307,7 @@ class Model:
             self.timestamp = (((data >> 38) & MASK16) * TIMESTAMP_STEP) & MASK32
 
         # Accept the beat
+        self.spend(BEAT_COST)
         position = self.position
         self.position = 0 if last else position + 1
         if self.ingress_discarding:
@@ -296,13 +322,34 @@ class Model:
         if reset_ingress or reset_core:
             self.reset(reset_ingress, reset_core, position, last)
 
+    def spend(self, cycles):
+        self.running_spent += cycles
+        if self.running_spent > RUNNING_BUDGET:
+            self.forget_running()
+
+    # The updates may still run, but no longer surely
+    def forget_running(self):
+        self.updates_since_idle = max(self.updates_since_idle, len(self.running))
+        self.running = []
+
     def reset(self, reset_ingress, reset_core, position, last):
+        packet = self.packet
         if position == 0 or last:
             self.hazard("timing", "reset on the first or last beat of a packet")
-        if self.packet is None or not self.packet.waited:
+
+        # A cut counts the same wherever a block's header is at the parser. A
+        # configuration header that waits behind running updates is surely not
+        # taken yet, while one that did not wait for an idle block may be taken
+        # or not, which decides whether a table load cleared its valid bit.
+        waiting = packet is not None and packet.kind in CONFIGURATION and bool(packet.behind) and bool(self.running)
+        block = packet is not None and packet.kind == BLOCK and not packet.dropped
+        if packet is None or not (packet.waited or waiting or (block and reset_ingress and not reset_core)):
             self.hazard("timing", "reset in a packet whose header did not wait for an idle block")
         if reset_ingress and position < CUT_MIN_POSITION:
             self.hazard("timing", "ingress reset before the header surely reached the parser")
+        if waiting and position >= WAITING_BEATS:
+            self.hazard("timing", "reset after the FIFO may have stalled, so the updates may end first")
+        self.spend(RESET_COST)
 
         # Clear the core, or cut the packet at the parser
         if reset_core:
@@ -320,12 +367,16 @@ class Model:
             self.source_skipping = not last
 
     def count_event(self, name):
-        if self.updates_since_idle:
+        if self.updates_since_idle > len(self.running):
             self.hazard("timing", "%s packet while an earlier report may not be formed" % name)
         if name == "cut":
             self.cut = min(self.cut + 1, COUNTER_MAX)
         else:
             self.dropped = min(self.dropped + 1, COUNTER_MAX)
+
+        # Updates that surely still run form their reports after the count
+        for index in self.running:
+            self.reports[index][4] = (self.cut << 16) | self.dropped
 
     def cut_packet(self):
         packet = self.packet
@@ -334,6 +385,12 @@ class Model:
             return
         if packet.dropped:
             self.hazard("order", "cut of a packet that is already dropped")
+
+        # A header cut while it waits was never taken, so a table keeps its valid bit
+        if packet.kind in CONFIGURATION and packet.behind and self.running:
+            if packet.table is not None:
+                packet.table.valid = packet.table_valid
+            self.updates_since_idle = len(self.running)
         self.count_event("cut")
         self.packet = None
 
@@ -355,10 +412,14 @@ class Model:
             self.packet = None
 
     def open_packet(self, packet):
+        if packet.kind in CONFIGURATION:
+            self.open_configuration(packet)
+            return
+
+        # Only a chain of cut configuration packets keeps the updates surely running
+        self.forget_running()
         if packet.kind == BLOCK:
             self.open_block(packet)
-        elif packet.kind in (REGISTERS, INGRESS_TABLE, IDFT_TABLE):
-            self.open_configuration(packet)
         else:
             self.drop(packet)
 
@@ -374,6 +435,10 @@ class Model:
     def finish_packet(self, packet):
         if packet.dropped:
             return
+
+        # A whole configuration packet is taken only once the pipeline is idle
+        if packet.kind in CONFIGURATION:
+            self.running = []
         if packet.kind == BLOCK:
             self.finish_block(packet)
         elif packet.kind == REGISTERS:
@@ -395,20 +460,37 @@ class Model:
             self.hazard("order", "configuration packet while a block may still be in flight")
 
         # Close every open occasion, then wait for an idle pipeline
+        closed = []
         for ue, track in enumerate(self.tracks):
             if track.has_current and not track.closed:
+                if any(track.valid[track.current % SLOTS]):
+                    closed.append((ue, track.current))
                 self.close_occasion(ue, "configuration")
         if len(self.queue) > 1:
             self.hazard("order", "one configuration packet closes several occasions")
+        if len(closed) > 1:
+            self.closed_together.append((packet.waited, closed))
+        first = len(self.reports)
+        earlier = self.updates_since_idle > len(self.running)
         self.run_updates()
+
+        # The header waits behind the updates that it queued and behind those
+        # that surely still run. Earlier updates that may have ended leave
+        # nothing certain.
+        queued = list(range(first, len(self.reports)))
+        if not earlier and (queued or self.running):
+            if not self.running:
+                self.running_spent = 0
+            self.running = self.running + queued
+            packet.behind = list(self.running)
         self.updates_since_idle = 0
         self.recent_blocks = []
         self.recentred = set()
 
-        if packet.kind == INGRESS_TABLE:
-            self.ingress_table.valid = False
-        elif packet.kind == IDFT_TABLE:
-            self.idft_table.valid = False
+        if packet.kind in (INGRESS_TABLE, IDFT_TABLE):
+            packet.table = self.ingress_table if packet.kind == INGRESS_TABLE else self.idft_table
+            packet.table_valid = packet.table.valid
+            packet.table.valid = False
 
     def apply_registers(self, payload):
         restarted = set()
@@ -607,11 +689,16 @@ class Model:
 
     def run_updates(self):
         while self.queue:
+            # Below three lanes the least recently updated UE goes first
+            if self.lanes < 3:
+                self.queue.sort(key=lambda waiting: self.recency.index(waiting.ue))
             job = self.queue.pop(0)
 
             # Skip an update that the block dropped at its deadline
             if (job.ue, job.occasion) in self.dropped_updates:
                 continue
+            self.recency.remove(job.ue)
+            self.recency.append(job.ue)
             recentred = self.update(job)
             self.updates_since_idle += 1
             self.updates_since_wait += 1

@@ -205,6 +205,51 @@ def test_drop_behind_an_update_is_rejected():
         case.run()
 
 
+def waiting_case(words, position):
+    case = gc.Case("waiting", 10)
+    case.setup([gc.Channel(2, 150.0, 56)], recentre=300)
+    case.block(2, 0, 20)
+    case.block(2, 1, 20)
+    case.packet(words, reset=(position, km.RESET_INGRESS), relax=True)
+    case.occasion([2], 21, count=8)
+    return case
+
+
+def test_cut_behind_a_running_update_counts_in_its_report():
+    reports = waiting_case(km.register_packet([(0x30, 0)] * 8), 6).run()
+    assert [field(report, 0, 36, 16) for report in reports] == [20, 21]
+    assert [field(report, 4, 16, 16) for report in reports] == [1, 1]
+
+
+def test_table_cut_behind_a_running_update_stays_valid():
+    case = waiting_case(km.table_packet(km.IDFT_TABLE, gc.sine_entries()), 7)
+    reports = case.run()
+    assert case.model.idft_table.valid
+    assert field(reports[1], 0, 54, 4) == 0xF
+
+
+def test_cut_after_the_fifo_may_stall_is_rejected():
+    with pytest.raises(km.CaseHazard):
+        waiting_case(km.table_packet(km.IDFT_TABLE, gc.sine_entries()), 8).run()
+
+
+def test_table_cut_with_nothing_to_wait_behind_is_rejected():
+    case = gc.Case("hazard", 11)
+    case.setup([gc.Channel(2, 150.0, 56)])
+    case.packet(km.table_packet(km.INGRESS_TABLE, gc.sine_entries()), reset=(6, km.RESET_INGRESS))
+    with pytest.raises(km.CaseHazard):
+        case.run()
+
+
+def test_least_recently_updated_ue_first_below_three_lanes():
+    case, _ = gc.least_recent()
+    order = {}
+    for lanes in (1, 3):
+        reports = km.Model(lanes, check_timing=False, check_order=False).run(case.beats)
+        order[lanes] = [field(report, 0, 58, 2) for report in reports[1:5]]
+    assert order == {1: [1, 2, 3, 0], 3: [0, 1, 2, 3]}
+
+
 # Committed cases
 
 @pytest.mark.parametrize("name", CASE_NAMES)

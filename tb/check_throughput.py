@@ -119,7 +119,41 @@ def compare_reports(dump, beats, occasions, ues, problems):
         problems.append("reports leave in another order than the model's queue order")
     say("%d of %d reports match the model" % (matched, len(reported)))
     print("FIGURE dropped_updates %d" % len(dropped), flush=True)
-    return reported
+    return reported, model.closed_together
+
+
+# Occasions that one configuration packet closes together after a wait, below three lanes. The stimulus closes them
+# on an idle array, so the first update starts at once and is never dropped, and the rest start one after another in
+# least recent order until one waits past its deadline.
+def check_least_recent(lanes, together, reported, problems):
+    if lanes >= 3:
+        return
+    for waited, closed in together:
+        if not waited:
+            continue
+        members = set(closed)
+        names = " ".join("%d/%d" % key for key in closed)
+        ran = [index for index, key in enumerate(reported) if key in members]
+        if not ran:
+            problems.append("no update ran of the occasions closed together (UE/occasion) %s" % names)
+            continue
+
+        # Rank the UEs by their last update before the group, UE 0 first out of reset
+        recency = list(range(km.UES))
+        for ue, _ in reported[:ran[0]]:
+            recency.remove(ue)
+            recency.append(ue)
+        order = sorted((ue for ue, _ in closed), key=recency.index)
+        started = [reported[index][0] for index in ran]
+        say("closed together (UE/occasion) %s: updated %s, least recently updated first %s"
+            % (names, ues_named(started), ues_named(order)))
+        if started != order[:len(started)]:
+            problems.append("closed together (UE/occasion) %s: updated %s, where least recent order gives %s"
+                            % (names, ues_named(started), ues_named(order[:len(started)])))
+
+
+def ues_named(ues):
+    return ("UE " if len(ues) == 1 else "UEs ") + ", ".join(str(ue) for ue in ues)
 
 
 def check_windows(dump, occasions, ues, reported, problems):
@@ -152,7 +186,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the reports of a throughput run against the model.")
     parser.add_argument("log", help="simulation log, whose lines that begin with 'dump: ' are read")
     parser.add_argument("--case", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
-                                                       "cases", "throughput"))
+                                                       "cases", "throughput"),
+                        help="the case without its suffix, throughput by default")
     arguments = parser.parse_args()
 
     problems = []
@@ -165,7 +200,8 @@ def main():
     if dump["lanes"] in UPDATE_WINDOW and occasions:
         if dump["end"] is not None:
             say("the testbench run ended as %s with %d errors" % dump["end"])
-        reported = compare_reports(dump, beats, occasions, ues, problems)
+        reported, together = compare_reports(dump, beats, occasions, ues, problems)
+        check_least_recent(dump["lanes"], together, reported, problems)
         check_windows(dump, occasions, ues, reported, problems)
 
     for problem in problems:

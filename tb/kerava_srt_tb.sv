@@ -135,12 +135,14 @@ module kerava_srt_tb;
   int          first_update_cycles = -1;
   logic [31:0] timestamp_next = '0;
   logic [63:0] report_beat [5];
+  real         watchdog_end_ns = 0.0;
+  bit          watchdog_fixed = 1'b0;
   int unsigned ingress_state = 32'h1;
   int unsigned core_state = 32'h1;
   int          report_stall = 0;
   bit          quiet_resets = 1'b0;
 
-  // occasion schedule and report dump of the throughput runs
+  // occasion schedule and report dump of the throughput and least recent runs
   bit          throughput = 1'b0;
   bit          dump_closed = 1'b0;
   int          scheduled_count = 0;
@@ -479,10 +481,12 @@ module kerava_srt_tb;
     return due;
   endfunction
 
+  // Which reports come out of a run whose reports depend on timing is not known ahead, so such a run waits for an
+  // idle block alone.
   task automatic wait_idle(input int line);
     int due;
     int quiet;
-    due = reports_due(line);
+    due = throughput ? 0 : reports_due(line);
     $display("[tb] waiting for %0d reports and an idle block, %0d in", due, beats_received / 5);
     wait (!reset_busy);
     forever begin
@@ -804,20 +808,31 @@ module kerava_srt_tb;
       ingress_step();
   endtask
 
-  // Stop a hung run. The limit gives each report, and three more, a slow update and a drain, and adds four core
-  // cycles a beat.
-  task automatic watchdog();
+  // Give each case of a run its own time. The limit gives each report, and three more, a slow update and a drain,
+  // and adds four core cycles a beat. +watchdog_us=N sets one limit for the whole run instead.
+  task automatic extend_watchdog();
     int limit;
-    if (!$value$plusargs("watchdog_us=%d", limit)) begin
+    if (watchdog_fixed)
+      return;
+    if ($value$plusargs("watchdog_us=%d", limit)) begin
+      watchdog_fixed = 1'b1;
+      watchdog_end_ns = limit * 1000.0;
+    end else begin
       if (throughput)
         limit = int'(((scheduled_count + 3) * SOUNDING_PERIOD + SETUP_CYCLES) * period_from_plusargs() / 1000.0);
       else
         limit = int'(((report_count + 3) * (update_bound + drain_cycles) + 4 * stim_count)
                       * period_from_plusargs() / 1000.0) + 20;
+      watchdog_end_ns = $realtime + limit * 1000.0;
     end
-    $display("[tb] watchdog at %0d us", limit);
-    #(limit * 1000.0);
-    fail($sformatf("watchdog: the run is still going after %0d us", limit));
+    $display("[tb] watchdog at %0d us", int'(watchdog_end_ns / 1000.0));
+  endtask
+
+  // Stop a hung run
+  task automatic watchdog();
+    while ($realtime < watchdog_end_ns)
+      #(watchdog_end_ns - $realtime);
+    fail($sformatf("watchdog: the run is still going after %0d us", int'(watchdog_end_ns / 1000.0)));
     if (throughput) begin
       end_throughput("watchdog");
       $display("BENCH FAIL: %0d errors", errors);
@@ -826,14 +841,49 @@ module kerava_srt_tb;
     $finish;
   endtask
 
+  // Split +test=NAME,NAME into its tests
+  function automatic void split_tests(input string list, ref string tests [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // Choose the case of a test. The runs below three lanes whose reports depend on timing are named after their
+  // case and lane count, and dump their reports for the check after the simulation.
+  function automatic bit choose_case(input string name);
+    throughput = name == $sformatf("throughput_g%0d", lanes) || name == $sformatf("least_recent_g%0d", lanes);
+    case (name)
+      "workload", "doppler", "reset_ingress", "reset_core", "reset_both", "reset_table",
+      "interleaved", "missing", "reinit", "bad_packets", "recentre", "reset_waiting":
+        case_name = name;
+      "crossing":
+        case_name = "reset_ingress";
+      default: begin
+        if (!throughput)
+          return 1'b0;
+        case_name = name.substr(0, name.len() - 4);
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
   // Main sequence
   initial begin : main
+    string list;
+    string tests [$];
     longint span;
+    int reports_checked;
 
     // Assertions in the design judge nothing until the first reset has acted.
     $assertoff;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    split_tests(list, tests);
     if ($value$plusargs("seed=%d", seed))
       backpressure = 1'b1;
     ingress_state = xorshift(seed * 32'h9e37_79b9 + 32'h1234_5677) | 32'h1;
@@ -846,82 +896,97 @@ module kerava_srt_tb;
       update_least = MAC_CYCLES_ONE_LANE / lanes;
       update_bound = update_least + UPDATE_CYCLES_SLACK;
     end
-    throughput = test_name == $sformatf("throughput_g%0d", lanes);
-    case (test_name)
-      "workload", "doppler", "reset_ingress", "reset_core", "reset_both", "reset_table",
-      "interleaved", "missing", "reinit", "bad_packets", "recentre":
-        case_name = test_name;
-      "crossing":
-        case_name = "reset_ingress";
-      default: begin
-        if (throughput) begin
-          case_name = "throughput";
-        end else begin
-          fail($sformatf("unknown test %s at %0d lanes", test_name, lanes));
-          $finish;
-        end
+    reports_checked = 0;
+
+    // Check the list before the first test. A list holds only tests that stop at their first failure.
+    foreach (tests[index]) begin
+      if (!choose_case(tests[index])) begin
+        fail($sformatf("unknown test %s at %0d lanes", tests[index], lanes));
+        $finish;
       end
-    endcase
-    void'($value$plusargs("case=%s", case_name));
-    $display("[tb] test %s, case %s, %s", test_name, case_name,
-             backpressure ? $sformatf("gaps and backpressure from seed %0d", seed) : "no gaps");
-
-    // load the case
-    load_case(case_name);
-    if (throughput) begin
-      $display("dump: lanes %0d", lanes);
-      $display("[tb] %0d occasions scheduled %0d core cycles apart", scheduled_count, SOUNDING_PERIOD);
-    end
-    fork
-      watchdog();
-    join_none
-
-    // reset both domains
-    $display("[tb] reset of both domains for %0d clk_ingress cycles", RESET_CYCLES);
-    reset_busy = 1'b1;
-    #(RESET_CYCLES * INGRESS_PERIOD_NS);
-    rst_ingress_n = 1'b1;
-    rst_core_n = 1'b1;
-    reset_busy = 1'b0;
-    $asserton;
-    ingress_step();
-
-    // run the reset loops first in the crossing test
-    if (test_name == "crossing") begin
-      quiet_resets = 1'b1;
-      crossing_pass(1'b0, 1'b1, "rst_core_n");
-      crossing_pass(1'b1, 1'b1, "both resets");
-      crossing_pass(1'b1, 1'b0, "rst_ingress_n");
-      quiet_resets = 1'b0;
-      if (beats_received != 0)
-        fail("a report came out of the reset loops");
-      cut_slack = CROSSING_OFFSETS;
-      $display("[tb] crossing: %0d resets done, %0d first beats taken as tready rose", resets_pulsed, taken_at_release);
+      if (throughput && tests.size() > 1) begin
+        throughput = 1'b0;
+        fail($sformatf("test %s dumps its reports for a check of its own, so it runs alone", tests[index]));
+        $finish;
+      end
     end
 
-    // drive the case and check its reports
-    run_case();
-    if (throughput) begin
-      finish_throughput();
-      end_throughput("complete");
-    end else begin
-      finish_case();
-    end
+    // Run the tests in turn, each on its own case after a reset of both domains
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      void'(choose_case(test_name));
+      if (tests.size() == 1)
+        void'($value$plusargs("case=%s", case_name));
+      $display("[tb] test %s, case %s, %s", test_name, case_name,
+               backpressure ? $sformatf("gaps and backpressure from seed %0d", seed) : "no gaps");
 
-    // measure the workload
-    if (test_name == "workload") begin
-      span = last_report_cycle - first_beat_cycle;
-      $display("[tb] workload: %0d reports in %0d core cycles, %0d core cycles a report", report_count, span,
-               report_count > 0 ? span / report_count : 0);
-      $display("FIGURE update_cycles %0d", max_update_cycles);
-      if (report_count == 0)
-        fail("the workload expects no reports");
-      if (max_update_cycles > update_bound)
-        fail($sformatf("an update took %0d cycles, over the bound of %0d", max_update_cycles, update_bound));
+      // load the case
+      load_case(case_name);
+      beats_received = 0;
+      cut_slack = 0;
+      if (throughput) begin
+        $display("dump: lanes %0d", lanes);
+        $display("[tb] %0d occasions scheduled %0d core cycles apart", scheduled_count, SOUNDING_PERIOD);
+      end
+      extend_watchdog();
+
+      // reset both domains
+      if (index == 0) begin
+        fork
+          watchdog();
+        join_none
+        $display("[tb] reset of both domains for %0d clk_ingress cycles", RESET_CYCLES);
+        reset_busy = 1'b1;
+        #(RESET_CYCLES * INGRESS_PERIOD_NS);
+        rst_ingress_n = 1'b1;
+        rst_core_n = 1'b1;
+        reset_busy = 1'b0;
+        $asserton;
+      end else begin
+        $display("[tb] pulsing rst_ingress_n and rst_core_n ahead of test %s", test_name);
+        pulse_reset(1'b1, 1'b1);
+      end
+      ingress_step();
+
+      // run the reset loops first in the crossing test
+      if (test_name == "crossing") begin
+        quiet_resets = 1'b1;
+        crossing_pass(1'b0, 1'b1, "rst_core_n");
+        crossing_pass(1'b1, 1'b1, "both resets");
+        crossing_pass(1'b1, 1'b0, "rst_ingress_n");
+        quiet_resets = 1'b0;
+        if (beats_received != 0)
+          fail("a report came out of the reset loops");
+        cut_slack = CROSSING_OFFSETS;
+        $display("[tb] crossing: %0d resets done, %0d first beats taken as tready rose", resets_pulsed,
+                 taken_at_release);
+      end
+
+      // drive the case and check its reports
+      run_case();
+      if (throughput) begin
+        finish_throughput();
+        end_throughput("complete");
+      end else begin
+        finish_case();
+      end
+      reports_checked = reports_checked + beats_received / 5;
+
+      // measure the workload
+      if (test_name == "workload") begin
+        span = last_report_cycle - first_beat_cycle;
+        $display("[tb] workload: %0d reports in %0d core cycles, %0d core cycles a report", report_count, span,
+                 report_count > 0 ? span / report_count : 0);
+        $display("FIGURE update_cycles %0d", max_update_cycles);
+        if (report_count == 0)
+          fail("the workload expects no reports");
+        if (max_update_cycles > update_bound)
+          fail($sformatf("an update took %0d cycles, over the bound of %0d", max_update_cycles, update_bound));
+      end
     end
 
     $display("[tb] %0d beats taken, %0d reports checked, %0d resets, %0d core cycles", beats_accepted,
-             beats_received / 5, resets_pulsed, core_cycle);
+             reports_checked, resets_pulsed, core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

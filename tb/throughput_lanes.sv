@@ -1,4 +1,4 @@
-// Lane counts of the throughput runs
+// Lane counts of the runs below three lanes
 
 config throughput_g1;
   design kerava_srt_tb;
@@ -18,4 +18,9 @@ endconfig
 config throughput_g4;
   design kerava_srt_tb;
   instance kerava_srt_tb.dut use #(.LANES(4));
+endconfig
+
+config least_recent_g1;
+  design kerava_srt_tb;
+  instance kerava_srt_tb.dut use #(.LANES(1));
 endconfig
