@@ -502,13 +502,15 @@ Modes
    * - scan shift
      - ``shift.sdc``
      - 1 while shifting
-     - 1
+     - 1, held by case analysis
      - 100 MHz on both
 
-test_mode opens every clock gate and passes each reset pin straight to its
-registers, past the synchronizers. You must therefore hold both resets high
-while you shift. The shift constraints hold neither scan_en nor test_mode at
-a constant, so every path from them is timed.
+test_mode drives the SE pin of every clock gate, which opens the gate, and
+the bypass of every reset synchronizer, which passes the reset pin straight
+to its registers. You must therefore hold both resets high while you shift.
+The shift constraints hold test_mode and both resets at 1 by case analysis,
+and the functional ones hold test_mode at 0, so no mode times a path from
+test_mode. You must change test_mode only while both clocks are stopped.
 
 Scan chains
 -----------

@@ -161,7 +161,8 @@ Report packets
 --------------
 
 Each update that runs gives one report of five beats, with tlast on beat 4.
-At G = 3 and 4 reports leave in the order that their occasions were queued.
+At G = 3 and 4 reports leave in the order that the update queue takes their
+occasions (see the specification, Occasions and valid bits).
 At G below 3 the waiting update of the least recently updated UE starts
 first, and an update that waits past its deadline is dropped and gives no
 report (see the specification, Update deadline at G below 3).
@@ -238,9 +239,9 @@ Resets
    * - event
      - seen at the ports
    * - rst_ingress_n low
-     - s_axis_tready low within 3 clk_ingress cycles; the packet in progress at the parser is counted as cut; reports continue
+     - s_axis_tready low within 3 clk_ingress cycles; the packet in progress at the parser, from the cycle that its header reaches the parser, and while it waits there, to its last beat, is counted as cut, not as dropped; reports continue
    * - rst_core_n low
-     - s_axis_tready low within 3 clk_ingress cycles; m_axis_tvalid low within 4 clk_core cycles
+     - s_axis_tready low within 3 clk_ingress cycles; m_axis_tvalid low within 4 clk_core cycles; a packet cut by it is not counted
    * - both resets high again
      - s_axis_tready high within 24 clk_ingress cycles; after rst_core_n alone, the rest of a cut packet is accepted and discarded up to its last beat
 
@@ -263,7 +264,7 @@ Requests that meet
      - the write waits until the update ends. At G below 3 a waiting update is dropped at its deadline, and the write goes on.
    * - Doppler array
      - updates of several UEs
-     - they start in the order that their occasions were queued. At G below 3 the least recently updated UE's update starts first, and one that waits past its deadline is dropped.
+     - they start in the order that the update queue takes their occasions. At G below 3 the least recently updated UE's update starts first, and one that waits past its deadline is dropped.
    * - configuration registers
      - a configuration packet and earlier blocks or updates
      - the packet waits until the pipeline is idle
@@ -284,7 +285,7 @@ Requests that meet
      - ping-pong; the array waits if the scan is not done
    * - track state
      - track update and an occasion's ramp latch
-     - the ramp is latched at the occasion's first block; a re-centring applies from the next occasion
+     - the ramp is latched at the occasion's first block; a re-centring applies from the first occasion whose ramp is latched after the track write
    * - occasion
      - a block of a closed occasion
      - the block is late and dropped

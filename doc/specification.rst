@@ -120,6 +120,8 @@ Data flow
 Data enters on the west edge, flows east and leaves on the east edge. The
 despreader takes one RE per core cycle (1.41 GRE/s), above the 983 MRE/s peak
 of the 64-bit stream at 491.52 MHz, so it never throttles the stream.
+``s_axis_tready`` can still drop for a few cycles while a block's header is
+classed.
 
 Ingress stream and packets
 --------------------------
@@ -164,11 +166,11 @@ table load of the wrong length leaves its table not valid.
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Register writes are held in the parser and applied together at the
-packet's last beat, so a cut packet changes nothing. A table load clears the
-table's valid bit when its header is taken, writes the entries as they
-arrive, and sets the valid bit at its last beat if the packet has exactly 128
-payload beats.
+Register writes are held in the parser and applied in order at the packet's
+last beat, so the later of two writes to one address stands and a cut packet
+changes nothing. A table load clears the table's valid bit when its header
+is taken, writes the entries as they arrive, and sets the valid bit at its
+last beat if the packet has exactly 128 payload beats.
 
 A configuration packet (types 2, 3 and 4) closes every open occasion (see
 below) and then waits at the parser until the pipeline is idle: no block in
@@ -216,7 +218,7 @@ ignored.
    * - 0x10 + 16u
      - UE_ENABLE
      - [0]
-     - UE u is tracked; blocks of a disabled UE are dropped
+     - UE u is tracked; blocks of a disabled UE are dropped, and its occasion, slots and track are kept
    * - 0x11 + 16u
      - UE_ZC_STEP
      - [24:0]
@@ -249,29 +251,31 @@ between its occasion number and the UE's current one as a signed 16-bit value:
 
 The timestamp at the ``timestamp`` port is latched in the cycle that the
 header of an occasion's first block is taken. The slot of occasion ``n`` is
-``n mod 16``. Each slot has one valid bit per port, set only when that port's
-whole block has been written to the store. An occasion closes when all four
-ports of it are valid, when its UE's next occasion starts, or when a
-configuration packet reaches the parser. A closed occasion is queued for an
-update once every block of it that reached the parser earlier has been
-written or dropped, and only if at least one of its ports is valid, so a
-partial occasion is updated and reported too. At G below 3 this holds only
-if the update is not dropped at its deadline (see Update deadline at G
-below 3). A block of a port that is already valid in the current occasion
-overwrites it.
+``n mod 16``. Each slot has one valid bit per port, set only when that
+port's whole block has been written to the store. An occasion closes when a
+block of each of its four ports has been taken with the right length, when
+its UE's next occasion starts, or when a configuration packet reaches the
+parser. A closed occasion is queued for an update once every block of it
+that reached the parser earlier has been written or dropped, and only if at
+least one of its ports is valid, so a partial occasion is updated and
+reported too. At G below 3 this holds only if the update is not dropped at
+its deadline (see Update deadline at G below 3). A block of a port that the
+current occasion already holds overwrites it.
 
-A block that starts an occasion is classed, and its timestamp and ramp are
-latched, when its header is read. It closes the current occasion, clears
-the slots and starts its own occasion only when its last beat is taken with
-the right length. A block that is cut, or that proves too short or too
-long, therefore changes nothing but the counters of cut and dropped
-packets. A configuration header, by contrast, takes effect when it is
-read, before the rest of its packet, and closes the open occasions even if
-its packet is dropped later. Occasions closed together by one
-configuration packet are queued in UE order. At G = 3 and 4 updates run in
-the order their occasions were queued. At G below 3 some are dropped, and
-the rest run least recently updated UE first (see Update deadline at G
-below 3).
+A block that starts an occasion waits at the parser until every earlier
+block of its UE has been written. Only then is its header taken, and its
+timestamp and ramp latched. It closes the current occasion, clears the slots
+and starts its own occasion only when its last beat is taken with the right
+length. A block that is cut, or that proves too short or too long, therefore
+changes nothing but the counters of cut and dropped packets. A configuration
+header, by contrast, takes effect when it is read, before the rest of its
+packet, and closes the open occasions even if its packet is dropped later.
+Occasions closed together by one configuration packet are queued as their
+blocks are written. At G = 3 and 4 the update queue takes one queued
+occasion a cycle, lowest UE first, from the cycle after it is queued, and
+updates run in the order it takes them. At G below 3 some are dropped, and
+the rest run least recently updated UE first (see Update deadline at G below
+3).
 
 The delay ramp
 ~~~~~~~~~~~~~~
@@ -447,7 +451,7 @@ Updates
 An update of occasion ``n`` of UE ``u`` computes, for each of the 64 window bins
 and each hypothesis ``h`` = 0 to 95, the power over the four ports of the
 coherent sum over the 16 slots. Hypothesis ``h`` is ``(h - 48) x 31.25 Hz``.
-The valid bits of the UE are captured when the occasion closes. A sample
+The valid bits of the UE are captured when the occasion is queued. A sample
 whose slot and port are not valid counts as zero. Age ``a`` is
 ``(n - slot) mod 16``, so age 0 is the newest occasion.
 
@@ -549,8 +553,9 @@ occasion n with ramp ``R(n)``:
 The track is re-centred when the arrival leaves the window's centre: if
 ``|A - R(n)|`` as a signed 25-bit value exceeds ``RECENTRE << 16``, then
 ``B = A``, ``D = V``, ``n0 = n``, and every slot of the UE becomes not valid. If
-the UE's next occasion has already started, its remaining blocks are
-processed but set no valid bit. The report marks the re-centring.
+the ramp of the UE's next occasion was latched before the track write, that
+occasion's blocks are processed but set no valid bit, and it does not close
+on its four ports. The report marks the re-centring.
 
 Reports
 -------
@@ -580,11 +585,11 @@ Sizes and margins
      - 983 against 1,410 MRE/s
      - two REs a beat at 491.52 MHz, one RE a core cycle
    * - IDFT time per block of 512 REs
-     - 16,400 cycles
+     - 16,400 cycles, 16,404 from one block to the next
      - 32 passes of 512 cycles and the pipeline fill
    * - IDFT time per occasion
-     - 262,400 cycles, 186 us of 250 us
-     - 16 blocks
+     - 262,464 cycles, 186 us of 250 us
+     - 16 blocks, one every 16,404 cycles
    * - MAC cycles per update
      - 65,536 at G = 3
      - 64 bins x 96 hypotheses x 4 ports x 8 cycles / G
@@ -710,7 +715,7 @@ reset.
      - what it clears
      - what survives
    * - rst_ingress_n
-     - ingress port, packet tracking, both FIFO sides; the parser drops the packet in progress and counts it as cut
+     - ingress port, packet tracking, both FIFO sides, and the packet in progress at the parser, which is counted as cut (see ``doc/interface.rst``, Resets)
      - configuration, tables, tracks, valid bits, counters, the store and reports
    * - rst_core_n
      - every core register, both FIFO sides, both table valid bits
