@@ -167,9 +167,10 @@ proc raise_tree {clock target_ps offset_ps} {
     if {$added >= $wanted} break
   }
 
-  # Size the last two stages, or the only one
+  # Size the last three stages, or all of them
+  # Sizing only two left a gap: two stages reached 53.9 ps at most and three 61.4 ps at least (r90).
   if {[llength $stages]} {
-    set sized [lrange $stages end-1 end]
+    set sized [lrange $stages end-2 end]
     set combinations {{}}
     foreach inst $sized {
       set longer {}
@@ -313,16 +314,28 @@ proc trim_port_registers {clock limit_ps reach_um} {
     }
 
     # Delay the register's clock where no leaf net serves
-    # The estimate reads an early port register less early than the final extraction does (r60: 4.4 ps
-    # under the mean against 9.7 ps), so the cell goes in whatever the estimate makes of it.
-    incr delayed
+    # The cell adds about 20 ps, so it stays only where it brings the register nearer the mean. A
+    # register a few ps early would otherwise end far above the mean (r87: 5.8 ps under it in the
+    # estimate, 385.0 ps at SS with the cell, where its leaf net's other registers reached 362 ps).
     set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]clock_delay
     set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [list $pin] -buffer_cell $::env(CLOCK_PORT_TRIM_CELL) \
       -location [list $x $y] -buffer_name $name -net_name $name]]
+    set delayed_arrival [late_mean [list $pin]]
+    if {abs($delayed_arrival - $mean) >= abs($reached - $mean)} {
+      set buffer_net [[$buffer findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      puts [format "clock tree: %s left at %.1f ps, a cell would take it to %.1f ps, port registers' mean %.1f ps" \
+        [get_full_name $pin] $reached $delayed_arrival $mean]
+      continue
+    }
+    incr delayed
     [[$buffer findITerm Y] getNet] setSigType CLOCK
     set_dont_touch [get_cells [$buffer getName]]
     puts [format "clock tree: %s from %.1f to %.1f ps behind %s, port registers' mean %.1f ps" \
-      [get_full_name $pin] $arrival [late_mean [list $pin]] [$buffer getName] $mean]
+      [get_full_name $pin] $reached $delayed_arrival [$buffer getName] $mean]
   }
   puts "clock tree: $moved early $clock port registers moved to later leaf nets, $delayed delayed by a cell"
 }

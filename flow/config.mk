@@ -91,10 +91,14 @@ export CLOCK_MAX_SKEW_PS = 25
 # mean to the target at SS, within the 360 to 380 ps window (doc/specification.rst, Trunk delay). The
 # offsets are those of r58, by which the estimate after the tree reads the port registers' mean late
 # arrival later than the final extraction's mid arrival. On r58 the chain's late delay in the estimate
-# was 1.07 times the mid delay that it added in the final extraction.
-export CLOCK_CORE_PORT_TARGET_PS = 366.8
+# was 1.07 times the mid delay that it added in the final extraction. The targets lie low in the
+# window. On r87 to r91 the final means came out 3.2 to 4.2 ps over the clk_core target and 5.4 to
+# 8.4 ps over the clk_ingress one, and the latest clk_core registers 12.1 to 13.2 ps above the port
+# registers' mean, which the chain moves with every other sink. The clk_core target puts the earliest
+# port register and the latest register of r98 1.8 and 1.2 ps inside the window.
+export CLOCK_CORE_PORT_TARGET_PS = 362.7
 export CLOCK_CORE_ESTIMATE_OFFSET_PS = 29.9
-export CLOCK_INGRESS_PORT_TARGET_PS = 367.5
+export CLOCK_INGRESS_PORT_TARGET_PS = 363.0
 export CLOCK_INGRESS_ESTIMATE_OFFSET_PS = 20.0
 export CLOCK_DELAY_LATE_RATIO = 1.07
 export CLOCK_DELAY_STAGE_CELL = BUFx4_ASAP7_75t_L
@@ -104,9 +108,12 @@ export CLOCK_DELAY_TOLERANCE_PS = 5
 
 # Port registers left early by the tree
 # A port register more than the trim limit under the port registers' mean in the estimate is moved to
-# the leaf net within reach (um) that brings it nearest the mean, or else delayed by the trim cell.
-export CLOCK_PORT_TRIM_PS = 4
-export CLOCK_PORT_TRIM_REACH_UM = 20
+# the leaf net within reach (um) that brings it nearest the mean, or else delayed by the trim cell if
+# that brings it nearer. A move is kept only where it brings the register nearer, so the limit is low.
+# On r91 the nearest later leaf net behind the same gate as a scan chain's first register at the south
+# edge lay 29 um away.
+export CLOCK_PORT_TRIM_PS = 2
+export CLOCK_PORT_TRIM_REACH_UM = 30
 export CLOCK_PORT_TRIM_CELL = BUFx12f_ASAP7_75t_L
 
 # Clock budget before the tree, in ps
