@@ -671,6 +671,9 @@ Changes since the freeze:
    * - ``f1523e9``, ``5bff238``, ``b631c70``
      - a register at every SRAM macro pin whose latency is free, and a register after every such read (SRAM interfaces)
      - ``runs/worst_paths.rst`` and the margin table of ``doc/integration.rst`` for release 2.1: the SRAM classes kept about 21 ps at SS on scaled views, in logic between macro pins and their registers, which a real view about 6% slower would take. The change was reviewed against the specification alone (``doc/design_review.rst``, row P1), whose fault ``5bff238`` mends
+   * - ``9aa5572``
+     - a stop counts the packet as cut in every parser state that holds its header, ``PARSE_CLASSIFY`` in its first stopped cycle only; below three lanes an occasion is queued in the cycle that it is captured
+     - ``reset_waiting`` and ``least_recent_g1`` failing on the frozen RTL: a packet cut while its header waited at the parser or was classed went uncounted, and at one lane occasions closed together started lowest UE first, so UE 0 took every round
 
 Clocks, resets and modes
 ------------------------
@@ -1176,56 +1179,58 @@ neighbours' own figures (``doc/integration.rst``).
 Trunk delay
 ~~~~~~~~~~~
 
-On r64 the tree builder leaves the clk_core port registers at about 325 ps
-and the clk_ingress ones at about 158 ps at SS. Both trees are raised to the
-window in the part that every sink shares, ahead of the point where the tree
-branches, so that internal paths keep the added delay in their common path
-and lose none of it to the derates. A chain of LVT buffers is inserted at
-the input of the trunk's last buffer for clk_core, in the band north of the
-trunk's end, and at the input of the root buffer at the west edge for
-clk_ingress, placed by ``flow/clock_tree.tcl`` from that buffer's own
-position. Each stage is placed one step farther north than the one before
-it, although it is inserted nearer the buffer, so the last stage drives back
-over the chain (about 10 um on clk_ingress, worth about 1 ps). The chain is
-added after the tree is built, so that the tree builder sees the design as
-without it. Built ahead of the tree (r55), the chain changed the tree, which
-then spread the clk_core port registers over 14.3 ps instead of 7.9.
+On r98, the release 2.4 layout, the tree builder leaves the clk_core port
+registers at about 311 ps and the clk_ingress ones at about 162 ps at SS.
+Both trees are raised to the window in the part that every sink shares,
+ahead of the point where the tree branches, so that internal paths keep the
+added delay in their common path and lose none of it to the derates. A
+chain of LVT buffers is inserted at the input of the trunk's last buffer for
+clk_core, in the band north of the trunk's end, and at the input of the root
+buffer at the west edge for clk_ingress, placed by ``flow/clock_tree.tcl``
+from that buffer's own position. Each stage is placed one step farther north
+than the one before it, although it is inserted nearer the buffer, so the
+last stage drives back over the chain (about 10 um on clk_ingress, worth
+about 1 ps). The chain is added after the tree is built, so that the tree
+builder sees the design as without it. Built ahead of the tree (r55), the
+chain changed the tree, which then spread the clk_core port registers over
+14.3 ps instead of 7.9.
 
 The chain is sized on the built tree. Stages of ``BUFx4_ASAP7_75t_L`` are
-added until the port registers' mean reaches its target, and the last two
+added until the port registers' mean reaches its target, and the last three
 stages are then sized to come nearest it, each time on the estimate of the
-placed wires. The estimate reads the port registers later than the final
-extraction by an offset that was measured once (r58), and the chain's late
-delay in it is 1.07 times the delay that it adds at the end. The flow stops
-when the chain cannot bring the predicted mean within 5 ps of its target.
-The targets for the port registers' mean at SS are 366.8 ps on clk_core and
-367.5 ps on clk_ingress. Each was set from built trees so that the range
-from the earliest port register to the latest register of the tree lies in
-the window with about 3 ps to spare at each end. Around their mean that
-range was 4.8 ps under to 9.0 ps over on clk_core (r63) and 1.1 ps under to
-5.4 ps over on clk_ingress (r59). The offset and the ratio are one
-measurement for both clocks, and on r64 the means came out 1.6 ps and 2.8 ps
-over their targets. On r64, the release 2.3 layout, the clk_core chain has
-two cells (``BUFx4_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_L``, 44.3 ps late
-in the estimate) and the clk_ingress chain nine (seven
-``BUFx4_ASAP7_75t_L``, a ``BUFx16f_ASAP7_75t_L`` and a
-``BUFx12f_ASAP7_75t_L``, 224.2 ps). The ingress chain is the longer because
-the ingress tree serves only its 681 registers beside the west pins. A chain
-that is sized after the tree follows a tree that moves, since a tree that
-comes out later gets a shorter chain. It cannot follow a tree that comes out
-later than the window on its own. The tree builder gives such a tree on a
-placement that differs from r64's by a 3 um move of the ingress box (r65):
-11 to 16 levels against 8 to 12, and port registers at 366.3 to 381.6 ps
-with no chain at all (``runs/release_2_3.rst``).
+placed wires. Sizing only the last two left a gap between 53.9 ps, the most
+that two stages give, and 61.4 ps, the least that three give (r90). The
+estimate reads the port registers later than the final extraction by an
+offset that was measured once (r58), and the chain's late delay in it is
+1.07 times the delay that it adds at the end. The flow stops when the chain
+cannot bring the predicted mean within 5 ps of its target.
 
-A port register that the tree leaves more than 4 ps under the port
-registers' mean in the estimate is moved to the leaf net within 20 um,
+The targets for the port registers' mean at SS are 362.7 ps on clk_core and
+363.0 ps on clk_ingress. They were set from the trees built on the release
+netlist (r87 to r98), whose final means came out 3.2 to 4.2 ps over the
+clk_core target and 5.4 to 8.4 ps over the clk_ingress one. On clk_core the
+range from the earliest port register to the latest register of the tree
+is 17 to 19 ps of the window's 20, because the chain moves every sink and
+the latest registers lie 12 to 14 ps above the port registers' mean. On r98
+the range keeps 1.8 ps to the window's lower end and 1.2 ps to the cap. The
+clk_core chain has three cells (``BUFx12f_ASAP7_75t_L`` and two
+``BUFx16f_ASAP7_75t_L``, 55.8 ps late in the estimate) and the clk_ingress
+chain eight ``BUFx4_ASAP7_75t_L`` (215.3 ps). The ingress chain is the
+longer because the ingress tree serves only its 681 registers beside the
+west pins. A chain that is sized after the tree follows a tree that moves,
+since a tree that comes out later gets a shorter chain. It cannot follow a
+tree that comes out later than the window on its own, and it cannot narrow
+the tree's own spread.
+
+A port register that the tree leaves more than 2 ps under the port
+registers' mean in the estimate is moved to the leaf net within 30 um,
 behind the same clock gate, that brings it nearest the mean. Where no such
-net serves, a ``BUFx12f_ASAP7_75t_L`` is put in front of its clock pin. The
-estimate reads such a register less early than the final extraction does, so
-the buffer goes in whatever the estimate makes of it. On r64 one scan
-chain's last register (``u_parser.g_buffer[0].buffer_register[9]``) has such
-a buffer. It was 9.7 ps under the port registers' mean on r60 without it.
+net serves, a ``BUFx12f_ASAP7_75t_L`` is put in front of its clock pin if
+that brings the register nearer the mean. The cell adds about 20 ps, so it
+stays out of a register that is only a few ps early. On r98 two clk_core
+port registers are moved, ``u_store.g_macro[24].chip_enable`` and the scan
+chain's first register ``u_parser.reg_wr_data[12]``, both to a leaf net
+about 29 um away, and none gets a cell.
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~

@@ -325,7 +325,7 @@ extraction, and the area of trial runs was not read.
      - 12,929
      - the clock budget of r29's tree in placement and a repair before the tree, with the clock gates moved to their registers and ten split; -5.4 ps after the tree, but the split gates could not be proved equal to the RTL, so it was not taken
    * - r33 (``placed_timing.rst``)
-     - clock tree
+     - tree, stopped
      - -170.7 (after the tree, before its repair)
      - -352
      - not routed
@@ -370,7 +370,7 @@ extraction, and the area of trial runs was not read.
      - not kept
      - a region of the ingress write side during global placement rearranges the whole core; dropped
    * - r41 (``ingress_fifo.rst``)
-     - clock tree
+     - tree, stopped
      - -6.4 (after the tree)
      - -6
      - +8.1 (after the tree)
@@ -379,7 +379,7 @@ extraction, and the area of trial runs was not read.
      - not kept
      - the write side moved to its pins after global placement; the core tree takes a deeper shape, 336.1 to 388.9 ps in the tree builder's report
    * - r42 (``ingress_fifo.rst``)
-     - clock tree
+     - tree, stopped
      - +2.0 (after the tree)
      - 0
      - +7.9 (after the tree)
@@ -388,7 +388,7 @@ extraction, and the area of trial runs was not read.
      - not kept
      - r29's scripts at four threads give r29's placement and tree
    * - r43 (``ingress_fifo.rst``)
-     - clock tree
+     - tree, stopped
      - +1.6 (after the tree)
      - 0
      - +8.0 (after the tree)
@@ -397,7 +397,7 @@ extraction, and the area of trial runs was not read.
      - not kept
      - box filled to a third, positions scaled by extent; the entries land partly below the box
    * - r44 (``ingress_fifo.rst``)
-     - clock tree
+     - tree, stopped
      - -12.7 (after the tree)
      - -13
      - +5.3 (after the tree)
@@ -406,7 +406,7 @@ extraction, and the area of trial runs was not read.
      - not kept
      - the write side spread by rank over a box filled to a third; clk_ingress 141.4 to 152.7 ps, but the core tree takes the deeper shape
    * - r45 (``ingress_fifo.rst``)
-     - clock tree
+     - tree, stopped
      - -50.5 (after the tree)
      - -902
      - +8.0 (after the tree)
@@ -424,7 +424,7 @@ extraction, and the area of trial runs was not read.
      - 13,327
      - the write side spread by rank over a box filled to half beside the ingress pins; clk_ingress 174.7 to 185.7 ps, clk_core skew 54.1 ps
    * - r47 (``ingress_fifo.rst``)
-     - clock tree
+     - tree, stopped
      - -29.1 (after the tree)
      - -277
      - +6.2 (after the tree)
@@ -684,6 +684,96 @@ extraction, and the area of trial runs was not read.
      - 0
      - not read
      - density: greatest pin 395.3 ps, skew 68.8 ps
+   * - r87
+     - ECO
+     - +54.9
+     - 0
+     - +6.6
+     - not read
+     - 0
+     - not read
+     - parser and queue mended (``9aa5572``), release 2.3's flow: trim cell took a scan chain's first register to 385.0 ps, 87 sinks over 380 ps
+   * - r88
+     - ECO
+     - +42.7
+     - 0
+     - +6.9
+     - not read
+     - 0
+     - not read
+     - clk_core target 360.5 ps: greatest pin 377.5 ps, a scan chain end at 359.997 ps
+   * - r89
+     - ECO
+     - +43.9
+     - 0
+     - +7.4
+     - not read
+     - 0
+     - not read
+     - target 361.7 ps: the trimmed register at 380.6 ps
+   * - r90
+     - tree, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - trim cell only where it helps: FLW 937, two stages give 53.9 ps at most, three 61.4 ps at least
+   * - r91
+     - ECO
+     - +28.0
+     - 0
+     - +6.8
+     - not read
+     - 0
+     - not read
+     - target 361.0 ps: the untrimmed register at 357.2 ps, greatest pin 377.3 ps
+   * - r92, r93
+     - tree, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - reach 30 um, targets 362.8 and 362.3 ps: FLW 937 as r90
+   * - r94
+     - tree, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - stage count by the slowest cell: FLW 937, ``BUFx2_ASAP7_75t_L`` is no slower than ``BUFx4_ASAP7_75t_L`` here
+   * - r95
+     - ECO
+     - not kept
+     - not kept
+     - not kept
+     - not read
+     - 0
+     - not read
+     - last three stages sized, targets 362.0 and 363.0 ps: greatest pin 378.6 ps, a scan chain end at 359.98 ps
+   * - r96, r97
+     - ECO
+     - +26.5
+     - 0
+     - +5.4
+     - not read
+     - 0
+     - not read
+     - trim limit 2 ps moves the same two registers; target 362.4 ps gives r95's chain; r97's final DEF equals r96's
+   * - r98 (``release_2_4.rst``)
+     - ECO
+     - +27.2
+     - 0
+     - +7.1
+     - not read
+     - 0
+     - see release
+     - target 362.7 ps: clk_core 330.6 to 378.8 ps, port registers 361.8 to 373.4 ps; release 2.4. r99 (363.0 ps) gives the same chain and DEFs
 
 Testbench runs that decided the design below four lanes are in
 ``runs/update_deadline.rst``.
