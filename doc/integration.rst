@@ -84,9 +84,10 @@ on M4 on the east and west edges and on M5 on the north and south edges.
 ``make views`` holds the abstract to the final database
 (``scripts/check_abstract.tcl``): every signal and supply pin with its layer
 and shapes, the outline against the die, and an obstruction on every layer
-that the layout uses. It passed on r64, the layout of release 2.3 (the flow
-and the views of commit ``20ece16``), with all 190 pins and their 244
-shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
+that the layout uses. It passed on r98, the layout of release 2.4 (the flow
+and the views of commit ``ebbc43a``, with the RTL of commit ``9aa5572``),
+with all 190 pins and their 244 shapes. ``runs/view_abstract.rst``
+describes the check and its first runs.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,7 @@ shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
    * - ports
      - side
      - layer
-     - position in r64 (um)
+     - position in r98 (um)
    * - clk_core
      - north
      - M5
@@ -106,7 +107,7 @@ shapes. ``runs/view_abstract.rst`` describes the check and its first runs.
    * - clk_ingress, rst_ingress_n, s_axis_tdata[63:0], s_axis_tvalid, s_axis_tlast, s_axis_tready
      - west
      - M4
-     - y = 60.6 to 100.4
+     - y = 93.9 to 100.4
    * - m_axis_tdata[63:0], m_axis_tvalid, m_axis_tlast, m_axis_tready
      - east
      - M4
@@ -204,7 +205,7 @@ timing at FF of a sign-off run, whose output folder is given as ``OUT``::
 
     python3 scripts/port_latency_table.py build/kerava_srt/views/port_register_latency.csv OUT
 
-The figures are those of r64, the layout of release 2.3, with the latency
+The figures are those of r98, the layout of release 2.4, with the latency
 and the hold both timed on the SPEF of the views.
 
 .. list-table::
@@ -219,133 +220,133 @@ and the hold both timed on the SPEF of the views.
      - hold at FF (ps)
    * - m_axis_tdata
      - clk_core
-     - 365.6 to 370.0
-     - 276.4 to 282.2
-     - 225.6 to 232.6
-     - 10.0 to 14.4
-     - +75.2
+     - 364.4 to 368.1
+     - 276.7 to 279.7
+     - 227.6 to 230.4
+     - 11.9 to 15.6
+     - +74.3
    * - m_axis_tlast
      - clk_core
-     - 366.3 to 366.3
+     - 365.3 to 365.3
      - 277.1 to 277.1
-     - 226.3 to 226.3
-     - 13.7 to 13.7
-     - +83.7
+     - 227.6 to 227.6
+     - 14.7 to 14.7
+     - +95.1
    * - m_axis_tready
      - clk_core
-     - 365.6 to 370.6
-     - 276.4 to 282.2
-     - 225.6 to 232.6
-     - 9.4 to 14.4
-     - +25.3
+     - 364.4 to 368.1
+     - 276.7 to 279.7
+     - 227.4 to 230.4
+     - 11.9 to 15.6
+     - +38.7
    * - m_axis_tvalid
      - clk_core
-     - 366.2 to 366.2
+     - 365.2 to 365.2
      - 277.0 to 277.0
-     - 226.2 to 226.2
-     - 13.8 to 13.8
-     - +77.1
+     - 227.4 to 227.4
+     - 14.8 to 14.8
+     - +87.0
    * - rst_core_n
      - clk_core
-     - 367.1 to 367.1
-     - 280.1 to 280.1
-     - 230.7 to 230.7
-     - 12.9 to 12.9
-     - +25.6
+     - 367.0 to 367.0
+     - 277.6 to 277.6
+     - 227.6 to 227.6
+     - 13.0 to 13.0
+     - +34.8
    * - rst_core_n
      - clk_ingress
-     - 371.9 to 371.9
-     - 276.0 to 276.0
-     - 221.0 to 221.0
-     - 8.1 to 8.1
-     - +25.6
+     - 368.4 to 368.4
+     - 276.7 to 276.7
+     - 224.2 to 224.2
+     - 11.6 to 11.6
+     - +34.8
    * - rst_ingress_n
      - clk_core
-     - 367.3 to 367.3
-     - 280.3 to 280.3
-     - 230.9 to 230.9
-     - 12.7 to 12.7
-     - +27.7
+     - 367.0 to 367.0
+     - 277.5 to 277.5
+     - 227.5 to 227.5
+     - 13.0 to 13.0
+     - +39.7
    * - rst_ingress_n
      - clk_ingress
-     - 371.6 to 371.6
-     - 275.8 to 275.8
-     - 220.9 to 220.9
-     - 8.4 to 8.4
-     - +27.7
+     - 369.8 to 369.8
+     - 278.0 to 278.0
+     - 225.4 to 225.4
+     - 10.2 to 10.2
+     - +39.7
    * - s_axis_tdata
      - clk_ingress
-     - 369.0 to 371.1
-     - 274.3 to 275.8
-     - 220.0 to 221.6
-     - 8.9 to 11.0
-     - +25.6
+     - 367.7 to 371.0
+     - 272.3 to 275.1
+     - 218.0 to 220.3
+     - 9.0 to 12.3
+     - +19.9
    * - s_axis_tlast
      - clk_ingress
-     - 369.3 to 371.5
-     - 274.6 to 276.1
-     - 220.6 to 221.1
-     - 8.5 to 10.7
-     - +29.3
+     - 367.8 to 371.5
+     - 272.4 to 279.3
+     - 218.1 to 226.5
+     - 8.5 to 12.2
+     - +26.0
    * - s_axis_tready
      - clk_ingress
-     - 370.2 to 372.5
-     - 275.2 to 276.7
-     - 220.1 to 221.3
-     - 7.5 to 9.8
-     - +122.4
+     - 367.1 to 371.6
+     - 275.0 to 279.3
+     - 222.1 to 226.5
+     - 8.4 to 12.9
+     - +102.6
    * - s_axis_tvalid
      - clk_ingress
-     - 370.2 to 371.5
-     - 275.2 to 276.1
-     - 220.1 to 220.8
-     - 8.5 to 9.8
-     - +84.8
+     - 371.3 to 371.6
+     - 278.6 to 279.3
+     - 225.2 to 226.5
+     - 8.4 to 8.7
+     - +32.1
    * - scan_in
      - clk_core
-     - 363.9 to 371.0
-     - 274.4 to 283.9
-     - 223.6 to 234.4
-     - 9.0 to 16.1
-     - +23.8
+     - 362.0 to 373.4
+     - 275.4 to 283.6
+     - 226.2 to 233.6
+     - 6.6 to 18.0
+     - +28.5
    * - scan_in
      - clk_ingress
      - 370.6 to 370.6
-     - 275.5 to 275.5
-     - 220.9 to 220.9
+     - 275.3 to 275.3
+     - 220.5 to 220.5
      - 9.4 to 9.4
-     - +23.8
+     - +28.5
    * - scan_out
      - clk_core
-     - 364.1 to 377.6
-     - 274.2 to 284.5
-     - 223.2 to 232.0
-     - 2.4 to 15.9
-     - +64.0
+     - 361.8 to 371.9
+     - 274.1 to 281.8
+     - 225.0 to 231.5
+     - 8.1 to 18.2
+     - +60.1
    * - scan_out
      - clk_ingress
-     - 370.3 to 370.3
-     - 275.4 to 275.4
-     - 221.0 to 221.0
-     - 9.7 to 9.7
-     - +64.0
+     - 368.0 to 368.0
+     - 272.9 to 272.9
+     - 218.9 to 218.9
+     - 12.0 to 12.0
+     - +60.1
    * - timestamp
      - clk_core
-     - 369.3 to 372.0
-     - 280.9 to 283.2
-     - 231.5 to 233.3
-     - 8.0 to 10.7
-     - +19.7
+     - 362.0 to 370.4
+     - 274.5 to 280.6
+     - 224.2 to 231.0
+     - 9.6 to 18.0
+     - +26.0
 
 Every port register of both clocks lies in the window of 360 to 380 ps at
-SS under the neighbours' 380 ps: 363.9 to 377.6 ps on clk_core and 369.0 to
-372.5 ps on clk_ingress, 2.4 to 16.1 ps under the neighbours. Both trees
+SS under the neighbours' 380 ps: 361.8 to 373.4 ps on clk_core and 367.1 to
+371.6 ps on clk_ingress, 6.6 to 18.2 ps under the neighbours. Both trees
 were raised to it by a delay chain in the part that every sink shares
 (``doc/specification.rst``, Trunk delay), so you need no skew adjustment at
 the ports.
 
 The chip's view of each port group, timed against a neighbour register at
-380 ps at SS by ``make neighbour-timing`` on r64, in ps:
+380 ps at SS by ``make neighbour-timing`` on r98, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -356,48 +357,48 @@ The chip's view of each port group, timed against a neighbour register at
      - hold at FF
    * - ingress stream inputs
      - clk_ingress
-     - +534.8
-     - +36.5
+     - +630.9
+     - +32.7
    * - ingress ready output
      - clk_ingress
-     - +492.1
-     - +88.6
+     - +579.9
+     - +67.0
    * - timestamp inputs
      - clk_core
-     - +28.0
-     - +32.0
+     - +44.6
+     - +39.9
    * - report stream outputs
      - clk_core
-     - +124.0
-     - +39.4
+     - +113.2
+     - +37.0
    * - report ready input
      - clk_core
-     - +31.7
-     - +37.7
+     - +19.1
+     - +52.5
    * - resets, rst_ingress_n
      - clk_ingress
-     - +245.4
-     - +38.6
+     - +428.2
+     - +52.4
    * - resets, rst_core_n
      - clk_core
-     - +95.0
-     - +38.0
+     - +81.1
+     - +48.7
    * - scan inputs
      - clk_core
-     - +32.5
-     - +42.1
+     - +37.9
+     - +42.4
    * - scan input 7
      - clk_ingress
-     - +736.6
-     - +34.7
+     - +707.9
+     - +46.1
    * - scan outputs
      - clk_core
-     - +69.2
-     - +28.2
+     - +108.4
+     - +22.7
    * - scan output 7
      - clk_ingress
-     - +629.1
-     - +86.4
+     - +633.9
+     - +80.3
 
 These figures take each neighbour's tree with the same 5% derates as the
 block's and scale it to TT and FF by release 2.2's own tree ratios (286.7
@@ -405,8 +406,9 @@ and 234.8 ps on clk_core, 282.8 and 228.5 ps on clk_ingress). You must
 still check both against the neighbours' own figures, and time the ports
 flat with their views, since a neighbour that scales otherwise at FF moves
 the output hold by the difference. The ranges of port register latency at
-SS that the budgets allow on r64 are 341.3 to 423.9 ps on clk_core and
-225.0 to 429.0 ps on clk_ingress (``runs/neighbour_timing.rst``).
+SS that the budgets allow on r98 are 345.3 to 434.6 ps on clk_core and
+254.6 to 426.4 ps on clk_ingress, from the windows that
+``make neighbour-timing`` reports (``runs/neighbour_timing.rst``).
 
 Port budgets
 ------------
@@ -519,8 +521,8 @@ The block has eight chains of SDFH scan flops, stitched by location after
 placement. No chain crosses between the clocks, so the chains need no
 lockup latch. The lengths and polarities below are those that the scan
 trace of the scan shift simulation (``make scan-sim``) reads from the final
-layout of run r64, release 2.3. Because the flops have an inverting output, the polarity
-of a chain can change with each layout.
+layout of run r98, release 2.4. Because the flops have an inverting output,
+the polarity of a chain can change with each layout.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +543,8 @@ of a chain can change with each layout.
      - scan_in[6]
      - scan_out[6]
      - clk_core
-     - 2,761
-     - inverted
+     - 2,760
+     - not inverted
    * - 7
      - scan_in[7]
      - scan_out[7]
@@ -580,16 +582,17 @@ the latest. Note the following when you use the models:
 
 ``make views`` holds each model to the routed block within 2 ps or 1%,
 whichever is larger (``scripts/check_models.tcl``, ``runs/view_models.rst``).
-On r64 the check passed at every corner, and the worst figure of every
-group in the models lies within 0.78 ps of the block's (the late
-clock-to-output of s_axis_tready at SS). On r54 that was 0.63 ps. The layout tool
-writes the models with each input of a gate timed alone, as the sign-off
-timer times it. Its default times the inputs that carry one signal as
-switching together, which on r22 made the model's hold at s_axis_tvalid up
-to 8.5 ps larger than the block's. The table gives the block's figures,
-which are the sign-off timer's, and the model's for the groups of r54 that
-came nearest the tolerance, as measured on release 2.2. Each figure is the worst over the group's bits
-and edges:
+On r98 the check passed at every corner, and the worst figure of every
+group in the models lies within 0.58 ps of the block's (the early
+clock-to-output of s_axis_tready at SS). On r64 that was 0.78 ps and on r54
+0.63 ps. The layout tool writes the models with each input of a gate timed
+alone, as the sign-off timer times it. Its default times the inputs that
+carry one signal as switching together, which on r22 made the model's hold
+at s_axis_tvalid up to 8.5 ps larger than the block's. The table gives the
+block's figures, which are the sign-off timer's, and the model's on r98. It
+lists the groups that came nearest the tolerance on r54, and s_axis_tready,
+the nearest on r98. Each figure is the worst over the group's bits and
+edges:
 
 .. list-table::
    :header-rows: 1
@@ -601,29 +604,34 @@ and edges:
      - FF block / model (ps)
    * - clk_core
      - earliest clock insertion
-     - 250.66 / 250.61
-     - 188.25 / 188.32
-     - 152.39 / 152.44
+     - 314.99 / 315.05
+     - 238.82 / 238.88
+     - 196.06 / 196.10
    * - m_axis_tdata
      - late clock-to-output
-     - 562.44 / 562.92
-     - 398.20 / 398.51
-     - 306.63 / 307.02
+     - 614.08 / 614.59
+     - 440.70 / 440.91
+     - 344.26 / 344.54
    * - m_axis_tready
      - setup
-     - 46.54 / 46.56
-     - 17.68 / 17.66
-     - 4.81 / 4.72
+     - -12.33 / -12.35
+     - -27.62 / -27.64
+     - -32.90 / -32.90
+   * - s_axis_tready
+     - early clock-to-output
+     - 589.69 / 589.11
+     - 423.13 / 422.95
+     - 327.56 / 327.32
    * - scan_out[7]
      - late clock-to-output
-     - 476.63 / 477.26
-     - 331.21 / 331.33
-     - 251.04 / 251.35
+     - 642.48 / 642.61
+     - 457.42 / 457.10
+     - 354.94 / 354.87
 
 The model writer drops a full adder's arc from one output of the cell to the
 other. On r29 the worst setup path from m_axis_tready at SS passed that arc,
-and the model's setup at that port was 1.19 ps under the block's. On r54 the
-two agree within 0.09 ps. After any new layout, read the check's report
+and the model's setup at that port was 1.19 ps under the block's. On r98 the
+two agree within 0.02 ps. After any new layout, read the check's report
 before you use the models.
 
 SRAM macros
@@ -671,9 +679,9 @@ the same names (``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``), or point
 the ``[[macro]]`` entries at them, and time the block again with
 ``signoff run signoff/kerava_srt.toml --only timing`` and
 ``scripts/clock_report.tcl``. The table gives the margin that each macro
-type keeps on the release 2.3 layout (r64), in func mode, against the scaled
+type keeps on the release 2.4 layout (r98), in func mode, against the scaled
 views, from ``scripts/sram_paths.py`` on the sign-off run with the record
-(``runs/release_2_3.rst``). Each entry is the worst slack of that kind of
+(``runs/release_2_4.rst``). Each entry is the worst slack of that kind of
 path over the macro's interfaces, in ps. A real view that moves a figure by
 more than its margin needs a new layout, and a change of the macros' clock
 pin capacitance needs the clock report again, because the macro lead and
@@ -688,41 +696,40 @@ the 60 ps window rest on it.
      - input hold, SS / TT / FF
      - read hold, FF
    * - fakeram_256x64
-     - +162.9
-     - +83.4
-     - +42.5 / +37.2 / +11.2
+     - +183.2
+     - +100.2
+     - +49.1 / +35.8 / +12.4
      - +83.0
    * - fakeregfile_128x64
-     - +280.1
-     - +107.6
-     - +55.8 / +42.0 / +15.0
-     - +91.7
+     - +275.6
+     - +118.6
+     - +33.2 / +34.4 / +15.6
+     - +103.1
    * - fakeram7_256x32
-     - +264.9
-     - +158.1
-     - +59.4 / +42.0 / +14.7
-     - +92.0
+     - +295.9
+     - +185.0
+     - +60.0 / +43.5 / +15.7
+     - +100.5
    * - fakeram7_128x64
-     - +115.6
-     - +162.4
-     - +63.7 / +44.5 / +18.1
-     - none
+     - +128.5
+     - +127.4
+     - +52.1 / +36.5 / +12.5
+     - +108.7
    * - fakeram7_64x28
-     - +283.8
-     - +213.5
-     - +57.2 / +41.4 / +18.0
-     - +90.3
+     - +281.2
+     - +241.8
+     - +71.4 / +48.6 / +20.4
+     - +87.5
 
 Every macro input is driven by a register beside the macro, and every read
 but the phasor banks' goes into a register first (``doc/specification.rst``,
 SRAM interfaces). The smallest setup margin is the phasor bank read, whose
-fixed latency keeps its half-select: it allows a read about 110 ps longer
-than 347.1 ps, about 32%, after the 5% derate. The register-to-SRAM paths
-allow a setup of about 180 ps at SS. The smallest hold margins are at the
-macro inputs at FF, where the store's 11.2 ps allows a hold of about 60 ps
-against 49.3 ps. A "none" means that no endpoint's worst path runs through
-those pins. Hold buffers mend a larger hold at the cost of a new ECO
-round.
+fixed latency keeps its half-select: it allows a read about 122 ps longer
+than 347.1 ps, about 35%, after the 5% derate. The register-to-SRAM paths
+allow a setup of about 200 ps at SS. The smallest hold margins are at the
+macro inputs at FF, where the store's 12.4 ps and the phasor banks' 12.5 ps
+allow a hold of about 62 ps against 49.3 ps. Hold buffers mend a larger
+hold at the cost of a new ECO round.
 
 The macros are:
 
@@ -784,10 +791,13 @@ place of every existing instance and the clock tree must stay as they
 were, and the logic may differ only by buffers.
 
 The round aims at 8 ps, the hold margin of the flow's own repair, which
-routing still moves a few ends under. The round of release 2.3 (r64) added
-one cell on the one end under 8 ps at FF (+7.9 ps), and sign-off reads
-+8.1 ps. The round of release 2.2 (r54) added 6 cells. The round of release 2.1 (r29), aimed at 7 ps, added 4. ``runs/eco_hold.rst`` records
-the round of release 1.1, which added 10 cells to r22.
+routing still moves a few ends under. The round of release 2.4 (r98) added
+three cells on the three ends under 8 ps at FF, all of them scan links at
++7.1 to +7.3 ps, which sign-off reads at +19.7 to +20.5 ps after the round.
+The least hold at FF in sign-off is then +8.0 ps. The round of release 2.3
+(r64) added one cell and that of release 2.2 (r54) 6 cells. The round of
+release 2.1 (r29), aimed at 7 ps, added 4. ``runs/eco_hold.rst`` records the
+round of release 1.1, which added 10 cells to r22.
 
 A later functional change can take the same round. Write its netlist patch
 as an edits file that adds and connects the cells with OpenROAD's database

@@ -1229,8 +1229,8 @@ net serves, a ``BUFx12f_ASAP7_75t_L`` is put in front of its clock pin if
 that brings the register nearer the mean. The cell adds about 20 ps, so it
 stays out of a register that is only a few ps early. On r98 two clk_core
 port registers are moved, ``u_store.g_macro[24].chip_enable`` and the scan
-chain's first register ``u_parser.reg_wr_data[12]``, both to a leaf net
-about 29 um away, and none gets a cell.
+chain's first register ``u_parser.reg_wr_data[12]``, to the same leaf net,
+which lies about 29 um from the second, and none gets a cell.
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~

@@ -54,8 +54,9 @@ The fixes, each in ``flow/clock_tree.tcl`` or ``flow/config.mk``:
 
 - The trim cell stays only where it brings the register nearer the mean,
   and the trim searches leaf nets within 30 um instead of 20. On r98 both
-  early clk_core port registers move to a leaf net about 29 um away, and no
-  register gets a cell. The trim limit is 2 ps, since a move that does not
+  early clk_core port registers move to one leaf net, which lies about
+  29 um from the scan chain's first register, and no register gets a
+  cell. The trim limit is 2 ps, since a move that does not
   help is not made.
 - The chain's last three stages are sized, which closes the gap. Adding
   ``BUFx2_ASAP7_75t_L`` to the cells did not, because it is no slower than

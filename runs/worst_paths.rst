@@ -1,9 +1,9 @@
 Worst paths of the signed-off layout
 ====================================
 
-These tables list what limits the final layout of release 2.3, r64 with its
-ECO (commit ``20ece16``). They come from the timing facts of its whole
-sign-off run with ``--record`` (``runs/release_2_3.rst``), with the
+These tables list what limits the final layout of release 2.4, r98 with its
+ECO (commit ``ebbc43a``). They come from the timing facts of its whole
+sign-off run with ``--record`` (``runs/release_2_4.rst``), with the
 command's own extraction and the SRAM corner views, in func mode: setup at
 SS, and hold at FF, SS and TT. ``scripts/path_classes.py`` sorted the
 endpoints into classes and wrote the tables, given the run's output folder
@@ -33,46 +33,46 @@ Setup at SS
      - end point
      - slack (ps)
      - class
-   * - ``timestamp[31]``
-     - ``timestamp_register[31]$_DFF_P_/D``
-     - +30.8
-     - port
-   * - ``u_array.g_lane[1].g_used.u_lane.mult_booth_b_copy[16]$_DFF_P_/QN``
-     - ``u_array.g_lane[1].g_used.u_lane.partial_b_im_sum[13]$_DFF_P_/D``
-     - +33.5
-     - multiplier or IDFT arithmetic
    * - ``m_axis_tready``
      - ``u_report.count[2]$_DFF_P_/D``
-     - +34.6
+     - +27.2
      - port
-   * - ``u_array.g_lane[0].g_used.u_lane.mult_sample_b[4]$_DFF_P_/QN``
-     - ``u_array.g_lane[0].g_used.u_lane.partial_b_re_sum[7]$_DFF_P_/D``
-     - +34.6
+   * - ``u_despreader.high_sum[2][0]$_DFF_P_/QN``
+     - ``u_despreader.product_high[2][24]$_DFF_P_/D``
+     - +30.4
      - multiplier or IDFT arithmetic
-   * - ``scan_in[2]``
-     - ``u_despreader.table_addr[4]$_DFF_P_/SI``
-     - +35.4
+   * - ``m_axis_tready``
+     - ``u_report.m_axis_tdata[62]$_DFFE_PP_/D``
+     - +31.6
      - port
-   * - ``u_array.g_lane[0].g_used.u_lane.mult_sample_b[8]$_DFF_P_/QN``
-     - ``u_array.g_lane[0].g_used.u_lane.partial_b_re_sum[10]$_DFF_P_/D``
-     - +36.6
+   * - ``u_array.g_lane[1].g_used.u_lane.mult_sample_b[17]$_DFF_P_/QN``
+     - ``u_array.g_lane[1].g_used.u_lane.partial_b_re_sum[7]$_DFF_P_/D``
+     - +32.1
      - multiplier or IDFT arithmetic
-   * - ``u_array.g_lane[2].g_used.u_lane.mult_sample_b[21]$_DFF_P_/QN``
-     - ``u_array.g_lane[2].g_used.u_lane.partial_b_im_sum[12]$_DFF_P_/D``
-     - +36.8
-     - multiplier or IDFT arithmetic
-   * - ``u_despreader.high_sum[3][5]$_DFF_P_/QN``
+   * - ``u_despreader.high_sum[3][1]$_DFF_P_/QN``
      - ``u_despreader.product_high[3][24]$_DFF_P_/D``
-     - +37.1
+     - +32.3
      - multiplier or IDFT arithmetic
-   * - ``timestamp[7]``
-     - ``timestamp_register[7]$_DFF_P_/D``
-     - +37.3
-     - port
-   * - ``u_array.g_lane[1].g_used.u_lane.packed_power[1]$_DFF_P_/QN``
-     - ``u_array.g_lane[1].g_used.u_lane.u_best_gate.u_icg/ENA``
-     - +39.2
+   * - ``u_array.g_lane[1].g_used.u_lane.mult_sample_b[17]$_DFF_P_/QN``
+     - ``u_array.g_lane[1].g_used.u_lane.partial_b_re_carry[8]$_DFF_P_/D``
+     - +33.4
+     - multiplier or IDFT arithmetic
+   * - ``u_idft.product_high[1][0]$_DFF_P_/QN``
+     - ``u_idft.joined[1][17]$_DFF_P_/D``
+     - +34.3
+     - multiplier or IDFT arithmetic
+   * - ``u_despreader.theta[0]$_DFF_P_/QN``
+     - ``u_despreader.theta[24]$_DFF_P_/D``
+     - +34.8
      - control and other
+   * - ``u_array.g_lane[2].g_used.u_lane.sum_q[17]$_DFF_P_/QN``
+     - ``u_array.g_lane[2].g_used.u_lane.squared_row[74]$_DFF_P_/D``
+     - +35.0
+     - multiplier or IDFT arithmetic
+   * - ``u_idft.high_sum[1][0]$_DFF_P_/QN``
+     - ``u_idft.product_high[1][24]$_DFF_P_/D``
+     - +35.8
+     - multiplier or IDFT arithmetic
 
 By class:
 
@@ -84,41 +84,41 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +115.6
+     - +128.5
      - 0
-     - 2,712
+     - 2,694
    * - register to SRAM input
-     - +83.4
+     - +100.2
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +33.5
+     - +30.4
      - 0
-     - 4,108
+     - 4,125
    * - accumulate loop
-     - +93.0
+     - +84.7
      - 0
      - 342
    * - operand bus
-     - +73.8
+     - +66.2
      - 0
-     - 4,432
+     - 4,434
    * - crossing
-     - +147.9
+     - +171.6
      - 0
      - 77
    * - port
-     - +30.8
+     - +27.2
      - 0
-     - 329
+     - 328
    * - scan chain
-     - +203.0
+     - +195.5
      - 0
-     - 20,024
+     - 20,023
    * - control and other
-     - +39.2
+     - +34.8
      - 0
-     - 8,020
+     - 8,019
 
 Hold at FF
 ----------
@@ -130,45 +130,45 @@ Hold at FF
      - end point
      - slack (ps)
      - class
-   * - ``u_track.g_ue[2].record_time_register[24]$_DFF_P_/QN``
-     - ``u_track.g_ue[3].record_time_register[24]$_DFF_P_/SI``
+   * - ``u_store.g_group[1].stage_two_register[147]$_DFF_P_/QN``
+     - ``u_array.g_operand[0].slot_data[116]$_DFF_P_/SI``
+     - +8.0
+     - scan chain
+   * - ``u_store.g_group[6].stage_two_register[241]$_DFF_P_/QN``
+     - ``u_array.g_operand[14].slot_data[9]$_DFF_P_/SI``
+     - +8.0
+     - scan chain
+   * - ``u_report.g_entry[2].entry_register[57]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[95]$_DFF_P_/SI``
      - +8.1
      - scan chain
-   * - ``u_track.g_ue[2].record_time_register[19]$_DFF_P_/QN``
-     - ``u_track.g_ue[3].record_time_register[19]$_DFF_P_/SI``
+   * - ``u_store.g_group[6].stage_two_register[233]$_DFF_P_/QN``
+     - ``u_array.g_operand[14].slot_data[28]$_DFF_P_/SI``
+     - +8.1
+     - scan chain
+   * - ``u_report.g_entry[1].entry_register[7]$_DFF_P_/QN``
+     - ``u_track.g_ue[2].ramp_base_register[24]$_DFFE_PP_/SI``
      - +8.2
      - scan chain
-   * - ``u_track.job_state[0]$_DFFE_PP_/QN``
-     - ``u_track.job_state[1]$_DFFE_PP_/SI``
-     - +8.5
+   * - ``u_store.g_group[7].stage_two_register[150]$_DFF_P_/QN``
+     - ``u_array.g_operand[15].slot_data[13]$_DFF_P_/SI``
+     - +8.3
      - scan chain
-   * - ``u_track.g_ue[2].record_time_register[23]$_DFF_P_/QN``
-     - ``u_track.g_ue[3].record_time_register[23]$_DFF_P_/SI``
-     - +8.6
+   * - ``u_report.g_entry[3].entry_register[138]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[38]$_DFF_P_/SI``
+     - +8.3
      - scan chain
-   * - ``u_track.g_ue[0].rate_setting_register[1]$_DFFE_PP_/QN``
-     - ``u_track.g_ue[0].rate_register[13]$_DFFE_PP_/SI``
-     - +8.7
+   * - ``u_track.g_ue[2].current_time_register[7]$_DFF_P_/QN``
+     - ``u_track.g_ue[1].current_time_register[7]$_DFF_P_/SI``
+     - +8.3
      - scan chain
-   * - ``u_track.g_ue[2].record_mask_register[54]$_DFF_P_/QN``
-     - ``u_track.g_ue[3].record_mask_register[54]$_DFF_P_/SI``
-     - +9.2
+   * - ``u_report.g_entry[2].entry_register[31]$_DFF_P_/QN``
+     - ``u_report.g_entry[1].entry_register[32]$_DFF_P_/SI``
+     - +8.4
      - scan chain
-   * - ``u_ingress_port.wr_data[36]$_DFF_P_/QN``
-     - ``u_ingress_port.skid_data[36]$_DFF_P_/SI``
-     - +9.2
-     - scan chain
-   * - ``u_store.g_group[5].stage_two_register[115]$_DFF_P_/QN``
-     - ``u_store.g_group[5].stage_two_register[51]$_DFF_P_/SI``
-     - +9.2
-     - scan chain
-   * - ``u_track.g_ue[3].arrival_register[4]$_DFFE_PP_/QN``
-     - ``u_track.g_ue[0].arrival_register[4]$_DFFE_PP_/SI``
-     - +9.2
-     - scan chain
-   * - ``u_track.g_ue[2].current_time_register[2]$_DFF_P_/QN``
-     - ``u_track.g_ue[1].current_time_register[2]$_DFF_P_/SI``
-     - +9.3
+   * - ``u_parser.g_hold[4].address_register[7]$_DFF_P_/QN``
+     - ``u_parser.g_hold[7].address_register[7]$_DFF_P_/SI``
+     - +8.4
      - scan chain
 
 By class:
@@ -183,35 +183,35 @@ By class:
    * - SRAM read to register
      - +83.0
      - 0
-     - 2,424
+     - 2,428
    * - register to SRAM input
-     - +11.2
+     - +12.4
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +10.6
+     - +15.1
      - 0
-     - 4,396
+     - 4,391
    * - accumulate loop
-     - +46.3
+     - +45.1
      - 0
      - 342
    * - operand bus
-     - +14.2
+     - +13.1
      - 0
      - 4,496
    * - port
-     - +19.7
+     - +19.9
      - 0
-     - 290
+     - 311
    * - scan chain
-     - +8.1
-     - 36
-     - 20,024
+     - +8.0
+     - 96
+     - 20,023
    * - control and other
-     - +14.8
+     - +13.9
      - 0
-     - 7,993
+     - 7,972
 
 Hold at SS
 ----------
@@ -223,46 +223,46 @@ Hold at SS
      - end point
      - slack (ps)
      - class
-   * - ``u_track.job_state[0]$_DFFE_PP_/QN``
-     - ``u_track.job_state[1]$_DFFE_PP_/SI``
-     - +22.9
+   * - ``u_despreader.low_carry[3][0]$_DFF_P_/QN``
+     - ``u_despreader.low_carry[3][1]$_DFF_P_/SI``
+     - +26.3
      - scan chain
-   * - ``u_parser.reg_wr_addr[6]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[7]$_DFFE_PP_/SI``
-     - +25.9
+   * - ``u_despreader.low_sum[0][0]$_DFF_P_/QN``
+     - ``u_despreader.high_carry[0][14]$_DFF_P_/SI``
+     - +26.8
      - scan chain
-   * - ``u_parser.reg_wr_addr[3]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[2]$_DFFE_PP_/SI``
-     - +27.2
+   * - ``u_despreader.low_carry[1][0]$_DFF_P_/QN``
+     - ``u_despreader.low_sum[1][1]$_DFF_P_/SI``
+     - +27.1
      - scan chain
-   * - ``u_idft.operand_sample[0][15]$_DFF_P_/QN``
-     - ``u_idft.high_carry[0][24]$_DFF_P_/SI``
-     - +28.0
+   * - ``u_idft.joined[0][0]$_DFF_P_/QN``
+     - ``u_idft.product_low[1][4]$_DFF_P_/SI``
+     - +27.3
+     - scan chain
+   * - ``u_idft.high_sum[2][0]$_DFF_P_/QN``
+     - ``u_idft.product_low[2][9]$_DFF_P_/SI``
+     - +28.3
      - scan chain
    * - ``u_array.g_lane[0].g_used.u_lane.mult_booth_a[11]$_DFF_P_/QN``
-     - ``u_array.g_lane[0].g_used.u_lane.partial_a_im_carry[20]$_DFF_P_/SI``
-     - +28.1
+     - ``u_array.g_lane[0].g_used.u_lane.partial_a_im_sum[23]$_DFF_P_/SI``
+     - +28.4
      - scan chain
-   * - ``u_store.write_state[1]$_DFFE_PP_/QN``
-     - ``u_array.g_operand[1].slot_data[29]$_DFF_P_/SI``
-     - +28.7
+   * - ``u_despreader.high_carry[3][0]$_DFF_P_/QN``
+     - ``u_despreader.high_carry[3][1]$_DFF_P_/SI``
+     - +28.6
      - scan chain
-   * - ``u_parser.reg_wr_addr[7]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[5]$_DFFE_PP_/SI``
-     - +29.0
+   * - ``u_despreader.delta[0]$_DFF_P_/QN``
+     - ``u_despreader.delta[1]$_DFF_P_/SI``
+     - +29.6
      - scan chain
-   * - ``u_track.job_state[3]$_DFFE_PP_/QN``
-     - ``u_track.job_state[2]$_DFFE_PP_/SI``
+   * - ``u_despreader.hand_count[8]$_DFF_P_/QN``
+     - ``u_despreader.hand_count[6]$_DFF_P_/SI``
      - +29.7
      - scan chain
-   * - ``u_array.pair_entry[1][4]$_DFFE_PP_/QN``
-     - ``u_array.pair_entry[0][21]$_DFFE_PP_/SI``
+   * - ``u_despreader.hand_count[9]$_DFF_P_/QN``
+     - ``u_idft.g_half[0].block_count[9]$_DFF_P_/D``
      - +29.7
-     - scan chain
-   * - ``u_ingress_fifo.rd_binary[1]$_DFFE_PP_/QN``
-     - ``u_ingress_fifo.rd_gray[2]$_DFFE_PP_/SI``
-     - +30.4
-     - scan chain
+     - multiplier or IDFT arithmetic
 
 By class:
 
@@ -274,37 +274,37 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +243.7
+     - +244.4
      - 0
      - 2,424
    * - register to SRAM input
-     - +42.5
+     - +33.2
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +44.1
+     - +29.7
      - 0
-     - 4,396
+     - 4,395
    * - accumulate loop
-     - +102.0
+     - +104.0
      - 0
      - 342
    * - operand bus
-     - +41.0
+     - +40.7
      - 0
-     - 4,495
+     - 4,496
    * - port
-     - +36.1
+     - +60.9
      - 0
-     - 313
+     - 318
    * - scan chain
-     - +22.9
+     - +26.3
      - 0
-     - 20,024
+     - 20,023
    * - control and other
-     - +45.1
+     - +42.5
      - 0
-     - 7,971
+     - 7,965
 
 Hold at TT
 ----------
@@ -316,45 +316,45 @@ Hold at TT
      - end point
      - slack (ps)
      - class
-   * - ``u_track.job_state[0]$_DFFE_PP_/QN``
-     - ``u_track.job_state[1]$_DFFE_PP_/SI``
-     - +13.2
+   * - ``u_despreader.low_carry[1][0]$_DFF_P_/QN``
+     - ``u_despreader.low_sum[1][1]$_DFF_P_/SI``
+     - +15.1
      - scan chain
-   * - ``u_parser.reg_wr_addr[6]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[7]$_DFFE_PP_/SI``
+   * - ``u_despreader.low_carry[3][0]$_DFF_P_/QN``
+     - ``u_despreader.low_carry[3][1]$_DFF_P_/SI``
      - +15.5
      - scan chain
-   * - ``u_parser.reg_wr_addr[3]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[2]$_DFFE_PP_/SI``
-     - +16.4
+   * - ``u_despreader.low_sum[0][0]$_DFF_P_/QN``
+     - ``u_despreader.high_carry[0][14]$_DFF_P_/SI``
+     - +16.6
      - scan chain
-   * - ``u_idft.operand_sample[0][15]$_DFF_P_/QN``
-     - ``u_idft.high_carry[0][24]$_DFF_P_/SI``
+   * - ``u_despreader.high_carry[3][0]$_DFF_P_/QN``
+     - ``u_despreader.high_carry[3][1]$_DFF_P_/SI``
      - +16.9
      - scan chain
-   * - ``u_parser.reg_wr_addr[7]$_DFFE_PP_/QN``
-     - ``u_parser.reg_wr_addr[5]$_DFFE_PP_/SI``
-     - +17.7
+   * - ``u_idft.high_sum[2][0]$_DFF_P_/QN``
+     - ``u_idft.product_low[2][9]$_DFF_P_/SI``
+     - +17.0
      - scan chain
-   * - ``u_array.g_lane[0].g_used.u_lane.partial_b_re_sum[16]$_DFF_P_/QN``
-     - ``u_array.g_lane[0].g_used.u_lane.sum_i[4]$_DFF_P_/SI``
-     - +17.9
+   * - ``u_idft.joined[0][0]$_DFF_P_/QN``
+     - ``u_idft.product_low[1][4]$_DFF_P_/SI``
+     - +17.2
      - scan chain
-   * - ``u_store.g_group[0].stage_two_register[73]$_DFF_P_/QN``
-     - ``u_array.g_operand[0].slot_data[73]$_DFF_P_/SI``
+   * - ``u_despreader.delta[0]$_DFF_P_/QN``
+     - ``u_despreader.delta[1]$_DFF_P_/SI``
+     - +17.5
+     - scan chain
+   * - ``u_array.g_lane[0].g_used.u_lane.mult_booth_a[11]$_DFF_P_/QN``
+     - ``u_array.g_lane[0].g_used.u_lane.partial_a_im_sum[23]$_DFF_P_/SI``
+     - +17.6
+     - scan chain
+   * - ``u_despreader.joined[0][6]$_DFF_P_/QN``
+     - ``u_despreader.joined[0][4]$_DFF_P_/SI``
      - +18.0
      - scan chain
-   * - ``u_track.job_state[3]$_DFFE_PP_/QN``
-     - ``u_track.job_state[2]$_DFFE_PP_/SI``
-     - +18.1
-     - scan chain
-   * - ``u_idft.high_sum[2][0]$_DFF_P_/QN``
-     - ``u_idft.product_low[2][15]$_DFF_P_/SI``
-     - +18.3
-     - scan chain
-   * - ``u_idft.product_high[3][0]$_DFF_P_/QN``
-     - ``u_idft.product_high[3][3]$_DFF_P_/SI``
-     - +18.6
+   * - ``u_array.state[0]$_DFFE_PP_/QN``
+     - ``u_array.best_entry[16]$_DFFE_PP_/SI``
+     - +18.0
      - scan chain
 
 By class:
@@ -367,19 +367,19 @@ By class:
      - under 10 ps
      - endpoints
    * - SRAM read to register
-     - +141.2
+     - +142.5
      - 0
      - 2,424
    * - register to SRAM input
-     - +37.2
+     - +34.4
      - 0
      - 3,319
    * - multiplier or IDFT arithmetic
-     - +26.7
+     - +25.0
      - 0
-     - 4,396
+     - 4,395
    * - accumulate loop
-     - +68.8
+     - +69.4
      - 0
      - 342
    * - operand bus
@@ -387,51 +387,89 @@ By class:
      - 0
      - 4,496
    * - port
-     - +26.3
+     - +33.6
      - 0
-     - 300
+     - 318
    * - scan chain
-     - +13.2
+     - +15.1
      - 0
-     - 20,024
+     - 20,023
    * - control and other
-     - +28.0
+     - +25.1
      - 0
-     - 7,983
+     - 7,965
 
 Crossings have no hold check: the constraints bound the paths between the
 clocks by a maximum delay of one period and take them out of hold, because
 the clocks are asynchronous.
 
-Against release 2.2
+Against release 2.3
 -------------------
 
-Raising both trees moved the port paths most, since sign-off counts their
-budgets from the register mean, which now includes the trunk chains and
-the trimmed scan register. The least setup at SS is now a timestamp input
-(+30.8 ps), against +29.3 ps in the IDFT's total on r54, and the arithmetic
-follows at +33.5 ps. SRAM reads keep +115.6 ps and register-to-SRAM setup
-+83.4 ps. Hold at FF is least on the scan links (+8.1 ps, 36 endpoints under
-10 ps against 80), and no other endpoint is under 10 ps. The arithmetic's
-hold at FF is +10.6 ps and register-to-SRAM hold +11.2 ps.
-``runs/release_2_3.rst`` compares every class at SS, TT and FF.
+Release 2.4 was synthesized again from the mended RTL and laid out with new
+trunk targets, so every class moved by a few ps, in either direction. The
+least setup at SS is now the report ready input (+27.2 ps, ``m_axis_tready``
+to ``u_report.count[2]``), which kept +34.6 ps on r64, and the arithmetic
+follows at +30.4 ps against +33.5 ps. The timestamp inputs, the least on r64
+at +30.8 ps, now keep +52.7 ps. SRAM reads gain 12.9 ps and register-to-SRAM
+setup 16.8 ps. Hold at FF is least on the scan links (+8.0 ps), and no other
+endpoint is under 10 ps, but 96 scan links are under 10 ps against 36 on
+r64. The worst slack of each class, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS, r64 / r98
+     - hold at FF, r64 / r98
+   * - SRAM read to register
+     - +115.6 / +128.5
+     - +83.0 / +83.0
+   * - register to SRAM input
+     - +83.4 / +100.2
+     - +11.2 / +12.4
+   * - multiplier or IDFT arithmetic
+     - +33.5 / +30.4
+     - +10.6 / +15.1
+   * - accumulate loop
+     - +93.0 / +84.7
+     - +46.3 / +45.1
+   * - operand bus
+     - +73.8 / +66.2
+     - +14.2 / +13.1
+   * - crossing
+     - +147.9 / +171.6
+     - no check
+   * - port
+     - +30.8 / +27.2
+     - +19.7 / +19.9
+   * - scan chain
+     - +203.0 / +195.5
+     - +8.1 / +8.0
+   * - control and other
+     - +39.2 / +34.8
+     - +14.8 / +13.9
 
 What to change first
 --------------------
 
 If a class needed margin, these are the first changes, cheapest first:
 
-- Ports (setup +30.8 ps at SS, ``timestamp[31]`` to its register). Against
-  neighbours at 380 ps the timestamp inputs keep +28.0 ps
-  (``runs/neighbour_timing.rst``). Their registers placed nearer the pins
-  are the fix on the block's side.
-- Multiplier or IDFT arithmetic (setup +33.5 ps). 5.9% of the cells are SLVT
+- Ports (setup +27.2 ps at SS, ``m_axis_tready`` to ``u_report.count[2]``).
+  Against neighbours at 380 ps the report ready input keeps +19.1 ps, the
+  least of any port group (``make neighbour-timing``). The path runs through
+  seven cells of the report queue's count logic and a hold buffer of the
+  flow's repair (29 ps) in front of the register, so a shorter cone from
+  ``m_axis_tready`` is the fix on the block's side.
+- Multiplier or IDFT arithmetic (setup +30.4 ps). 7.3% of the cells are SLVT
   against the 25% allowed, so a threshold swap on these cones comes first.
-- Scan links (hold +8.1 ps). Neighbouring flops on different leaf buffers
+- Scan links (hold +8.0 ps). Neighbouring flops on different leaf buffers
   make the shortest links. A larger hold margin on the SI pins costs delay
   cells on links that shift mode times at 10 ns.
-- Arithmetic, register to SRAM input and the operand bus (hold +10.6 to
-  +14.2 ps at FF). A later ECO round with a 12 ps aim would cover them.
-- SRAM reads (+115.6 ps), register to SRAM input (+83.4 ps), the accumulate
-  loop (+93.0 ps), the operand bus (+73.8 ps) and crossings have margin at
+- Register to SRAM input, the operand bus, control and the arithmetic (hold
+  +12.4 to +15.1 ps at FF). A later ECO round with a 16 ps aim would cover
+  them, but for the endpoints under 40 ps of setup at SS, which the round
+  leaves alone.
+- SRAM reads (+128.5 ps), register to SRAM input (+100.2 ps), the accumulate
+  loop (+84.7 ps), the operand bus (+66.2 ps) and crossings have margin at
   SS and need nothing.
