@@ -253,3 +253,53 @@ Release 2.3 against release 2.4
 The release 2.3 figures are those of ``runs/release_2_3.rst``. A rebuild of
 commit ``c6a55b5``, the last that builds release 2.3, gave the same clock
 tree lines and the same clock report on this machine.
+
+Fresh build with make signoff
+-----------------------------
+
+``make signoff`` ran in a fresh clone of commit ``0058e77`` with an empty
+build folder, outside ``/work`` so that no locked limits lay beside it, and
+ended with status 0 after 117 min 51 s, during which the CI run below ran
+for 32 minutes. It rebuilt the layout from the RTL, ran the whole sign-off,
+the own checks, the throughput runs and the views' checks:
+
+.. code-block:: text
+
+    figures: bench_update_cycles=65704 synth_cells=64433 die_area_um2=63159 core_area_um2=59880 cell_area_um2=13229 wire_length_um=8.366e+05 power_mw=350.62 period_ns=0.7092 setup_slack_ns=0.027196 hold_slack_ns=0.008001 timed_endpoints=1.066e+05 exceptions=14 excepted_endpoints=40376 max_delays_ns=12.744
+    SIGNOFF PASS kerava_srt: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    clock_report: pass
+    check_cells: pass
+    scan: 8 chains passed, 0 failed
+    xcheck: pass, no control output unknown once the reset has acted
+    neighbour_timing: pass
+    throughput: 3 passed, 0 failed
+    check views: pass
+    check abstract: pass
+    check models: pass
+
+The record check passed on all 16 items, and the lock check had nothing to
+compare there. The synthesized netlist, the base and ECO DEFs, the final
+netlist, the LEF, the three Liberty views and ``port_register_latency.csv``
+equal r98's byte for byte. The SPEF differs only in its date line, and the
+GDS has the same size and differs only in the date stamps of its headers.
+
+CI
+--
+
+A clean clone of commit ``915a8ae`` with an empty home folder ran
+``.ci/run`` beside the fresh build and passed all twelve steps in 32 min
+6 s. The bench step now runs coverage and the routed check the macro and
+supply checks:
+
+.. code-block:: text
+
+    ci: bench PASS in 448 s
+    ci: throughput PASS in 416 s
+    ci: finish PASS in 211 s
+    ci: eco PASS in 184 s
+    ci: equiv PASS in 26 s
+    ci: early PASS in 186 s
+    ci: routed-check PASS in 387 s
+    ci: 12 passed, 0 failed
+
+Its final DEF equals r98's byte for byte.
