@@ -303,3 +303,23 @@ supply checks:
     ci: 12 passed, 0 failed
 
 Its final DEF equals r98's byte for byte.
+
+Release run
+-----------
+
+The release run compares the figures with ``runs/signoff.csv`` and asks
+that nothing be open. It ran on commit ``9c431bd``, with ``signoff/pending``
+empty, beside the locked limits, on the fresh build's folder::
+
+    signoff run signoff/kerava_srt.toml -D build=BUILD --release --out OUT -j 8
+
+It took 45 min 33 s:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 778 s
+    PASS  drc          3 of 3 items passed, 2579 s
+    PASS  mutants      2 of 2 items passed, 2719 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
