@@ -47,7 +47,7 @@
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_table,reset_waiting",
       "+test=interleaved",
-      "+test=missing",
+      "+test=missing,skipped",
       "+test=reinit",
       "+test=bad_packets +seed=3",
       "+test=crossing",

@@ -48,7 +48,7 @@ Findings
      - Port 3 of one occasion is lost. The slot still looks valid, so 16 updates sum an old port 3 sample with the wrong phasor.
      - medium
      - One valid bit per slot and port, set only when the port's whole block is written. Invalid samples are zeroed at the selector, and skipped occasions clear their slots.
-     - ``missing``: a dropped port block and a whole missed occasion.
+     - ``missing``: a dropped port block and a whole missed occasion. ``skipped``: occasion steps of 8, 10 and 24 onto slots that held older occasions, the first with a port missing.
    * - R7
      - Configuration and valid bits behind clock gates whose enables come from logic in reset never see a clock edge and survive the reset.
      - medium

@@ -543,8 +543,27 @@ def least_recent():
     return case, reports
 
 
+def skipped():
+    case = Case("skipped", 115)
+    case.setup([Channel(1, 180.0, 52)], recentre=300)
+
+    # Skip to occasion 36 without its port 3, whose slot 4 still holds occasion 20
+    case.occasion([1], 20)
+    case.occasion([1], 28, wait=True)
+    case.occasion([1], 36, ports=range(3), wait=True)
+
+    # Skip occasion 44, whose slot 12 still holds occasion 28, then more occasions than the store holds
+    case.occasion([1], 46, wait=True)
+    case.occasion([1], 70, wait=True)
+    reports = case.run()
+    expect([field(report, 0, 36, 16) for report in reports] == [20, 28, 36, 46, 70], "occasions 20, 28, 36, 46 and 70")
+    expect([field(report, 0, 54, 4) for report in reports] == [0xF, 0xF, 0x7, 0xF, 0xF], "port 3 missing in occasion 36")
+    expect(all(field(report, 0, 53, 1) for report in reports), "every occasion detected")
+    return case, reports
+
 CASES = [workload, doppler, reset_ingress, reset_core, reset_both, reset_table, interleaved, missing, reinit,
-         bad_packets, recentre, throughput, reset_waiting, least_recent]
+         bad_packets, recentre, throughput, reset_waiting, least_recent,
+         skipped]
 
 
 def main():

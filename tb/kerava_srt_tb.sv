@@ -859,7 +859,8 @@ module kerava_srt_tb;
     throughput = name == $sformatf("throughput_g%0d", lanes) || name == $sformatf("least_recent_g%0d", lanes);
     case (name)
       "workload", "doppler", "reset_ingress", "reset_core", "reset_both", "reset_table",
-      "interleaved", "missing", "reinit", "bad_packets", "recentre", "reset_waiting":
+      "interleaved", "missing", "reinit", "bad_packets", "recentre", "reset_waiting",
+      "skipped":
         case_name = name;
       "crossing":
         case_name = "reset_ingress";
