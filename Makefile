@@ -225,7 +225,7 @@ early: $(SRAM_VIEW_FILES)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
 bench: $(SRAM_VIEW_FILES)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
 
 # Own checks
 model-test:

@@ -90,3 +90,8 @@ from = ["rst_core_n", "rst_ingress_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter each domain through a two-flop synchronizer"
 
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/cases/faults/pending_clear_reset.patch"
+fails = "bench:run/test=missing,skipped"
