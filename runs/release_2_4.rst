@@ -323,3 +323,51 @@ It took 45 min 33 s:
     PASS  mutants      2 of 2 items passed, 2719 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS kerava_srt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The skipped case and its planted fault
+--------------------------------------
+
+Commit ``612b501`` adds the bench case ``skipped``, run after ``missing``
+as ``+test=missing,skipped``, and commit ``b22a242`` plants the inverted
+reset of ``pending_clear`` as a fault that this run must catch, in every
+whole sign-off run and in ``make bench`` (``tests/cases/README.rst``,
+``tb/README.rst``). Neither changes the RTL, the constraints or the flow.
+
+``make signoff`` ran in a fresh clone of ``b22a242`` in ``/work``, beside
+the locked limits, with an empty build folder, and ended with status 0
+after 127 min 52 s, during which the CI run below ran for 34 minutes:
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 2582 s
+    PASS  gatesim      24 of 24 items passed, 4678 s
+    PASS  mutants      2 of 2 items passed, 5530 s
+    PASS  faults       1 of 1 items passed, 142 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_update_cycles=65704 synth_cells=64433 die_area_um2=63159 core_area_um2=59880 cell_area_um2=13229 wire_length_um=8.366e+05 power_mw=350.62 period_ns=0.7092 setup_slack_ns=0.027196 hold_slack_ns=0.008001 timed_endpoints=1.066e+05 exceptions=14 excepted_endpoints=40376 max_delays_ns=12.744
+    SIGNOFF PASS kerava_srt: 31 passed; not applicable: antenna, rebuilt, levels
+    clock_report: pass
+    check_cells: pass
+    scan: 8 chains passed, 0 failed
+    xcheck: pass, no control output unknown once the reset has acted
+    neighbour_timing: pass
+    throughput: 3 passed, 0 failed
+    check views: pass
+    check abstract: pass
+    check models: pass
+
+The figures equal r98's record, the bench's twelve runs took 76.5 s, and
+the mutants and coverage are as before (28 of 30, 18 of 20, 99.3% of lines,
+97.6% of branches). The lock check compared the limits here, which the
+fresh build of ``0058e77`` outside ``/work`` could not, so 31 checks passed
+where that run had 29.
+
+A clean clone of ``b22a242`` with an empty home folder ran ``.ci/run`` and
+passed all twelve steps in 34 min 4 s. Its bench step ran the faults check
+too (``PASS  faults  1 of 1 items passed, 33 s``), and its base and final
+DEFs and its synthesized netlist equal the fresh build's byte for byte.
+
+The release run on the fresh build's folder at ``b22a242``, with
+``signoff/pending`` empty, took 57 min 28 s and ended in
+``SIGNOFF PASS kerava_srt: 31 passed; not applicable: antenna, rebuilt,
+levels``, with the record's 16 items and the faults check passing.
